@@ -1,0 +1,361 @@
+.. ===========================================================================
+.. interface.rst   Ports, packets and registers of Batten-SQM
+.. ===========================================================================
+
+=====================================
+Batten-SQM port and register interface
+=====================================
+
+1. Overview
+===========
+
+Batten-SQM is controlled and read entirely through its packet port, a pair
+of 32-bit AXI4-Stream interfaces clocked by ``fabric_clk``. The host sends
+command packets on ``s_axis_*`` and receives exactly one response packet on
+``m_axis_*`` for every command packet, in command order. Samples arrive on
+the ``smp_*`` bus, clocked by ``core_clk``, with no handshake.
+
+All multi-bit fields are unsigned unless stated otherwise. Samples and sums
+are two's complement. Bit 0 is the least significant bit.
+
+2. Ports
+========
+
+The block's ports are listed in the following table.
+
+=================  =====  =====  ============  ====  ==========================================
+Port               Dir    Width  Clock         Edge  Function
+=================  =====  =====  ============  ====  ==========================================
+``core_clk``       in     1                    west  Core clock, 120 MHz
+``core_rst_n``     in     1      async         west  Core reset, active low
+``smp_valid``      in     1      core_clk      west  Sample pair valid
+``smp_i0``         in     8      core_clk      west  Lane 0 (earlier) in-phase sample
+``smp_q0``         in     8      core_clk      west  Lane 0 quadrature sample
+``smp_i1``         in     8      core_clk      west  Lane 1 (later) in-phase sample
+``smp_q1``         in     8      core_clk      west  Lane 1 quadrature sample
+``fabric_clk``     in     1                    north Fabric clock, 100 MHz
+``fabric_rst_n``   in     1      async         north Fabric reset, active low
+``s_axis_tdata``   in     32     fabric_clk    north Command beat
+``s_axis_tvalid``  in     1      fabric_clk    north Command beat valid
+``s_axis_tlast``   in     1      fabric_clk    north Last beat of a command packet
+``s_axis_tready``  out    1      fabric_clk    north Command beat accepted
+``m_axis_tdata``   out    32     fabric_clk    north Response beat
+``m_axis_tvalid``  out    1      fabric_clk    north Response beat valid
+``m_axis_tlast``   out    1      fabric_clk    north Last beat of a response packet
+``m_axis_tready``  in     1      fabric_clk    north Response beat accepted
+``test_mode``      in     1      static        east  Test mode, 0 in function
+``scan_en``        in     1      static        east  Scan shift enable, 0 in function
+``scan_in``        in     8      core_clk      east  Scan chain inputs
+``scan_out``       out    8      core_clk      east  Scan chain outputs
+=================  =====  =====  ============  ====  ==========================================
+
+A beat is transferred on a rising edge of ``fabric_clk`` at which both
+``tvalid`` and ``tready`` are 1. Once ``m_axis_tvalid`` is 1 it stays 1,
+and ``m_axis_tdata`` and ``m_axis_tlast`` hold their values, until the beat
+is transferred. The block reads ``s_axis_tdata`` and ``s_axis_tlast`` only
+in transfer cycles.
+
+3. Samples
+==========
+
+Each rising edge of ``core_clk`` with ``smp_valid`` at 1 delivers two
+complex samples, lane 0 first in time. Each component is an 8-bit two's
+complement value (-128 to 127). Cycles with ``smp_valid`` at 0 carry no
+samples and advance nothing. The block counts valid cycles from the end of
+a core reset in the read-only register ``VALID_COUNT``, which wraps at
+2^32 and runs whether or not an epoch is active.
+
+4. Command packets
+==================
+
+A command packet is one header beat, followed by data beats for the
+commands that have them. The header holds the opcode in bits 31:24.
+The commands are listed in the following table.
+
+======  ============  ==================================  ==========  ======================================
+Opcode  Name          Header bits 23:0                    Data beats  Action
+======  ============  ==================================  ==========  ======================================
+0x01    ``REG_WRITE`` address in bits 15:0                1           Writes one register
+0x02    ``REG_READ``  address in bits 15:0                0           Reads one register
+0x03    ``START``     bit 0 ``AT_COUNT``, bit 1 ``KEEP``  0           Starts an epoch
+0x04    ``STOP``      0                                   0           Ends the running epoch
+0x05    ``DUMP``      memory in bits 3:0                  0           Reads out one memory
+0x06    ``LOAD``      word in bits 15:4, memory in 3:0    1           Writes one word of a memory
+======  ============  ==================================  ==========  ======================================
+
+For ``LOAD`` the word index counts in the dump order of section 9.
+Header bits that the table does not name must be 0, or the packet is
+refused with ``BAD_OPCODE``.
+
+A packet is malformed when ``tlast`` comes on a beat other than the last
+one that its opcode expects, or does not come on that beat. A malformed
+packet has no effect. Its beats are discarded up to and including the
+beat that carries ``tlast``, and a single response with status
+``MALFORMED`` and the packet's opcode is sent. An unknown opcode is
+treated the same way with status ``BAD_OPCODE``.
+
+5. Response packets
+===================
+
+Every response starts with a header beat. The header's fields are given
+in the following table.
+
+=====  ==========================================================
+Bits   Field
+=====  ==========================================================
+31:24  command opcode with bit 7 set (0x81 to 0x86)
+23:16  status (section 5.1)
+15:0   register address for ``REG_WRITE`` and ``REG_READ``,
+       payload word count for ``DUMP``, otherwise 0
+=====  ==========================================================
+
+A response with status ``OK`` to ``REG_READ`` or ``DUMP`` carries payload
+beats after the header and ends with a trailer beat. Every other response
+is the header alone, with ``tlast`` on it. The trailer is
+``0xFF00_0000`` for a complete packet. The last beat of a response always
+carries ``tlast``.
+
+An aborted response ends early with the trailer ``0xFF07_0000`` (status
+``ABORTED``). This happens only when ``core_rst_n`` is asserted while a
+response is being sent (section 8). A host recognizes it by the trailer
+value and by ``tlast`` arriving before the length that the header
+announces.
+
+5.1 Status codes
+----------------
+
+The status codes are listed in the following table.
+
+=====  ===============  ============================================================
+Code   Name             Meaning
+=====  ===============  ============================================================
+0      ``OK``           The command was carried out
+1      ``BAD_OPCODE``   Unknown opcode or nonzero reserved header bits
+2      ``BUSY``         Refused because an epoch is running (sections 6.2 and 7)
+3      ``MALFORMED``    ``tlast`` early or missing
+4      ``BAD_ADDRESS``  No register at that address, or a read-only register written,
+                        or a memory number that does not exist
+5      ``BAD_VALUE``    A register value outside its legal range
+6      ``NOT_RUNNING``  ``STOP`` without a running epoch
+7      ``ABORTED``      Used only in the trailer of an aborted response
+=====  ===============  ============================================================
+
+A refused command has no effect.
+
+6. Registers
+============
+
+Registers are 32 bits wide and addressed by word. Unused bits read as 0
+and must be written as 0. Every register returns to its reset value on a
+core reset. The register map is given in the following table.
+
+=======  ====================  ====  ===========  ==========================================================
+Address  Name                  Type  Reset        Content
+=======  ====================  ====  ===========  ==========================================================
+0x0000   ``ID``                RO    0x5351_4D01  Block identifier and version
+0x0001   ``STATUS``            RO    0            Epoch state and flags (section 6.1)
+0x0002   ``CARR_FREQ``         RW    0            Carrier phase increment per sample, 2^-32 cycle units
+0x0003   ``CARR_PHASE``        RW    0            Carrier phase of the epoch's first sample
+0x0004   ``CODE_RATE_LO``      RW    0            Code phase increment per sample, bits 31:0, 2^-38 chip units
+0x0005   ``CODE_RATE_HI``      RW    0            Code phase increment, bits 35:32 in register bits 3:0
+0x0006   ``CODE_LEN``          RW    1023         Code length in chips, 1 to 1,023
+0x0007   ``CODE_PHASE``        RW    0            Code phase of the epoch's first sample: chip in bits 31:22,
+                                                  fraction bits 37:16 in bits 21:0
+0x0008   ``PERIODS``           RW    2048         Code periods to accumulate, 1 to 2,048
+0x0009   ``START_COUNT``       RW    0            ``VALID_COUNT`` value at which an ``AT_COUNT`` epoch starts
+0x000A   ``VALID_COUNT``       RO    0            Valid sample cycles since the end of core reset
+0x000B   ``EPOCH_START``       RO    0            ``VALID_COUNT`` of the last epoch's first cycle
+0x000C   ``EPOCH_PERIODS``     RO    0            Whole code periods accumulated by the last or running epoch
+0x000D   ``EPOCH_FRAMES``      RO    0            Frames added into the Welch sums by the last or running epoch
+=======  ====================  ====  ===========  ==========================================================
+
+A write to an unlisted address or to a read-only register is refused with
+``BAD_ADDRESS``. A write of a value outside the legal range (``CODE_LEN``
+0 or above 1,023, ``PERIODS`` 0 or above 2,048, ``CODE_RATE_HI`` above 15)
+is refused with ``BAD_VALUE``.
+
+6.1 STATUS
+----------
+
+The fields of ``STATUS`` are given in the following table.
+
+=====  ================  ===============================================================
+Bits   Field             Meaning
+=====  ================  ===============================================================
+2:0    ``STATE``         0 idle, 1 clearing, 2 armed, 3 aligning, 4 accumulating,
+                         5 draining, 6 dumping
+8      ``FOLD_SAT``      A fold pre-sum or sum saturated in this epoch
+9      ``EYE_SAT``       An eye count saturated in this epoch
+10     ``WELCH_SAT``     A Welch sum saturated in this epoch
+11     ``INCOMPLETE``    The epoch was ended by a ``STOP`` before its first code wrap
+                         or by a second ``STOP``
+12     ``STOP_PENDING``  A ``STOP`` waits for the next code wrap
+=====  ================  ===============================================================
+
+The flags are cleared by ``START`` and by a core reset.
+
+6.2 Register writes during an epoch
+-----------------------------------
+
+While an epoch is running (``STATE`` 1 to 5), writes to ``CODE_LEN``,
+``CODE_PHASE``, ``CARR_PHASE``, ``PERIODS`` and ``START_COUNT`` are
+refused with ``BUSY``. Writes to ``CARR_FREQ``, ``CODE_RATE_LO`` and
+``CODE_RATE_HI`` are accepted at once and read back at once. The carrier
+and code NCOs take the new increments:
+
+- at once, if the epoch has not yet had its first code wrap;
+- otherwise at the next code wrap, between the last sample of one period
+  and the first sample of the next.
+
+Note that ``CODE_RATE_LO`` and ``CODE_RATE_HI`` are taken together, so a
+host that changes both should do so within one code period.
+
+7. Epochs
+=========
+
+An epoch is started by ``START`` and runs through the states of the
+following table.
+
+==============  =====================================================================
+State           Action
+==============  =====================================================================
+clearing        512 cycles. Every fold, eye and Welch word is written with 0.
+                Skipped when ``KEEP`` is 1.
+armed           Waits for the first valid cycle, or, with ``AT_COUNT`` at 1, for the
+                valid cycle whose index equals ``START_COUNT``. In that cycle the
+                NCOs take ``CARR_PHASE`` and ``CODE_PHASE``, and its index is stored
+                in ``EPOCH_START``.
+aligning        Waits for the first code wrap. Nothing accumulates.
+accumulating    Fold and eye accumulation from the first sample after the first wrap,
+                for ``PERIODS`` whole periods. Snapshots are taken for the transform.
+draining        The transform finishes the frames of every snapshot taken, and every
+                pipeline empties.
+==============  =====================================================================
+
+The epoch then returns to idle. ``EPOCH_PERIODS`` counts the whole periods
+accumulated, and ``EPOCH_FRAMES`` the frames added into the Welch sums;
+both are cleared by ``START`` and count up during the epoch.
+
+A ``START`` while an epoch is running is refused with ``BUSY``. A
+``START`` with ``KEEP`` at 1 skips the sweep, so the new epoch adds to the
+existing sums. This continues an earlier epoch, or tests a memory preset
+with ``LOAD``.
+
+7.1 Stop
+--------
+
+The outcome of ``STOP`` depends on the state it meets, as the following
+table gives.
+
+===========================================  ===============================================
+State when ``STOP`` is decoded               Outcome
+===========================================  ===============================================
+idle or dumping                              Refused with ``NOT_RUNNING``
+clearing, armed or aligning                  The epoch ends at once (the sweep completes
+                                             first), ``INCOMPLETE`` is set
+accumulating, no stop pending                ``STOP_PENDING`` is set. Accumulation ends at the
+                                             next code wrap
+accumulating, stop pending                   Accumulation ends at once, mid-period.
+                                             ``INCOMPLETE`` is set
+draining                                     ``OK``, no effect
+===========================================  ===============================================
+
+When an epoch ends early, the partial period is left in the fold and eye
+sums, and ``EPOCH_PERIODS`` counts only the whole periods.
+
+7.2 Snapshots and frames
+------------------------
+
+Snapshot k of an epoch starts at the valid cycle whose index is
+``S x k`` valid cycles after the first accumulating valid cycle, and holds
+the next 512 valid cycles (1,024 samples). ``S`` is 11,264 for
+``BFLY_MULTS`` of 4 and 19,456 otherwise. A snapshot is taken only if
+every one of its valid cycles has its lane 0 sample accumulating. Each
+snapshot gives three frames (samples 0 to 511, 256 to 767 and 512 to
+1,023), and each frame is transformed and added into the Welch sums.
+The first accumulating valid cycle is the first whose lane 0 sample lies
+in an accumulating period.
+
+8. Resets
+=========
+
+Each reset is asserted asynchronously and released synchronously to its
+own clock. The minimum assertion is 16 cycles of the reset's own clock
+and at least 16 cycles of the other clock. The outcome of each reset
+alone is given in the following table.
+
+=======================================  ================================================================
+Reset                                    Outcome
+=======================================  ================================================================
+``core_rst_n`` and ``fabric_rst_n``      Everything returns to its reset value. Memory contents are
+together                                 undefined until the next ``START`` without ``KEEP``.
+``core_rst_n`` alone                     The epoch ends, registers return to reset values, and both
+                                         packet FIFOs are emptied. Memory contents are kept but not
+                                         guaranteed. The fabric side is not reset (see below).
+``fabric_rst_n`` alone                   Both packet FIFOs are emptied. A partly received command is
+                                         discarded without effect. A response being built, a dump
+                                         included, is dropped, and a dump ends. The epoch, the
+                                         registers and the memories are unaffected.
+=======================================  ================================================================
+
+During a reset of the core alone, the packet port behaves as follows:
+
+- ``s_axis_tready`` is 0 from the third ``fabric_clk`` edge after
+  ``core_rst_n`` falls until the core has left reset. Beats taken before it
+  falls are discarded.
+- If a command packet was open (its last beat taken without ``tlast``)
+  when ``s_axis_tready`` fell, its remaining beats are taken and discarded
+  after the reset, up to and including the one with ``tlast``. A packet
+  that had not started is received normally after the reset.
+- A response beat already offered on ``m_axis_*`` stays offered until it
+  is taken. If it was not the last beat of its packet, it is followed by
+  the aborted trailer ``0xFF07_0000`` with ``tlast``.
+
+No response is sent for a command that a reset discards.
+
+9. Memory dump and load
+=======================
+
+``DUMP`` is served only in idle. It sends a header with the payload word
+count, the memory's words in the order of the following table, and the
+trailer. ``LOAD`` writes one word given in the same order and format, and
+is also served only in idle. Both are refused with ``BUSY`` during an
+epoch. Commands that follow a ``DUMP`` wait in the command FIFO until the
+dump's last memory read, so a ``START`` queued behind a dump never clears
+a word that the dump has not read.
+
+======  ==============  =====  =====================================================
+Memory  Content         Words  Order and format
+======  ==============  =====  =====================================================
+0       Fold sums       2,048  For bin 0 to 1,023: I sum, then Q sum (signed 32-bit)
+1       Eye counts, 0   512    Index = level x 16 + chip phase (lane 0)
+2       Eye counts, 1   512    The same for lane 1
+3       Snapshot        512    Cycle 0 to 511: {Q1, I1, Q0, I0}, 8 bits each
+4       Welch sums      1,024  For bin 0 to 511: sum bits 31:0, then bits 39:32 in
+                               bits 7:0 with bits 31:8 at 0
+======  ==============  =====  =====================================================
+
+Memory numbers 5 to 15 are refused with ``BAD_ADDRESS``. A ``LOAD`` whose
+word index is beyond the memory's word count is refused with
+``BAD_ADDRESS``. ``LOAD`` of a Welch high word writes only bits 7:0.
+The snapshot memory holds the last snapshot taken.
+
+10. Requests that meet
+======================
+
+The outcome of requests that meet on one resource is given in the
+following table.
+
+====================================================  =========================================================
+Case                                                  Outcome
+====================================================  =========================================================
+``START`` queued behind ``DUMP``                      The dump's reads finish before the sweep begins
+``DUMP`` or ``START`` during an epoch                 Refused with ``BUSY``, at once; later commands are served
+``STOP`` during the clearing sweep                    The sweep finishes, the epoch ends, ``INCOMPLETE``
+Rate write during an epoch                            Section 6.2
+Two lanes of one cycle in one fold bin                Summed before the fold update
+Eye count hit in consecutive cycles                   Every update counts; the newest value is taken from the
+                                                      pipeline and the memory is not read on that edge
+Malformed or unknown command                          Section 4
+Either reset alone during a transfer                  Section 8
+====================================================  =========================================================
