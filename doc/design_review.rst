@@ -1,0 +1,105 @@
+.. ===========================================================================
+.. design_review.rst   Review findings and their coverage
+.. ===========================================================================
+
+============================
+Batten-SQM design review
+============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. The serious findings, each with its failing case, the fix
+taken into the specification and the test or run that covers it, are
+listed in the following table. Runs named ``bench:NAME`` are runs of the
+top-level testbench (``tb/sqm_tb.sv``, ``+test=NAME``). Runs named
+``model:NAME`` are self-tests of the reference model
+(``model/test_model.py``).
+
+====  =======================================  ========  ====================================  ===================================
+Id    Failing case                             Severity  Fix                                   Covered by
+====  =======================================  ========  ====================================  ===================================
+R1    The next frame's load overwrote the      high      Phases run one after another: load,   ``bench:workload`` (Welch checked
+      in-place FFT banks before the power              FFT, power (specification 6). Four    against the model frame by frame),
+      pass had read them, and window plus              multipliers serve one phase at a      RTL assertion in ``u_transform``
+      power needed five multipliers.                   time.                                 on FFT bank writes
+R2    A 22-bit code fraction drifts 26 chips   high      48-bit code phase with a 38-bit       ``model:r2_drift``,
+      over 2,048 GPS periods.                          fraction, rate changes at a code      ``bench:fold_nco``
+                                                       wrap (specification 3.2).
+R3    Welch sums sized for 61,000 frames       high      Power scaled by 2^-7, 40-bit sums     ``model:r3_welch_headroom``,
+      saturate in the longest epoch.                   with saturation and a sticky flag,    ``bench:saturation``
+                                                       sized for 2^17 frames
+                                                       (specification 3.9).
+R4    A core-only reset mid-packet let a data  high      Only the fabric reset clears          ``bench:reset_core``,
+      beat decode as a header, and dropped             framing. The receiver drops the rest  ``bench:reset_fabric``
+      ``m_axis_tvalid`` before its handshake.          of an open packet, the transmitter
+                                                       ends with an aborted trailer
+                                                       (interface 8).
+R5    An epoch start queued after a dump       high      A dump state holds later commands in  ``bench:dump_start``
+      cleared words the dump had not read.             the command FIFO until its last read
+                                                       (interface 9).
+R6    Accumulation started and stopped at      high      Fold and eye accumulation starts and  ``bench:fold_nco``,
+      arbitrary code phases, so bins held              stops at code wraps, Welch takes      ``bench:stop_cases``
+      unequal period counts.                           whole frames, counts are reported
+                                                       (interface 7).
+R7    SRAM input hold of 1.0 to 1.1 ns at the  high      SRAM clock pins early by the tree,    Sign-off hold in ``func`` at the slow
+      slow corner failed at about 490 pins.            delay cells at SRAM inputs, hold      and fast corners (not yet run, the
+                                                       repaired at both corners.             layout has not reached the tree)
+R8    SRAM read paths left 0.81 ns, less       high      Each SRAM and its pin registers on    Sign-off setup from every SRAM clock
+      unshared clock path and a late SRAM              one clock gate inside its wrapper     pin at the slow corner (placed timing
+      clock.                                           (specification 5.2).                  so far, sign-off not yet run)
+R9    A macro placed at fixed coordinates      medium    Macro positions computed by query     Floorplan check in CI
+      reached beyond the core.                         from the core box and LEF sizes.      (``scripts/check_floorplan.tcl``),
+                                                                                             early sign-off
+====  =======================================  ========  ====================================  ===================================
+
+The lesser findings are listed in the following table.
+
+====  =============================================  ==========================================  ==========================
+Id    Case                                           Fix                                         Covered by
+====  =============================================  ==========================================  ==========================
+L1    Same-counter hits read and wrote one eye       Read dropped on a registered bypass hit     ``bench:same_counter``,
+      word on both ports in one edge.                (specification 5.3).                        RTL assertion in ``u_eye``
+L2    A 16x16 product takes 7.5 to 8.6 ns at the     Two pipeline stages per multiply.           Placed timing at the slow
+      slow corner.                                                                               corner
+L3    A clipped full-scale input overflows a         The butterfly saturates (specification      ``model:clipped_tone``,
+      schedule set for a 127 tone.                   3.8).                                       ``bench:clipped``
+L4    Early or missing ``tlast`` had no outcome.     Malformed packets are discarded with one    ``bench:packets``
+                                                     response (interface 4).
+L5    A stop during the sweep, and pipelines         Outcome specified, valid flags cleared      ``bench:stop_cases``
+      frozen by their gates.                         before a gate closes (specification 4).
+====  =============================================  ==========================================  ==========================
+
+2. Second review
+================
+
+A second reading of the plan found the cases of the following table.
+
+====  =============================================  ==========================================  ==========================
+Id    Case                                           Fix                                         Covered by
+====  =============================================  ==========================================  ==========================
+S1    With the NCOs stopped in idle, a new epoch     ``VALID_COUNT`` runs in idle. An epoch      ``bench:fold_nco``
+      starts at a code and carrier phase that the    can start at a programmed count with
+      host can't know.                               programmed phases (``AT_COUNT``), and
+                                                     reports ``EPOCH_START``.
+S2    An epoch with code rate 0 never wraps, so      Before the first wrap, rate writes apply    ``bench:stop_cases``
+      neither stop nor a rate change takes           and ``STOP`` ends the epoch at once. A
+      effect.                                        second ``STOP`` ends it mid-period.
+S3    A reset of one domain reaches the other        Pointers cross through four stages, the     ``bench:resets_together``
+      side's FIFO pointers before the reset          reset state through two, and each side
+      indication, which reads stale words.           clears its own pointers (specification
+                                                     5.4).
+S4    During a core-only reset the receiver          ``s_axis_tready`` is low during the         ``bench:reset_core``
+      accepted and discarded whole packets.          reset. Only a packet open when it fell is
+                                                     dropped (interface 8).
+S5    After a fabric-only reset a new header was     The core's decoder returns to its header    ``bench:reset_fabric``
+      taken as the data of a partial command.        state (interface 8).
+S6    A dump during an epoch had no outcome, and     ``DUMP`` and ``START`` during an epoch are  ``bench:dump_start``
+      waiting for idle blocked a later ``STOP``.     refused with ``BUSY`` at once.
+====  =============================================  ==========================================  ==========================
+
+Note that S4 leaves a window of up to three ``fabric_clk`` edges after
+``core_rst_n`` falls in which beats are still taken and then discarded,
+because the fabric side learns of the reset through a synchronizer. No
+response is sent for a command lost in that window.
