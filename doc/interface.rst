@@ -106,7 +106,7 @@ Bits   Field
 31:24  command opcode with bit 7 set (0x81 to 0x86)
 23:16  status (section 5.1)
 15:0   register address for ``REG_WRITE`` and ``REG_READ``,
-       payload word count for ``DUMP``, otherwise 0
+       payload word count for a served ``DUMP``, otherwise 0
 =====  ==========================================================
 
 A response with status ``OK`` to ``REG_READ`` or ``DUMP`` carries payload
@@ -170,7 +170,7 @@ Address  Name                  Type  Reset        Content
 =======  ====================  ====  ===========  ==========================================================
 
 A write to an unlisted address or to a read-only register is refused with
-``BAD_ADDRESS``. A write of a value outside the legal range (``CODE_LEN``
+``BAD_ADDRESS``. The checks are made in the order address, busy, value. A write of a value outside the legal range (``CODE_LEN``
 0 or above 1,023, ``PERIODS`` 0 or above 2,048, ``CODE_RATE_HI`` above 15)
 is refused with ``BAD_VALUE``.
 
@@ -192,7 +192,8 @@ Bits   Field             Meaning
 12     ``STOP_PENDING``  A ``STOP`` waits for the next code wrap
 =====  ================  ===============================================================
 
-The flags are cleared by ``START`` and by a core reset.
+The flags are cleared by ``START`` (with or without ``KEEP``) and by a
+core reset. A flag is set only when a clamp changes a result.
 
 6.2 Register writes during an epoch
 -----------------------------------
@@ -204,8 +205,9 @@ refused with ``BUSY``. Writes to ``CARR_FREQ``, ``CODE_RATE_LO`` and
 and code NCOs take the new increments:
 
 - at once, if the epoch has not yet had its first code wrap;
-- otherwise at the next code wrap, between the last sample of one period
-  and the first sample of the next.
+- otherwise from the valid cycle after the cycle that holds the next code
+  wrap. When that wrap falls between the two lanes, the first sample of
+  the new period still uses the old increments.
 
 Note that ``CODE_RATE_LO`` and ``CODE_RATE_HI`` are taken together, so a
 host that changes both should do so within one code period.
@@ -233,8 +235,8 @@ draining        The transform finishes the frames of every snapshot taken, and e
 ==============  =====================================================================
 
 The epoch then returns to idle. ``EPOCH_PERIODS`` counts the whole periods
-accumulated, and ``EPOCH_FRAMES`` the frames added into the Welch sums;
-both are cleared by ``START`` and count up during the epoch.
+accumulated, and ``EPOCH_FRAMES`` the frames added into the Welch sums.
+Both are cleared by every ``START`` and count up during the epoch.
 
 A ``START`` while an epoch is running is refused with ``BUSY``. A
 ``START`` with ``KEEP`` at 1 skips the sweep, so the new epoch adds to the
@@ -274,7 +276,9 @@ every one of its valid cycles has its lane 0 sample accumulating. Each
 snapshot gives three frames (samples 0 to 511, 256 to 767 and 512 to
 1,023), and each frame is transformed and added into the Welch sums.
 The first accumulating valid cycle is the first whose lane 0 sample lies
-in an accumulating period.
+in an accumulating period. When period 1 begins in lane 1, that sample is
+accumulated, but the snapshot grid starts at the next cycle. The clearing
+sweep leaves the snapshot memory as it was.
 
 8. Resets
 =========
