@@ -92,7 +92,11 @@ one that its opcode expects, or does not come on that beat. A malformed
 packet has no effect. Its beats are discarded up to and including the
 beat that carries ``tlast``, and a single response with status
 ``MALFORMED`` and the packet's opcode is sent. An unknown opcode is
-treated the same way with status ``BAD_OPCODE``.
+treated the same way with status ``BAD_OPCODE``, and its response header
+carries bit 7 set over the opcode's bits 6:0. ``BAD_OPCODE`` takes
+precedence over ``MALFORMED``. For ``REG_WRITE`` the statuses are checked
+in the order ``BAD_ADDRESS``, ``BUSY``, ``BAD_VALUE``, and for ``DUMP`` and
+``LOAD`` in the order ``BAD_ADDRESS``, ``BUSY``.
 
 5. Response packets
 ===================
@@ -105,8 +109,8 @@ Bits   Field
 =====  ==========================================================
 31:24  command opcode with bit 7 set (0x81 to 0x86)
 23:16  status (section 5.1)
-15:0   register address for ``REG_WRITE`` and ``REG_READ``,
-       payload word count for a served ``DUMP``, otherwise 0
+15:0   register address for ``REG_WRITE`` and ``REG_READ`` (errors
+       included), payload word count for a served ``DUMP``, otherwise 0
 =====  ==========================================================
 
 A response with status ``OK`` to ``REG_READ`` or ``DUMP`` carries payload
@@ -189,7 +193,8 @@ Bits   Field             Meaning
 10     ``WELCH_SAT``     A Welch sum saturated in this epoch
 11     ``INCOMPLETE``    The epoch was ended by a ``STOP`` before its first code wrap
                          or by a second ``STOP``
-12     ``STOP_PENDING``  A ``STOP`` waits for the next code wrap
+12     ``STOP_PENDING``  A ``STOP`` was taken while accumulating, and accumulation ends at
+                         the next code wrap. The bit stays set until the next ``START``
 =====  ================  ===============================================================
 
 The flags are cleared by ``START`` (with or without ``KEEP``) and by a
@@ -234,7 +239,8 @@ draining        The transform finishes the frames of every snapshot taken, and e
                 pipeline empties.
 ==============  =====================================================================
 
-The epoch then returns to idle. ``EPOCH_PERIODS`` counts the whole periods
+Every end of an epoch, an early one included, passes through draining for
+at least 24 cycles. The epoch then returns to idle. ``EPOCH_PERIODS`` counts the whole periods
 accumulated, and ``EPOCH_FRAMES`` the frames added into the Welch sums.
 Both are cleared by every ``START`` and count up during the epoch.
 
@@ -263,7 +269,12 @@ draining                                     ``OK``, no effect
 ===========================================  ===============================================
 
 When an epoch ends early, the partial period is left in the fold and eye
-sums, and ``EPOCH_PERIODS`` counts only the whole periods.
+sums, and ``EPOCH_PERIODS`` counts only the whole periods. A ``STOP`` is
+answered from the state in the cycle in which it takes effect, so the
+answer and the effect agree. Accumulation is seen to end four cycles after
+its last sample, and a ``STOP`` decoded in those cycles is treated as one
+during accumulation. It can then set ``STOP_PENDING`` or ``INCOMPLETE`` on
+an epoch that had already completed.
 
 7.2 Snapshots and frames
 ------------------------
@@ -285,7 +296,9 @@ sweep leaves the snapshot memory as it was.
 
 Each reset is asserted asynchronously and released synchronously to its
 own clock. The minimum assertion is 16 cycles of the reset's own clock
-and at least 16 cycles of the other clock. The outcome of each reset
+and at least 16 cycles of the other clock. A valid cycle's index, as
+``VALID_COUNT`` and ``START_COUNT`` use it, is the number of valid cycles
+before it since the end of core reset. The outcome of each reset
 alone is given in the following table.
 
 =======================================  ================================================================
@@ -304,16 +317,25 @@ together                                 undefined until the next ``START`` with
 
 During a reset of the core alone, the packet port behaves as follows:
 
-- ``s_axis_tready`` is 0 from the third ``fabric_clk`` edge after
-  ``core_rst_n`` falls until the core has left reset. Beats taken before it
-  falls are discarded.
+- ``s_axis_tready`` is 0 from the third (or, as the synchronizer
+  resolves, the fourth) ``fabric_clk`` edge after ``core_rst_n`` falls until
+  two or three edges after the core's internal reset ends. Beats taken
+  before it falls are discarded.
 - If a command packet was open (its last beat taken without ``tlast``)
   when ``s_axis_tready`` fell, its remaining beats are taken and discarded
   after the reset, up to and including the one with ``tlast``. A packet
   that had not started is received normally after the reset.
 - A response beat already offered on ``m_axis_*`` stays offered until it
   is taken. If it was not the last beat of its packet, it is followed by
-  the aborted trailer ``0xFF07_0000`` with ``tlast``.
+  the aborted trailer ``0xFF07_0000`` with ``tlast``. The trailer also
+  ends a response that was open with no beat on offer (a stalled dump),
+  and it can stand in place of a normal trailer, so that a ``REG_READ``
+  answer of three beats can end with ``0xFF07_0000``.
+
+After a reset of the fabric alone ``s_axis_tready`` stays 0 for two or
+three cycles. A command that the core had already executed when it saw
+the fabric reset takes effect, and only its response is dropped. A command
+not yet executed has no effect.
 
 No response is sent for a command that a reset discards.
 
@@ -338,6 +360,11 @@ Memory  Content         Words  Order and format
 4       Welch sums      1,024  For bin 0 to 511: sum bits 31:0, then bits 39:32 in
                                bits 7:0 with bits 31:8 at 0
 ======  ==============  =====  =====================================================
+
+Every command waits until the memory port of an earlier ``DUMP`` or
+``LOAD`` is idle before it is executed. A ``LOAD`` is answered after its
+write. ``STATE`` reads 6 from the cycle after a ``DUMP`` header until its
+last memory read has completed.
 
 Memory numbers 5 to 15 are refused with ``BAD_ADDRESS``. A ``LOAD`` whose
 word index is beyond the memory's word count is refused with
