@@ -1,0 +1,73 @@
+# ============================================================================
+# tools.mk   Command lines of the synthesis, layout and proof tools
+# ============================================================================
+
+THREADS  ?= 8
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS   := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+            RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(MACROS),$(SRAM_KIT)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# ----------------------------------------------------------------------------
+# Synthesis: $(call synthesize,OUT_DIR,SOURCE_LIST)
+# ----------------------------------------------------------------------------
+
+synthesize = timeout 1800 gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout: $(call layout,SCRIPT,LOG)
+# ----------------------------------------------------------------------------
+
+layout = FLOW_BUILD=$(FLOW) timeout 3600 laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { grep -E 'ERROR|Error' $(2) | tail -20; exit 1; }
+
+# A check script that reads layouts: $(call layout_check,SCRIPT,LOG)
+layout_check = timeout 900 laypnr -threads 4 -no_splash -exit $(1) > $(2) 2>&1
+
+# Picture of a DEF: $(call picture,SCRIPT,LOG)
+picture = QT_QPA_PLATFORM=offscreen timeout 900 openroad -threads 4 -no_splash -exit $(1) > $(2) 2>&1
+
+# ----------------------------------------------------------------------------
+# Equivalence: $(call prove,FOLDER,SOURCE_LIST,NETLIST,STAGES)
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below.
+define prove
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@timeout 600 gatesyn ref --top batten_sqm $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		--remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v \
+		$$(cat $(2)) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	@cp $(3) $(1)/in/net.v
+	@cp -r $(4) $(1)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'batten_sqm'"; \
+	  echo "verilog_design2_top: 'batten_sqm'"; \
+	  echo "liberty_files: [$(LIBERTY_LIST)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'fabric_clk']"; \
+	  echo "reset: {core_rst_n: 0, fabric_rst_n: 0}"; \
+	  echo "reset_cycles: 16"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1500"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+	@cd $(1) && timeout 1800 eqcheck --config job.yaml > run.log 2>&1 \
+		|| { tail -15 run.log; exit 1; }
+	@grep -i 'verdict' $(1)/run.log | tail -1
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+LIBERTY_LIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))
