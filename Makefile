@@ -1,0 +1,147 @@
+# ============================================================================
+# Makefile   Batten-SQM synthesis, layout and checks
+# ============================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-units floorplan place timing eqcheck early check-floorplan bench picture ci FORCE
+
+FLOW    ?= build/flow
+SIGNOFF := signoff/batten_sqm.toml
+CONFIG  := flow/settings.tcl flow/libraries.tcl flow/netlist.tcl tools/tools.mk
+SDC     := constraints/clocks_func.sdc constraints/ports.sdc
+
+# RTL sources as the design description lists them
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+               || ls rtl/*.v)
+
+include tools/tools.mk
+
+all: timing
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of one of its inputs changes: the stamp
+# file is rewritten only when the inputs' checksums differ from the last run.
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(FLOW)/synth/sources.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(FLOW)/stamps/synth: FORCE $(FLOW)/synth/sources.f
+	$(call stamp,$@,tools/synth.tcl tools/tools.mk $(SDC) $(RTL_FILES) $(FLOW)/synth/sources.f)
+
+$(FLOW)/synth/batten_sqm.v: $(FLOW)/stamps/synth
+	@echo "synthesis"
+	$(call synthesize,$(FLOW)/synth,$(FLOW)/synth/sources.f)
+	@grep -E '^(cells|registers|area|worst slack)' $(FLOW)/synth/results.txt
+
+synth: $(FLOW)/synth/batten_sqm.v
+
+# Cells by unit, from a second build that keeps the units apart
+synth-units: $(FLOW)/synth/sources.f
+	@mkdir -p $(FLOW)/synth_units
+	$(call synthesize,$(FLOW)/synth_units,$(FLOW)/synth/sources.f,units)
+	@awk '/^===/ { module = $$2 } /cells$$/ { print module, $$1 }' $(FLOW)/synth_units/cells_by_module.txt
+
+# ----------------------------------------------------------------------------
+# Layout stages: name, checkpoint, inputs
+# ----------------------------------------------------------------------------
+
+define stage
+$(FLOW)/stamps/$(1): FORCE $(3)
+	$$(call stamp,$$@,$(CONFIG) $(SDC) flow/$(1).tcl $(3))
+
+$(2): $(FLOW)/stamps/$(1)
+	@mkdir -p $(FLOW)/logs
+	@echo "layout stage $(1)"
+	$$(call layout,flow/$(1).tcl,$(FLOW)/logs/$(1).log)
+endef
+
+$(eval $(call stage,floorplan,$(FLOW)/floorplan/floorplan.odb,$(FLOW)/synth/batten_sqm.v))
+$(eval $(call stage,scan_swap,$(FLOW)/scan_swap/scan_swap.odb,$(FLOW)/floorplan/floorplan.odb))
+$(eval $(call stage,pdn,$(FLOW)/pdn/pdn.odb,$(FLOW)/scan_swap/scan_swap.odb))
+$(eval $(call stage,place,$(FLOW)/place/place.odb,$(FLOW)/pdn/pdn.odb))
+$(eval $(call stage,scan_stitch,$(FLOW)/scan_stitch/scan_stitch.odb,$(FLOW)/place/place.odb $(FLOW)/synth/sources.f))
+$(eval $(call stage,detail_place,$(FLOW)/detail_place/detail_place.odb,$(FLOW)/scan_stitch/scan_stitch.odb))
+$(eval $(call stage,timing,$(FLOW)/timing/summary.txt,$(FLOW)/detail_place/detail_place.odb))
+
+floorplan: $(FLOW)/floorplan/floorplan.odb
+place: $(FLOW)/detail_place/detail_place.odb
+timing: $(FLOW)/timing/summary.txt
+	@cat $<
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+EQ_DIR = $(realpath $(dir $(FLOW)))/$(notdir $(FLOW))/eqcheck
+
+eqcheck: $(FLOW)/detail_place/detail_place.odb $(FLOW)/synth/batten_sqm.v
+	@echo "equivalence of the placed netlist with the RTL"
+	$(call prove,$(EQ_DIR),$(abspath $(FLOW)/synth/sources.f),$(FLOW)/detail_place/batten_sqm_function.v,$(FLOW)/synth/stages)
+
+early: $(FLOW)/detail_place/detail_place.odb
+	signoff run $(SIGNOFF) --early $(FLOW)/detail_place/detail_place.def --out build/signoff/early -j $(THREADS)
+
+# The floorplan is held to its targets at the floorplan checkpoint, the rest
+# on the placed design, and a copy with one macro turned must fail.
+check-floorplan: $(FLOW)/detail_place/detail_place.odb
+	@mkdir -p $(FLOW)/check
+	@echo "floorplan targets at the floorplan"
+	@FLOW_BUILD=$(FLOW) CHECK_STAGE=floorplan CHECK_DEF=$(FLOW)/floorplan/floorplan.def \
+	    $(call layout_check,scripts/check_floorplan.tcl,$(FLOW)/check/floorplan.log) \
+	    || { grep -E 'FAIL|Error' $(FLOW)/check/floorplan.log; exit 1; }
+	@tail -1 $(FLOW)/check/floorplan.log
+	@echo "floorplan and scan targets on the placed design"
+	@FLOW_BUILD=$(FLOW) CHECK_STAGE=placed CHECK_DEF=$(FLOW)/detail_place/detail_place.def \
+	    $(call layout_check,scripts/check_floorplan.tcl,$(FLOW)/check/placed.log) \
+	    || { grep -E 'FAIL|Error' $(FLOW)/check/placed.log; exit 1; }
+	@tail -1 $(FLOW)/check/placed.log
+	@echo "the same check on a copy with u_welch_ram turned, which must fail"
+	@sed -e '/u_welch_ram[^ ]* RM_IHPSG13/ s/ ) N / ) S /' \
+	    $(FLOW)/detail_place/detail_place.def > $(FLOW)/check/turned.def
+	@if FLOW_BUILD=$(FLOW) CHECK_STAGE=placed CHECK_DEF=$(FLOW)/check/turned.def \
+	    $(call layout_check,scripts/check_floorplan.tcl,$(FLOW)/check/turned.log); then \
+	    echo "the check passed a turned macro"; exit 1; fi
+	@grep 'FAIL' $(FLOW)/check/turned.log
+	@tail -1 $(FLOW)/check/turned.log
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
+picture: $(FLOW)/detail_place/detail_place.odb
+	FLOW_BUILD=$(FLOW) $(call picture,flow/picture.tcl,$(FLOW)/logs/picture.log)
+	@echo "wrote $(FLOW)/detail_place/batten_sqm.png"
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Each check runs even when an earlier one fails; the last line counts them
+CI_CHECKS := bench timing eqcheck early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$check FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,130 @@
+# ============================================================================
+# settings.tcl   Layout flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set design_top   batten_sqm
+set build_dir    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_cells {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set macro_corner slow_1p08V_125C
+
+set constraints {
+    constraints/clocks_func.sdc
+    constraints/ports.sdc
+}
+
+set dont_use_cells {
+    sg13g2_lgcp_1
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+    sg13g2_antennanp
+    sg13g2_ebufn_*
+    sg13g2_einvn_*
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization 0.53
+set die_aspect       1.4
+set core_margin      20.0
+set site_name        CoreSite
+
+# Routing tracks follow the cell grid: 0.48 um across and 0.42 um along rows
+set track_pitch_x    0.48
+set track_pitch_y    0.42
+
+# Macro keep-out on every side, and the west column of the front end
+set macro_halo       20.0
+set west_column      240.0
+set band_gap         10.0
+
+# Macro rows: instance, row, orientation, and how its x is found (the west
+# column, flush east, after a neighbour with two halos between, or in line
+# with a macro of another row)
+set macro_plan {
+    u_fft_ram1     north R0 west  -
+    u_welch_ram    north R0 east  -
+    u_fft_ram0     upper MX west  -
+    u_snapshot_ram upper MX align u_welch_ram
+    u_fold_ram0    lower R0 west  -
+    u_fold_ram1    lower R0 after u_fold_ram0
+    u_eye_ram0     south MX west  -
+    u_eye_ram1     south MX after u_eye_ram0
+}
+
+# Pins by edge, with the packet port under the gap in the north row
+set west_pins  {core_clk core_rst_n smp_valid smp_i0* smp_q0* smp_i1* smp_q1*}
+set north_pins {fabric_clk fabric_rst_n s_axis_* m_axis_*}
+set east_pins  {test_mode scan_en scan_in* scan_out*}
+set north_gap  {u_fft_ram1 u_welch_ram}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width      0.44
+set strap_layer     TopMetal1
+set strap_width     2.2
+set strap_pitch     75.6
+set strap_offset    13.6
+
+# Level straps over the SRAMs cross their upright Metal4 supply pins
+set macro_layer     Metal5
+set macro_width     2.0
+set macro_pitch     20.0
+set macro_offset    10.0
+set macro_grid_halo 1.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers    Metal2-Metal5
+set clock_layers     Metal2-Metal5
+set top_signal_layer Metal5
+set place_density    0.60
+set layer_adjustment 0.30
+set port_buffer      sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains     8
+set scan_enable     scan_en
+set scan_in_port    scan_in
+set scan_out_port   scan_out
+set scan_stripe     20.0
+set lockup_cell     sg13g2_dllrq_1
+set tie_high_cell   sg13g2_tiehi
+set clock_gate_cell sg13g2_slgcp_1
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# Modules whose first register stage must never end a chain
+set synchronizer_modules {
+    sqm_sync       stage[0]
+    sqm_reset_sync first
+}

@@ -1,0 +1,375 @@
+# ============================================================================
+# check_floorplan.tcl   Floorplan and scan targets held on a layout
+# ============================================================================
+
+source flow/settings.tcl
+source flow/netlist.tcl
+
+set stage $::env(CHECK_STAGE)
+set def   $::env(CHECK_DEF)
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach macro $macro_cells {
+    read_lef $sram_dir/lef/$macro.lef
+}
+read_def $def
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [[$db getTech] getDbUnitsPerMicron]
+
+set passed 0
+set failed 0
+proc verdict {item ok detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "check_floorplan: PASS $item ($detail)"
+    } else {
+        incr failed
+        puts "check_floorplan: FAIL $item ($detail)"
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set die_w  [um [$die dx]]
+set die_h  [um [$die dy]]
+set core_llx [um [$core xMin]]
+set core_lly [um [$core yMin]]
+set core_urx [um [$core xMax]]
+set core_ury [um [$core yMax]]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set aspect [expr {$die_w / $die_h}]
+verdict die_aspect [expr {abs($aspect - $die_aspect) <= 0.01}] [format "%.4f against %.2f" $aspect $die_aspect]
+
+set margins [list $core_llx $core_lly [expr {$die_w - $core_urx}] [expr {$die_h - $core_ury}]]
+set least [tcl::mathfunc::min {*}$margins]
+set most  [tcl::mathfunc::max {*}$margins]
+verdict core_margin [expr {$least >= $core_margin - 1e-6 && $most < $core_margin + 4.0}] \
+    [format "%.2f to %.2f um against %.1f" $least $most $core_margin]
+
+if {$stage eq "floorplan"} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set utilization [expr {$area / (($core_urx - $core_llx) * ($core_ury - $core_lly))}]
+    verdict utilization [expr {abs($utilization - $core_utilization) <= 0.005}] \
+        [format "%.2f%% against %.0f%%" [expr {100.0 * $utilization}] [expr {100.0 * $core_utilization}]]
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set halo [expr {round($macro_halo * $dbu)}]
+set boxes {}
+foreach {name row orient rule neighbour} $macro_plan {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string first "$name." [$inst getName]] == 0} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        verdict macro/$name 0 "[llength $found] macros found"
+        continue
+    }
+    set inst [lindex $found 0]
+    set box [$inst getBBox]
+    lappend boxes $name $box
+
+    verdict orientation/$name [expr {[$inst getOrient] eq $orient}] "[$inst getOrient] against $orient"
+    verdict fixed/$name [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
+
+    set inst_halo [$inst getHalo]
+    if {$inst_halo eq "NULL"} {
+        verdict halo/$name 0 "no halo"
+    } else {
+        set sides [list [$inst_halo xMin] [$inst_halo yMin] [$inst_halo xMax] [$inst_halo yMax]]
+        verdict halo/$name [expr {[tcl::mathfunc::min {*}$sides] >= $halo}] "[lmap side $sides {um $side}] um"
+    }
+
+    set inside [expr {[um [$box xMin]] - $macro_halo >= $core_llx - 1e-6 && [um [$box yMin]] - $macro_halo >= $core_lly - 1e-6 &&
+                      [um [$box xMax]] + $macro_halo <= $core_urx + 1e-6 && [um [$box yMax]] + $macro_halo <= $core_ury + 1e-6}]
+    verdict inside_core/$name $inside [format "(%.2f %.2f) (%.2f %.2f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+
+    # The pin edge of an SRAM is its bottom in R0 and its top in MX
+    set pin_edge [expr {$orient eq "R0" ? "south" : "north"}]
+    set pins_ok 1
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set iterm [$inst findITerm [$mterm getName]]
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+            continue
+        }
+        set distance [expr {$pin_edge eq "south" ? $y - [$box yMin] : [$box yMax] - $y}]
+        if {$distance > 2 * $dbu} {
+            set pins_ok 0
+        }
+    }
+    verdict pins_face/$name $pins_ok "signal pins on the $pin_edge edge"
+}
+
+# Macros never overlap, and only the back-to-back halves of the middle band
+# come closer than two halos
+set spacing_ok 1
+set close {}
+foreach {name box} $boxes {
+    foreach {other other_box} $boxes {
+        if {$name >= $other} {
+            continue
+        }
+        set gap_x [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+        set gap_y [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+        if {max($gap_x, $gap_y) < round($band_gap * $dbu)} {
+            set spacing_ok 0
+            lappend close "$name/$other"
+        }
+    }
+}
+verdict macro_spacing $spacing_ok [expr {$spacing_ok ? "at least $band_gap um between macros" : $close}]
+
+# No standard cell inside a macro's halo
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set cell [$inst getBBox]
+    foreach {name box} $boxes {
+        if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
+            [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+            incr intruders
+            break
+        }
+    }
+}
+verdict halo_clear [expr {$intruders == 0}] "$intruders cells inside halos"
+
+set blocked 0
+foreach blockage [$block getBlockages] {
+    incr blocked
+}
+verdict band_blockage [expr {$blocked >= [llength [lsearch -all -index 1 [lmap {n r o x y} $macro_plan {list $n $r}] upper]]}] "$blocked placement blockages"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc edge_of {bterm} {
+    global die_w die_h dbu
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set layer [[$box getTechLayer] getName]
+            if {$x < 1.0} { return [list west $x $y $layer] }
+            if {$x > $die_w - 1.0} { return [list east $x $y $layer] }
+            if {$y < 1.0} { return [list south $x $y $layer] }
+            if {$y > $die_h - 1.0} { return [list north $x $y $layer] }
+            return [list inside $x $y $layer]
+        }
+    }
+    return [list none 0 0 ""]
+}
+
+foreach {side patterns} [list west $west_pins north $north_pins east $east_pins] {
+    set wrong {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set match 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set match 1
+            }
+        }
+        if {!$match || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        incr count
+        lassign [edge_of $bterm] edge x y layer
+        if {$edge ne $side} {
+            lappend wrong "$name $edge"
+        }
+    }
+    verdict pins/$side [expr {$count > 0 && [llength $wrong] == 0}] "$count pins, [llength $wrong] elsewhere [lrange $wrong 0 3]"
+}
+
+# The packet port lies under the gap in the north row
+lassign $north_gap gap_west gap_east
+set gap_begin [um [[dict get $boxes $gap_west] xMax]]
+set gap_end   [um [[dict get $boxes $gap_east] xMin]]
+set outside 0
+foreach bterm [$block getBTerms] {
+    lassign [edge_of $bterm] edge x y layer
+    if {$edge eq "north" && ($x < $gap_begin || $x > $gap_end)} {
+        incr outside
+    }
+}
+verdict pins/north_gap [expr {$outside == 0}] [format "%d pins outside %.1f to %.1f um" $outside $gap_begin $gap_end]
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set top_level [[[$db getTech] findLayer $top_signal_layer] getRoutingLevel]
+verdict signal_layers [expr {[lindex [split $signal_layers -] end] eq $top_signal_layer}] "$signal_layers, top $top_signal_layer"
+
+set high 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                incr high
+            }
+        }
+    }
+}
+verdict signal_pin_layers [expr {$high == 0}] "$high signal pin shapes above $top_signal_layer"
+
+set supply_layers {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni $supply_layers} {
+                lappend supply_layers [$layer getName]
+            }
+        }
+    }
+}
+if {$stage eq "placed"} {
+    verdict supply_layers [expr {"TopMetal2" ni $supply_layers && $strap_layer in $supply_layers}] "[lsort $supply_layers]"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+if {$stage eq "placed"} {
+    foreach {plain twin} $scan_twins {
+        lappend scan_masters $twin
+    }
+    set first_stages [synchronizer_first_stages $build_dir/synth/sources.f $design_top $synchronizer_modules]
+
+    set all_flops 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $scan_masters} {
+            incr all_flops
+        }
+    }
+
+    set lengths {}
+    set visited 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set bterm [$block findBTerm "$scan_in_port\[$chain\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            verdict chain/$chain 0 "no $scan_in_port\[$chain\]"
+            continue
+        }
+        set net [$bterm getNet]
+        set length 0
+        set ends ""
+        set domain ""
+        set crossings 0
+        set latches 0
+        set last ""
+        for {set step 0} {$step < 100000} {incr step} {
+            # The next element is the scan input or lockup latch that this
+            # net reaches, through any buffers that repair put in the way
+            set next "NULL"
+            set reached_out 0
+            set queue [list $net]
+            while {[llength $queue] && $next eq "NULL" && !$reached_out} {
+                set queue [lassign $queue here]
+                foreach bterm [$here getBTerms] {
+                    if {[$bterm getName] eq "$scan_out_port\[$chain\]"} {
+                        set reached_out 1
+                    }
+                }
+                foreach iterm [$here getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set master [[$iterm getInst] getMaster]
+                    set pin [[$iterm getMTerm] getName]
+                    if {([$master getName] in $scan_masters && $pin eq "SCD") ||
+                        ([$master getName] eq $lockup_cell && $pin eq "D")} {
+                        set next $iterm
+                        break
+                    }
+                    set out [[$iterm getInst] findITerm X]
+                    if {$pin eq "A" && $out ne "NULL" && [llength [[$iterm getInst] getITerms]] <= 4 && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+            if {$reached_out} {
+                set ends "$scan_out_port\[$chain\]"
+                break
+            }
+            if {$next eq "NULL"} {
+                break
+            }
+            set inst [$next getInst]
+            set master [[$inst getMaster] getName]
+            if {$master in $scan_masters} {
+                incr length
+                set here [clock_port [[$inst findITerm CLK] getNet]]
+                if {$domain ne "" && $here ne $domain} {
+                    incr crossings
+                }
+                set domain $here
+                set last $inst
+                set net [[$inst findITerm Q] getNet]
+            } elseif {$master eq $lockup_cell} {
+                incr latches
+                set net [[$inst findITerm Q] getNet]
+            }
+            if {$net eq "NULL"} {
+                break
+            }
+        }
+        incr visited $length
+        lappend lengths $length
+        verdict chain/$chain [expr {$ends ne "" && $crossings == $latches}] \
+            "$length flops to [expr {$ends eq "" ? "no scan output" : $ends}], $crossings domain crossings, $latches lockup latches"
+        if {$last ne ""} {
+            verdict chain_end/$chain [expr {![is_first_stage $first_stages [$last getName]]}] [plain_name [$last getName]]
+        }
+    }
+    if {[llength $lengths]} {
+        set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+        verdict chain_balance [expr {$spread <= 1}] "lengths $lengths"
+    }
+    verdict chain_count [expr {[llength $lengths] == $scan_chains && $visited == $all_flops}] \
+        "$scan_chains chains hold $visited of $all_flops flip-flops"
+}
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed > 0} {
+    exit 1
+}
