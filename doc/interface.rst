@@ -369,7 +369,9 @@ last memory read has completed.
 Memory numbers 5 to 15 are refused with ``BAD_ADDRESS``. A ``LOAD`` whose
 word index is beyond the memory's word count is refused with
 ``BAD_ADDRESS``. ``LOAD`` of a Welch high word writes only bits 7:0.
-The snapshot memory holds the last snapshot taken.
+The snapshot memory holds the words last captured. A capture that the end
+of accumulation cuts short has already overwritten the first words of the
+previous snapshot, so the memory then holds a mixed snapshot.
 
 10. Requests that meet
 ======================

@@ -375,6 +375,16 @@ def run_epoch(pairs, start_index, cfg, initial=None, stop_after_periods=None,
                 else:
                     welch[k] = total
 
+    # A capture cut by the end of accumulation has already overwritten the
+    # first words of the memory, so the memory holds a mixed snapshot.
+    if accum_start is not None:
+        start = accum_start + len(snapshot_starts) * period_cycles
+        if start <= last_lane0:
+            if snapshot is None:
+                snapshot = [0] * SNAPSHOT_CYCLES
+            for offset, pair in enumerate(pairs[start:last_lane0 + 1]):
+                snapshot[offset] = pack_snapshot_word(pair)
+
     fold_words = []
     for b in range(1024):
         fold_words.append(fold_i[b] & MASK32)
