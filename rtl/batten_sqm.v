@@ -149,6 +149,7 @@ module batten_sqm #(
         .core_rst_n         (core_reset_n),
         .fabric_clk         (fabric_clk),
         .fabric_rst_n       (fabric_reset_n),
+        .scan_en            (scan_en),
         .s_axis_tdata       (s_axis_tdata),
         .s_axis_tvalid      (s_axis_tvalid),
         .s_axis_tlast       (s_axis_tlast),

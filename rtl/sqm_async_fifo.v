@@ -5,6 +5,7 @@
 module sqm_async_fifo (
     input  wire        write_clk,
     input  wire        write_rst_n,
+    input  wire        scan_en,
     input  wire        write_hold,
     input  wire        write_enable,
     input  wire [32:0] write_data,
@@ -26,7 +27,7 @@ module sqm_async_fifo (
     reg  [4:0]  write_gray;
     reg  [4:0]  read_binary;
     reg  [4:0]  read_gray;
-    reg  [32:0] storage [0:15];
+    wire [32:0] storage [0:15];
 
     wire [4:0]  read_gray_synced;
     wire [4:0]  read_binary_synced;
@@ -75,9 +76,27 @@ module sqm_async_fifo (
         end
     end
 
-    always @(posedge write_clk)
-        if (write_accept)
-            storage[write_binary[3:0]] <= write_data;
+    // Each word has its own gate, because the storage would otherwise be
+    // clocked every idle cycle, which costs most of the block's idle power.
+    genvar word;
+    generate
+        for (word = 0; word < 16; word = word + 1) begin : g_word
+            wire       word_clk;
+            reg [32:0] word_data;
+
+            sqm_clock_gate u_gate (
+                .clk       (write_clk),
+                .enable    (write_accept & (write_binary[3:0] == word)),
+                .scan_en   (scan_en),
+                .gated_clk (word_clk)
+            );
+
+            always @(posedge word_clk)
+                word_data <= write_data;
+
+            assign storage[word] = word_data;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Read side

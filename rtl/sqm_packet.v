@@ -7,6 +7,7 @@ module sqm_packet (
     input  wire        core_rst_n,
     input  wire        fabric_clk,
     input  wire        fabric_rst_n,
+    input  wire        scan_en,
 
     input  wire [31:0] s_axis_tdata,
     input  wire        s_axis_tvalid,
@@ -102,6 +103,7 @@ module sqm_packet (
     sqm_async_fifo u_command_fifo (
         .write_clk    (fabric_clk),
         .write_rst_n  (fabric_rst_n),
+        .scan_en      (scan_en),
         .write_hold   (core_in_reset),
         .write_enable (command_write),
         .write_data   (command_write_data),
@@ -129,6 +131,7 @@ module sqm_packet (
     sqm_async_fifo u_response_fifo (
         .write_clk    (core_clk),
         .write_rst_n  (core_rst_n),
+        .scan_en      (scan_en),
         .write_hold   (fabric_in_reset),
         .write_enable (response_write),
         .write_data   (response_write_data),
@@ -209,6 +212,7 @@ module sqm_packet (
     sqm_register_file u_registers (
         .clk               (core_clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .write             (register_write),
         .address           (register_address),
         .write_data        (register_write_data),

@@ -5,6 +5,7 @@
 module sqm_register_file (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        write,
     input  wire [3:0]  address,
@@ -54,7 +55,19 @@ module sqm_register_file (
     reg [31:0] code_rate_low;
     reg [3:0]  code_rate_high;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The registers change only on host writes. The gate also opens in
+    // reset, so that a simulator that sees no reset edge at time zero still
+    // loads the reset values.
+    wire write_clk;
+
+    sqm_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             carr_freq      <= 32'd0;
             carr_phase     <= 32'd0;
