@@ -89,7 +89,7 @@ module sqm_tb;
     localparam integer P_EXP_START       = 14;
     localparam integer P_EXP_PERIODS     = 15;
     localparam integer P_EXP_FRAMES      = 16;
-    localparam integer P_SNAPSHOT_VALID  = 17;
+    localparam integer P_SNAPSHOT_WORDS  = 17;
     localparam integer P_ACCUM_START     = 18;
     localparam integer P_ACCUM_END       = 19;
     localparam integer P_CHANGE_RATE_LO  = 20;
@@ -98,6 +98,7 @@ module sqm_tb;
     localparam integer P_EVENT_COUNT     = 23;
     localparam integer P_EVENTS          = 24;
     localparam integer P_PRESET_COUNT    = 40;
+    localparam integer P_PATTERN         = 41;
     localparam integer D_FOLD            = 64;
     localparam integer D_EYE0            = 2112;
     localparam integer D_EYE1            = 2624;
@@ -112,6 +113,7 @@ module sqm_tb;
     localparam integer STREAM_NOISE      = 0;
     localparam integer STREAM_TONE       = 1;
     localparam integer STREAM_CONSTANT   = 2;
+    localparam integer STREAM_PATTERN    = 3;
     localparam integer STREAM_CYCLES     = 8192;
 
     localparam [31:0] NEVER = 32'hFFFF_FFFF;
@@ -259,6 +261,7 @@ module sqm_tb;
     reg         streaming      = 1'b0;
     integer     stream_select  = STREAM_NOISE;
     reg  [31:0] stream_value   = 32'd0;
+    reg  [31:0] pattern_words [0:2];
     integer     valid_gap      = 0;
     integer     settle         = 0;
     reg  [31:0] sample_random  = 32'h1234_5678;
@@ -279,6 +282,7 @@ module sqm_tb;
                 case (stream_select)
                     STREAM_NOISE: sample_word = stream_noise[sent_count[12:0]];
                     STREAM_TONE:  sample_word = stream_tone[sent_count[12:0]];
+                    STREAM_PATTERN: sample_word = pattern_words[sent_count % 3];
                     default:      sample_word = stream_value;
                 endcase
                 smp_valid  <= 1'b1;
@@ -461,7 +465,9 @@ module sqm_tb;
     endtask
 
     // Source 0 compares with the case file, 1 with the saved image and 2
-    // with zeros.
+    // with zeros. Source 3 only stores the words in the saved image. A
+    // snapshot that an epoch cut short is compared only over the words that
+    // the epoch wrote, because the rest keep what the memory held.
     task automatic serve_dump(input [3:0] memory, input integer source);
         integer    count;
         integer    offset;
@@ -490,8 +496,14 @@ module sqm_tb;
             case (source)
                 0:       expected = case_words[offset + index];
                 1:       expected = prior_words[offset + index];
+                3: begin
+                    prior_words[offset + index] = word;
+                    expected = word;
+                end
                 default: expected = 32'd0;
             endcase
+            if (source == 0 && memory == MEM_SNAPSHOT && index >= case_words[P_SNAPSHOT_WORDS])
+                expected = word;
             if (word !== expected) begin
                 if (mismatches == 0) begin
                     first_index    = index;
@@ -506,7 +518,7 @@ module sqm_tb;
             fail($sformatf("DUMP %s: %0d of %0d words differ, first word %0d reads %h, expected %h",
                            memory_name(memory), mismatches, count, first_index,
                            first_got, first_expected));
-        else
+        else if (source != 3)
             $display("  %s: %0d words match", memory_name(memory), count);
     endtask
 
@@ -796,6 +808,9 @@ module sqm_tb;
         reg_write(REG_START_COUNT,  case_words[P_START_COUNT],  ST_OK);
         stream_select = case_words[P_STREAM];
         stream_value  = case_words[P_CONSTANT];
+        pattern_words[0] = case_words[P_PATTERN];
+        pattern_words[1] = case_words[P_PATTERN + 1];
+        pattern_words[2] = case_words[P_PATTERN + 2];
         valid_gap     = case_words[P_GAP];
     endtask
 
@@ -948,6 +963,17 @@ module sqm_tb;
                  case_words[P_EXP_PERIODS], case_words[P_EXP_FRAMES]);
     endtask
 
+    // A cut capture leaves the rest of the snapshot memory as it was, which
+    // is unknown until some epoch has written every word, so its dump is
+    // checked only after that.
+    bit snapshot_written = 1'b0;
+
+    function automatic bit snapshot_checked();
+        if (case_words[P_SNAPSHOT_WORDS] == 512)
+            snapshot_written = 1'b1;
+        return case_words[P_SNAPSHOT_WORDS] != 0 && snapshot_written;
+    endfunction
+
     task automatic run_case(input string name, input integer limit_polls);
         load_case(name, 0);
         $display("epoch %s: start %0d, %0d periods, %0d frames expected", name,
@@ -959,7 +985,7 @@ module sqm_tb;
         run_events();
         wait_epoch_end(limit_polls);
         check_epoch_registers();
-        dump_results(0, case_words[P_SNAPSHOT_VALID] != 0);
+        dump_results(0, snapshot_checked());
     endtask
 
     // ========================================================================
@@ -990,7 +1016,11 @@ module sqm_tb;
         pause_at  = case_words[P_START_COUNT];
         streaming = 1'b1;
         rx_ready_rate = 900;
+        next_start("eye_pattern", final_pause);
         run_case("same_counter", 20000);
+
+        final_pause = NEVER;
+        run_case("eye_pattern", 20000);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1089,6 +1119,129 @@ module sqm_tb;
         if (status !== FLAG_INCOMPLETE)
             fail($sformatf("STOP while armed: STATUS %h", status));
         reg_expect(REG_EPOCH_PERIODS, 32'd0, "EPOCH_PERIODS after STOP while armed");
+
+        run_cut_visits();
+    endtask
+
+    // Epochs started with KEEP on one constant pair and ended at once by
+    // two STOPs while the samples stream. Wherever each cut falls, every
+    // fold bin holds the wiped-off sample times its sample count, and the
+    // eye counts give the total count. Each epoch fills the bins from bin 0
+    // up to its cut, so bins of equal visit length never count more than
+    // the bin before them.
+    localparam integer CUT_EPOCHS = 24;
+
+    task automatic run_cut_visits();
+        integer           epoch;
+        integer           index;
+        integer           bad_bins;
+        integer           level_word;
+        reg signed [31:0] wiped_i;
+        reg signed [31:0] wiped_q;
+        reg signed [31:0] bin_i;
+        reg signed [31:0] bin_q;
+        reg signed [63:0] sum_i;
+        reg signed [63:0] sum_q;
+        reg        [63:0] samples;
+        reg        [31:0] status;
+        reg        [47:0] phase;
+        integer           visit [0:1023];
+        integer           count [0:1023];
+        integer           sample;
+        bit               accumulating;
+
+        $display("fold visits cut by STOP while streaming");
+        pause_at      = NEVER;
+        valid_gap     = 0;
+        stream_select = STREAM_CONSTANT;
+        stream_value  = 32'hE232_E232;
+        wiped_i = (32'sd50 * 32'sd511 + 32'sd32) >>> 6;
+        wiped_q = (-32'sd30 * 32'sd511 + 32'sd32) >>> 6;
+        level_word = ((wiped_i + 2048) >>> 7) * 16;
+
+        reg_write(REG_CARR_FREQ,    32'd0,         ST_OK);
+        reg_write(REG_CARR_PHASE,   32'd0,         ST_OK);
+        reg_write(REG_CODE_RATE_LO, 32'hFFF0_0000, ST_OK);
+        reg_write(REG_CODE_RATE_HI, 32'h0000_000F, ST_OK);
+        reg_write(REG_CODE_LEN,     32'd1023,      ST_OK);
+        reg_write(REG_CODE_PHASE,   {10'd1022, 22'h3F_FFFF}, ST_OK);
+        reg_write(REG_PERIODS,      32'd2048,      ST_OK);
+        clear_memories();
+
+        for (epoch = 0; epoch < CUT_EPOCHS; epoch = epoch + 1) begin
+            start_command(2'b10, ST_OK);
+            wait_state(STATE_ACCUMULATING, 400, "epoch to be cut");
+            wait_core(epoch);
+            stop_command(ST_OK);
+            stop_command(ST_OK);
+            wait_state(STATE_IDLE, 400, "epoch cut by STOP");
+            read_status(status);
+            if (status !== (FLAG_INCOMPLETE | FLAG_STOP_PENDING))
+                fail($sformatf("cut epoch %0d: STATUS %h", epoch, status));
+        end
+
+        dump_check(MEM_FOLD, 3);
+        dump_check(MEM_EYE0, 3);
+        dump_check(MEM_EYE1, 3);
+
+        samples = 64'd0;
+        for (index = 0; index < 512; index = index + 1) begin
+            samples = samples + prior_words[D_EYE0 + index] + prior_words[D_EYE1 + index];
+            if (index / 16 != level_word / 16
+                && (prior_words[D_EYE0 + index] != 0 || prior_words[D_EYE1 + index] != 0))
+                fail($sformatf("cut epochs: eye word %0d counts a level never sent", index));
+        end
+        // Samples of each bin in one period, from the code NCO
+        for (index = 0; index < 1024; index = index + 1)
+            visit[index] = 0;
+        phase        = {10'd1022, 22'h3F_FFFF, 16'd0};
+        accumulating = 1'b0;
+        for (sample = 0; sample < 5000; sample = sample + 1) begin
+            if (accumulating)
+                visit[phase[47:38]] = visit[phase[47:38]] + 1;
+            phase = phase + 48'h0F_FFF0_0000;
+            if (phase[47:38] == 10'd1023) begin
+                phase[47:38] = 10'd0;
+                if (accumulating)
+                    break;
+                accumulating = 1'b1;
+            end
+        end
+
+        sum_i    = 64'sd0;
+        sum_q    = 64'sd0;
+        bad_bins = 0;
+        for (index = 0; index < 1024; index = index + 1) begin
+            bin_i = prior_words[D_FOLD + 2*index];
+            bin_q = prior_words[D_FOLD + 2*index + 1];
+            sum_i = sum_i + bin_i;
+            sum_q = sum_q + bin_q;
+            if (bin_i % wiped_i != 0 || bin_i / wiped_i != bin_q / wiped_q
+                || bin_q % wiped_q != 0) begin
+                if (bad_bins == 0)
+                    fail($sformatf("cut epochs: fold bin %0d holds %0d, %0d, not a whole count of %0d, %0d",
+                                   index, bin_i, bin_q, wiped_i, wiped_q));
+                bad_bins = bad_bins + 1;
+            end
+            count[index] = bin_i / wiped_i;
+        end
+        for (index = 0; index < 1024; index = index + 1) begin
+            if (count[index] < 0 || count[index] > visit[index] * CUT_EPOCHS
+                || (index > 0 && visit[index] == visit[index - 1] && count[index] > count[index - 1])) begin
+                if (bad_bins == 0)
+                    fail($sformatf("cut epochs: fold bin %0d counts %0d samples after bin %0d with %0d",
+                                   index, count[index], index - 1,
+                                   index > 0 ? count[index - 1] : 0));
+                bad_bins = bad_bins + 1;
+            end
+        end
+        if (samples == 0)
+            fail("cut epochs accumulated nothing");
+        if (sum_i != wiped_i * $signed(samples) || sum_q != wiped_q * $signed(samples))
+            fail($sformatf("cut epochs: fold sums %0d, %0d for %0d samples of %0d, %0d",
+                           sum_i, sum_q, samples, wiped_i, wiped_q));
+        $display("  %0d epochs, %0d samples, fold sums %0d and %0d", CUT_EPOCHS, samples,
+                 sum_i, sum_q);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1336,7 +1489,19 @@ module sqm_tb;
                                           input string what);
         reg [31:0] value;
         bit        last;
+        integer    closed;
         pulse_fabric_reset();
+
+        // The fabric's own synchronizer takes two edges, and the port then
+        // stays closed for two or three more.
+        closed = 0;
+        do begin
+            @(posedge fabric_clk);
+            #0.5;
+            closed = closed + 1;
+        end while (s_axis_tready !== 1'b1 && closed < 40);
+        if (closed < 4 || closed > 5)
+            fail($sformatf("%s: s_axis_tready rose at edge %0d after the fabric reset", what, closed));
         rx_queue.delete();
         tx_no_gap = 1'b1;
         push_beat({OP_REG_READ, 8'h00, address}, 1'b1);
@@ -1418,7 +1583,7 @@ module sqm_tb;
         reg_expect(REG_CODE_PHASE,   case_words[P_CODE_PHASE],   "CODE_PHASE");
         reg_expect(REG_PERIODS,      case_words[P_PERIODS],      "PERIODS");
         reg_expect(REG_START_COUNT,  case_words[P_START_COUNT],  "START_COUNT");
-        dump_results(0, case_words[P_SNAPSHOT_VALID] != 0);
+        dump_results(0, snapshot_checked());
     endtask
 
     // ------------------------------------------------------------------------
@@ -1613,7 +1778,7 @@ module sqm_tb;
         run_events();
         wait_epoch_end(5000);
         check_epoch_registers();
-        dump_results(0, case_words[P_SNAPSHOT_VALID] != 0);
+        dump_results(0, snapshot_checked());
     endtask
 
     // ------------------------------------------------------------------------
@@ -1930,6 +2095,35 @@ module sqm_tb;
         dump_check(MEM_EYE1, 1);
         dump_check(MEM_SNAPSHOT, 1);
         dump_check(MEM_WELCH, 1);
+
+        $display("writes queued behind a DUMP");
+        tx_gap        = 0;
+        rx_ready_rate = 1024;
+        push_beat({OP_DUMP, 20'd0, MEM_EYE1}, 1'b1);
+        push_beat({OP_REG_WRITE, 8'h00, REG_CARR_FREQ}, 1'b0);
+        push_beat(32'h0123_4567, 1'b1);
+        push_beat({OP_REG_WRITE, 8'h00, REG_CODE_LEN}, 1'b0);
+        push_beat(32'd100, 1'b1);
+        push_beat({OP_LOAD, 8'h00, 12'd2, MEM_EYE1}, 1'b0);
+        push_beat(32'h0BAD_CAFE, 1'b1);
+        push_beat({OP_REG_WRITE, 8'h00, REG_PERIODS}, 1'b0);
+        push_beat(32'd9, 1'b1);
+        push_beat({OP_REG_READ, 8'h00, REG_CARR_FREQ}, 1'b1);
+        expect_beat(response_header(OP_DUMP, ST_OK, 16'd512), 1'b0, "queued DUMP header");
+        for (index = 0; index < 512; index = index + 1)
+            expect_beat(prior_words[D_EYE1 + index], 1'b0, "queued DUMP word");
+        expect_beat(TRAILER_OK, 1'b1, "queued DUMP trailer");
+        expect_beat(response_header(OP_REG_WRITE, ST_OK, REG_CARR_FREQ), 1'b1, "write behind DUMP");
+        expect_beat(response_header(OP_REG_WRITE, ST_OK, REG_CODE_LEN), 1'b1, "second write behind DUMP");
+        expect_beat(response_header(OP_LOAD, ST_OK, 16'h0000), 1'b1, "LOAD behind DUMP");
+        expect_beat(response_header(OP_REG_WRITE, ST_OK, REG_PERIODS), 1'b1, "write behind LOAD");
+        expect_beat(response_header(OP_REG_READ, ST_OK, REG_CARR_FREQ), 1'b0, "read behind writes");
+        expect_beat(32'h0123_4567, 1'b0, "CARR_FREQ written behind DUMP");
+        expect_beat(TRAILER_OK, 1'b1, "read behind writes, trailer");
+        reg_expect(REG_CODE_LEN, 32'd100, "CODE_LEN written behind DUMP");
+        reg_expect(REG_PERIODS,  32'd9,   "PERIODS written behind LOAD");
+        prior_words[D_EYE1 + 2] = 32'h0BAD_CAFE;
+        dump_check(MEM_EYE1, 1);
     endtask
 
     // ------------------------------------------------------------------------

@@ -38,7 +38,7 @@ P_EXP_STATUS = 13
 P_EXP_START = 14
 P_EXP_PERIODS = 15
 P_EXP_FRAMES = 16
-P_SNAPSHOT_VALID = 17
+P_SNAPSHOT_WORDS = 17
 P_ACCUM_START = 18
 P_ACCUM_END = 19
 P_CHANGE_RATE_LO = 20
@@ -47,6 +47,7 @@ P_CHANGE_FREQ = 22
 P_EVENT_COUNT = 23
 P_EVENTS = 24
 P_PRESET_COUNT = 40
+P_PATTERN = 41
 
 D_FOLD = 64
 D_EYE0 = 2112
@@ -63,6 +64,7 @@ EVENT_STOP_NOW = 3
 STREAM_NOISE = 0
 STREAM_TONE = 1
 STREAM_CONSTANT = 2
+STREAM_PATTERN = 3
 STREAM_CYCLES = 8192
 
 MASK32 = (1 << 32) - 1
@@ -125,7 +127,7 @@ def pack_stream(samples):
 
 
 class Stream:
-    """Pairs of every valid cycle since core reset, repeating every 8192."""
+    """Pairs of every valid cycle since core reset, repeating with the word list."""
 
     def __init__(self, words):
         self.pairs = [model.unpack_snapshot_word(word) for word in words]
@@ -134,14 +136,35 @@ class Stream:
         return 1 << 32
 
     def __getitem__(self, key):
+        period = len(self.pairs)
         if isinstance(key, slice):
-            return [self.pairs[k % STREAM_CYCLES] for k in range(*key.indices(len(self)))]
-        return self.pairs[key % STREAM_CYCLES]
+            return [self.pairs[k % period] for k in range(*key.indices(len(self)))]
+        return self.pairs[key % period]
 
 
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
+
+def run_epoch(stream, start, cfg, initial=None, **options):
+    """The model's epoch, with the count of snapshot words that it wrote.
+
+    Words that the epoch did not write keep whatever the memory held, so
+    the model is run from two opposite snapshot images and the words on
+    which both agree are counted.
+    """
+    results = []
+    for fill in (0, MASK32):
+        image = dict(initial or {})
+        image["snapshot"] = [fill] * 512
+        results.append(model.run_epoch(stream, start, cfg, initial=image, **options))
+    result = model.run_epoch(stream, start, cfg, initial=initial, **options)
+    captured = 0
+    while captured < 512 and results[0]["snapshot"][captured] == results[1]["snapshot"][captured]:
+        captured += 1
+    result["captured"] = captured
+    return result
+
 
 def code_wraps(cfg, start, count):
     """Valid indexes of the cycles that hold the first count code wraps."""
@@ -180,7 +203,7 @@ def write_words(path, words, comments):
 
 
 def write_case(name, description, cfg, stream_id, start, result, events=(),
-               change=None, presets=(), gap=0, constant=0):
+               change=None, presets=(), gap=0, constant=0, pattern=()):
     words = [0] * D_PRESETS
     words[P_MAGIC] = CASE_MAGIC
     words[P_CARR_FREQ] = cfg.carr_freq
@@ -200,7 +223,7 @@ def write_case(name, description, cfg, stream_id, start, result, events=(),
     words[P_EXP_START] = result["epoch_start"]
     words[P_EXP_PERIODS] = result["epoch_periods"]
     words[P_EXP_FRAMES] = result["epoch_frames"]
-    words[P_SNAPSHOT_VALID] = int(result["snapshot"] is not None)
+    words[P_SNAPSHOT_WORDS] = result["captured"]
     words[P_ACCUM_START] = result["accum_start_index"] or 0
     words[P_ACCUM_END] = result["accum_end_index"] or 0
     if change is not None:
@@ -214,12 +237,15 @@ def write_case(name, description, cfg, stream_id, start, result, events=(),
         words[P_EVENTS + 2 * n] = index
         words[P_EVENTS + 2 * n + 1] = kind | (state << 8)
     words[P_PRESET_COUNT] = len(presets)
+    if len(pattern) not in (0, 3):
+        raise ValueError("a pattern stream repeats three words")
+    words[P_PATTERN:P_PATTERN + len(pattern)] = pattern
 
     for offset, name_ in ((D_FOLD, "fold"), (D_EYE0, "eye0"), (D_EYE1, "eye1"), (D_WELCH, "welch")):
         block = result[name_]
         words[offset:offset + len(block)] = block
-    if result["snapshot"] is not None:
-        words[D_SNAPSHOT:D_SNAPSHOT + 512] = result["snapshot"]
+    if result["captured"]:
+        words[D_SNAPSHOT:D_SNAPSHOT + result["captured"]] = result["snapshot"][:result["captured"]]
     for memory, index, value in presets:
         words += [memory, index, value]
     if len(words) > CASE_WORDS:
@@ -249,7 +275,7 @@ def workload(noise):
     start = 600
     cfg = config(carr_freq=SIGNAL_FREQ, carr_phase=0x3C00_0000, code_rate=FAST_RATE,
                  code_len=SIGNAL_CHIPS, code_phase=signal_code_phase(start), periods=240)
-    result = model.run_epoch(noise, start, cfg)
+    result = run_epoch(noise, start, cfg)
     assert result["epoch_frames"] == 9
     write_case("workload", "three snapshots of a spread signal, 240 periods of 63 chips",
                cfg, STREAM_NOISE, start, result)
@@ -265,13 +291,32 @@ def same_counter():
     cfg = config(carr_freq=0, carr_phase=0, code_rate=1 << 21, code_len=31,
                  code_phase=code_phase_register(30, 0x3FFFFF), periods=2048)
     stop = start + 4000
-    result = model.run_epoch(stream, start, cfg, stop_after_periods=1, stop_at_index=stop)
+    result = run_epoch(stream, start, cfg, stop_after_periods=1, stop_at_index=stop)
     level_word = 22 * 16
     assert result["eye0"][level_word] == 3999 and result["eye1"][level_word] == 4000
     events = [(stop, EVENT_STOP_WAIT, model.STATE_ACCUMULATING),
               (stop, EVENT_STOP_NOW, model.STATE_ACCUMULATING)]
     write_case("same_counter", "constant samples on one eye word of each lane for 4,000 cycles",
                cfg, STREAM_CONSTANT, start, result, events=events, constant=constant)
+
+
+def eye_pattern():
+    # Lane 0 steps through three levels and lane 1 through A, B, B, so every
+    # repeat of an eye word comes at a distance of two or three cycles.
+    start = 5000
+    pairs = [(100, -20, 60, 30), (-100, 40, -60, -10), (20, 5, -60, -10)]
+    pattern = [model.pack_snapshot_word(pair) for pair in pairs]
+    stream = Stream(pattern)
+    cfg = config(carr_freq=0, carr_phase=0, code_rate=1 << 21, code_len=31,
+                 code_phase=code_phase_register(30, 0x3FFFFF), periods=2048)
+    stop = start + 2000
+    result = run_epoch(stream, start, cfg, stop_after_periods=1, stop_at_index=stop)
+    for word in (22 * 16, 9 * 16, 17 * 16):
+        assert 660 <= result["eye0"][word] <= 670
+    events = [(stop, EVENT_STOP_WAIT, model.STATE_ACCUMULATING),
+              (stop, EVENT_STOP_NOW, model.STATE_ACCUMULATING)]
+    write_case("eye_pattern", "three-cycle level patterns on both eye lanes",
+               cfg, STREAM_PATTERN, start, result, events=events, pattern=pattern)
 
 
 def fold_nco(noise):
@@ -283,7 +328,7 @@ def fold_nco(noise):
     new_rate = 0xE_0F1E_2D3C
     new_freq = 0x0120_0000
     # Written during period 2, so the increments change at the wrap that ends it
-    result = model.run_epoch(noise, start, cfg, rate_changes=[(3, new_freq, new_rate)])
+    result = run_epoch(noise, start, cfg, rate_changes=[(3, new_freq, new_rate)])
     events = [(change_at, EVENT_RATE, model.STATE_ACCUMULATING)]
     write_case("fold_nco", "1,023 chips at a rate with a fraction, new rates written in period 2",
                cfg, STREAM_NOISE, start, result, events=events, change=(new_rate, new_freq),
@@ -298,7 +343,7 @@ def stop_cases(noise):
                  code_phase=code_phase_register(20, 0x155555), periods=2048)
     wraps = code_wraps(cfg, start, 4)
     stop = (wraps[2] + wraps[3]) // 2
-    result = model.run_epoch(noise, start, cfg, stop_after_periods=3)
+    result = run_epoch(noise, start, cfg, stop_after_periods=3)
     events = [(stop, EVENT_STOP_WAIT, model.STATE_ACCUMULATING)]
     write_case("stop_pending", "STOP in period 3 ends the epoch at the next wrap",
                cfg, STREAM_NOISE, start, result, events=events, gap=50)
@@ -309,7 +354,7 @@ def stop_cases(noise):
     wraps = code_wraps(cfg, start, 3)
     first_stop = wraps[1] + (wraps[2] - wraps[1]) // 3
     second_stop = wraps[1] + 2 * (wraps[2] - wraps[1]) // 3
-    result = model.run_epoch(noise, start, cfg, stop_after_periods=2, stop_at_index=second_stop)
+    result = run_epoch(noise, start, cfg, stop_after_periods=2, stop_at_index=second_stop)
     events = [(first_stop, EVENT_STOP_WAIT, model.STATE_ACCUMULATING),
               (second_stop, EVENT_STOP_NOW, model.STATE_ACCUMULATING)]
     write_case("stop_twice", "a second STOP in period 2 ends the epoch at once",
@@ -320,7 +365,7 @@ def stop_cases(noise):
                  code_phase=code_phase_register(0, 0), periods=10)
     stop = start + 200
     assert code_wraps(cfg, start, 1)[0] > stop + 100
-    result = model.run_epoch(noise, start, cfg, stop_at_index=stop)
+    result = run_epoch(noise, start, cfg, stop_at_index=stop)
     events = [(stop, EVENT_STOP_NOW, model.STATE_ALIGNING)]
     write_case("stop_aligning", "STOP before the first wrap", cfg, STREAM_NOISE, start, result,
                events=events)
@@ -329,7 +374,7 @@ def stop_cases(noise):
     cfg = config(carr_freq=SIGNAL_FREQ, carr_phase=0, code_rate=0, code_len=47,
                  code_phase=code_phase_register(46, 0x3FFFFF), periods=10)
     stop = start + 1000
-    result = model.run_epoch(noise, start, cfg, stop_at_index=stop)
+    result = run_epoch(noise, start, cfg, stop_at_index=stop)
     events = [(stop, EVENT_STOP_NOW, model.STATE_ALIGNING)]
     write_case("stop_rate_zero", "code rate 0 never wraps, so STOP ends the epoch",
                cfg, STREAM_NOISE, start, result, events=events)
@@ -339,7 +384,7 @@ def reset_fabric(noise):
     start = 400
     cfg = config(carr_freq=SIGNAL_FREQ, carr_phase=0x0F0F_0F0F, code_rate=FAST_RATE,
                  code_len=SIGNAL_CHIPS, code_phase=signal_code_phase(start), periods=40)
-    result = model.run_epoch(noise, start, cfg)
+    result = run_epoch(noise, start, cfg)
     write_case("reset_fabric", "an epoch that fabric resets must leave alone",
                cfg, STREAM_NOISE, start, result)
 
@@ -348,7 +393,7 @@ def dump_start(noise):
     start = 500
     cfg = config(carr_freq=SIGNAL_FREQ, carr_phase=0x2468_ACE0, code_rate=FAST_RATE,
                  code_len=SIGNAL_CHIPS, code_phase=signal_code_phase(start), periods=3)
-    first = model.run_epoch(noise, start, cfg)
+    first = run_epoch(noise, start, cfg)
     write_case("dump_start_first", "fold contents for the DUMP ahead of START",
                cfg, STREAM_NOISE, start, first)
     assert first["accum_end_index"] < 1400
@@ -356,7 +401,7 @@ def dump_start(noise):
     start = 1500
     cfg = config(carr_freq=SIGNAL_FREQ, carr_phase=0x1357_9BDF, code_rate=FAST_RATE,
                  code_len=SIGNAL_CHIPS, code_phase=signal_code_phase(start), periods=3)
-    second = model.run_epoch(noise, start, cfg)
+    second = run_epoch(noise, start, cfg)
     write_case("dump_start_second", "the epoch started behind the DUMP",
                cfg, STREAM_NOISE, start, second)
 
@@ -366,7 +411,7 @@ def saturation(noise):
     cfg = config(carr_freq=SIGNAL_FREQ, carr_phase=0x5555_AAAA, code_rate=FAST_RATE,
                  code_len=SIGNAL_CHIPS, code_phase=signal_code_phase(start), periods=5,
                  keep=True)
-    plain = model.run_epoch(noise, start, cfg, initial=None)
+    plain = run_epoch(noise, start, cfg, initial=None)
 
     # Presets sit half the epoch's increase below each limit, and one word of
     # each memory ends exactly on its limit without saturating.
@@ -414,7 +459,7 @@ def saturation(noise):
         preset(model.MEMORY_WELCH, 2 * k, value & MASK32)
         preset(model.MEMORY_WELCH, 2 * k + 1, value >> 32)
 
-    result = model.run_epoch(noise, start, cfg, initial=memories)
+    result = run_epoch(noise, start, cfg, initial=memories)
     assert result["fold_sat"] and result["eye_sat"] and result["welch_sat"]
     write_case("saturation", "presets near every limit, then START with KEEP",
                cfg, STREAM_NOISE, start, result, presets=presets)
@@ -424,7 +469,7 @@ def clipped(tone):
     start = 500
     cfg = config(carr_freq=0, carr_phase=0, code_rate=FAST_RATE, code_len=SIGNAL_CHIPS,
                  code_phase=code_phase_register(10, 0), periods=5)
-    result = model.run_epoch(tone, start, cfg)
+    result = run_epoch(tone, start, cfg)
     assert result["epoch_frames"] == 3
     write_case("clipped", "clipped full-scale tone through the transform",
                cfg, STREAM_TONE, start, result)
@@ -443,6 +488,7 @@ def main():
 
     workload(noise)
     same_counter()
+    eye_pattern()
     fold_nco(noise)
     stop_cases(noise)
     reset_fabric(noise)
