@@ -71,3 +71,12 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 LIBERTY_LIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))
+
+# Gate-level netlists run from X with the cells' functional models
+simulate = timeout 1800 poppy sim --threads 4 -nospecify --top $(1) -f $(2) $(3) > $(4) 2>&1
+
+# The same with every signal dumped: $(call simulate_dump,TOP,FILE_LIST,PLUSARGS,LOG,VCD)
+simulate_dump = timeout 1800 poppy sim --threads 4 -nospecify --top $(1) -f $(2) -vcd $(5) $(3) > $(4) 2>&1
+
+# A check script that reads a large dump: $(call layout_check_long,SCRIPT,LOG)
+layout_check_long = timeout 2700 laypnr -threads 4 -no_splash -exit $(1) > $(2) 2>&1
