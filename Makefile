@@ -4,18 +4,20 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-units floorplan place timing eqcheck early check-floorplan bench picture ci FORCE
+.PHONY: all synth synth-units floorplan place timing cts route eco finish eqcheck early check-floorplan bench picture \
+        picture-final congestion handoff signoff ci FORCE
 
 FLOW    ?= build/flow
 SIGNOFF := signoff/batten_sqm.toml
-CONFIG  := flow/settings.tcl flow/libraries.tcl flow/netlist.tcl tools/tools.mk
-SDC     := constraints/clocks_func.sdc constraints/ports.sdc
+CONFIG  := flow/settings.tcl flow/libraries.tcl flow/corners.tcl flow/netlist.tcl tools/tools.mk
+SDC     := constraints/clocks_func.sdc constraints/ports.sdc constraints/clocks_shift.sdc constraints/mode_shift.sdc
 
 # RTL sources as the design description lists them
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
                || ls rtl/*.v)
 
 include tools/tools.mk
+-include scripts/checks.mk
 
 all: timing
 
@@ -77,11 +79,21 @@ $(eval $(call stage,place,$(FLOW)/place/place.odb,$(FLOW)/pdn/pdn.odb))
 $(eval $(call stage,scan_stitch,$(FLOW)/scan_stitch/scan_stitch.odb,$(FLOW)/place/place.odb $(FLOW)/synth/sources.f))
 $(eval $(call stage,detail_place,$(FLOW)/detail_place/detail_place.odb,$(FLOW)/scan_stitch/scan_stitch.odb))
 $(eval $(call stage,timing,$(FLOW)/timing/summary.txt,$(FLOW)/detail_place/detail_place.odb))
+$(eval $(call stage,cts,$(FLOW)/cts/cts.odb,$(FLOW)/detail_place/detail_place.odb))
+$(eval $(call stage,shift_hold,$(FLOW)/shift_hold/shift_hold.odb,$(FLOW)/cts/cts.odb))
+$(eval $(call stage,route,$(FLOW)/route/route.odb,$(FLOW)/shift_hold/shift_hold.odb))
+$(eval $(call stage,eco,$(FLOW)/eco_func/eco_func.odb,$(FLOW)/route/route.odb))
+$(eval $(call stage,eco_shift,$(FLOW)/eco_shift/eco_shift.odb,$(FLOW)/eco_func/eco_func.odb flow/eco.tcl))
+$(eval $(call stage,finish,$(FLOW)/final/batten_sqm.def,$(FLOW)/eco_shift/eco_shift.odb))
 
 floorplan: $(FLOW)/floorplan/floorplan.odb
 place: $(FLOW)/detail_place/detail_place.odb
 timing: $(FLOW)/timing/summary.txt
 	@cat $<
+cts: $(FLOW)/cts/cts.odb
+route: $(FLOW)/route/route.odb
+eco: $(FLOW)/eco_shift/eco_shift.odb
+finish: $(FLOW)/final/batten_sqm.def
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -120,11 +132,56 @@ check-floorplan: $(FLOW)/detail_place/detail_place.odb
 	@tail -1 $(FLOW)/check/turned.log
 
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
 picture: $(FLOW)/detail_place/detail_place.odb
 	FLOW_BUILD=$(FLOW) $(call picture,flow/picture.tcl,$(FLOW)/logs/picture.log)
 	@echo "wrote $(FLOW)/detail_place/batten_sqm.png"
+
+picture-final: $(FLOW)/final/batten_sqm.png
+
+$(FLOW)/final/batten_sqm.png: $(FLOW)/final/batten_sqm.def
+	FLOW_BUILD=$(FLOW) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_SMALL=$(FLOW)/final/batten_sqm_small.png \
+	    $(call picture,flow/picture.tcl,$(FLOW)/logs/picture_final.log)
+	@echo "wrote $@ and $(FLOW)/final/batten_sqm_small.png"
+
+# Picture of a global route that overflowed, with its crowded places
+congestion:
+	FLOW_BUILD=$(FLOW) PICTURE_DEF=$(FLOW)/route/overflow.def PICTURE_OUT=$(FLOW)/route/overflow.png \
+	    PICTURE_MARKERS=$(FLOW)/route/congestion.rpt \
+	    $(call picture,flow/picture.tcl,$(FLOW)/logs/picture_congestion.log)
+	@echo "wrote $(FLOW)/route/overflow_congestion.png"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF         := build/handoff
+HANDOFF_CORNERS := slow typ fast
+
+handoff: $(FLOW)/final/batten_sqm.def
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@sed '/set_driving_cell/d' constraints/ports.sdc > $(HANDOFF)/ports_view.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "hand-off views at $$corner"; \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
+	        $(call layout,flow/handoff.tcl,$(FLOW)/logs/handoff_$$corner.log); \
+	done
+	@rm $(HANDOFF)/ports_view.sdc
+	cp $(FLOW)/final/batten_sqm.gds $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every stage is rebuilt as needed up to the GDS, then the sign-off command
+# and the project's own checks run; both run even when the other fails
+signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
+	@failed=0; \
+	timeout 7200 signoff run $(SIGNOFF) --out build/signoff/full -j $(THREADS) || failed=1; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -220,3 +220,39 @@ proc require_supplies {stage} {
     }
     puts "$stage: every supply pin is connected"
 }
+
+# ----------------------------------------------------------------------------
+# Clock spread
+# ----------------------------------------------------------------------------
+
+# Earliest and latest clock arrival at every register and SRAM clock pin,
+# by clock and corner, written to a table and printed
+proc clock_spread {file} {
+    set handle [open $file w]
+    puts $handle [format "%-12s %-6s %6s %10s %10s %10s" clock corner pins earliest_ns latest_ns spread_ns]
+    foreach clock [all_clocks] {
+        set pins [all_registers -clock $clock -clock_pins]
+        foreach scene [sta::scenes] {
+            set corner [$scene name]
+            set times {}
+            foreach pin $pins {
+                with_output_to_variable text {
+                    report_arrival -scene $corner -digits 6 $pin
+                }
+                if {[regexp {\(\w+ \^\) r +(-?[0-9.]+):(-?[0-9.]+)} $text whole early late]} {
+                    lappend times [expr {($early + $late) / 2.0}]
+                }
+            }
+            if {![llength $times]} {
+                continue
+            }
+            set earliest [tcl::mathfunc::min {*}$times]
+            set latest   [tcl::mathfunc::max {*}$times]
+            set line [format "%-12s %-6s %6d %10.3f %10.3f %10.3f" [get_name $clock] $corner \
+                [llength $pins] $earliest $latest [expr {$latest - $earliest}]]
+            puts $handle $line
+            puts "clock spread: $line"
+        }
+    }
+    close $handle
+}

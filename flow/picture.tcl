@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl   Picture of the placed layout
+# picture.tcl   Pictures of a layout stage
 # ============================================================================
 
 source flow/settings.tcl
@@ -9,6 +9,20 @@ read_lef $cell_lef
 foreach macro $macro_cells {
     read_lef $sram_dir/lef/$macro.lef
 }
-read_def $build_dir/detail_place/detail_place.def
 
-save_image -resolution 1.0 $build_dir/detail_place/batten_sqm.png
+# PICTURE_DEF names the layout and PICTURE_OUT the picture, one micron a
+# pixel; with PICTURE_SMALL a copy about 1000 pixels wide is drawn too
+set layout  [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build_dir/detail_place/detail_place.def"}]
+set picture [expr {[info exists ::env(PICTURE_OUT)] ? $::env(PICTURE_OUT) : "$build_dir/detail_place/batten_sqm.png"}]
+read_def $layout
+
+save_image -resolution 1.0 $picture
+if {[info exists ::env(PICTURE_SMALL)]} {
+    save_image -width 1000 $::env(PICTURE_SMALL)
+}
+
+# Crowded places of a global route that overflowed
+if {[info exists ::env(PICTURE_MARKERS)]} {
+    gui::load_drc $::env(PICTURE_MARKERS)
+    save_image -resolution 1.0 [file rootname $picture]_congestion.png
+}

@@ -19,6 +19,10 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # ----------------------------------------------------------------------------
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Later repairs would take out a port buffer that does not pay for itself
+# in time, but every switching port must keep one
+set_opt_config -keep_port_buffers 1
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 require_supplies place

@@ -43,14 +43,17 @@ foreach inst [$block getInsts] {
         lappend domains $clock
     }
     lassign [$inst getLocation] x y
-    # Serpentine from the north edge, where the fabric domain sits
+    # Serpentine from the north-east corner, where the fabric domain sits
+    # near the scan ports
     set band [expr {($core_ury - $y) / $stripe}]
-    set along [expr {$band % 2 ? -$x : $x}]
+    set along [expr {$band % 2 ? $x : -$x}]
     lappend flops($clock) [list $band $along $inst]
 }
 
-# The smaller domain goes first so that only one chain crosses domains
-set domains [lsort -command {apply {{a b} {
+# The larger domain goes first, so that only the last chain crosses domains
+# and every scan input feeds a flop of the clock that its budget is timed
+# against, rather than a crossing bound
+set domains [lsort -decreasing -command {apply {{a b} {
     global flops
     expr {[llength $flops($a)] - [llength $flops($b)]}
 }}} $domains]
@@ -65,6 +68,14 @@ foreach clock $domains {
     foreach item $sorted {
         lappend order [list $clock [lindex $item 2]]
     }
+}
+
+# The last flops of the first domain go back to the end, so that the
+# scan outputs too leave from the clock that their budget is timed against
+set first_count [llength $flops([lindex $domains 0])]
+if {[llength $domains] > 1} {
+    set tail [lrange $order [expr {$first_count - $scan_tail}] [expr {$first_count - 1}]]
+    set order [concat [lreplace $order [expr {$first_count - $scan_tail}] [expr {$first_count - 1}]] $tail]
 }
 
 # ----------------------------------------------------------------------------
@@ -166,16 +177,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {$previous_inst ne "" && $domain ne $previous_domain} {
             # Lockup latch, open while the launching clock is low
             lassign [$inst getLocation] x y
-            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
             place_near $latch $x $y
-            set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain"]
+            set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_${chain}_$lockups"]
             place_near $tie $x $y
-            set tie_net [new_net $block "scan_lockup_high_$chain"]
+            set tie_net [new_net $block "scan_lockup_high_${chain}_$lockups"]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm D] connect $previous
             [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
-            set previous [new_net $block "scan_lockup_q_$chain"]
+            set previous [new_net $block "scan_lockup_q_${chain}_$lockups"]
             [$latch findITerm Q] connect $previous
             incr lockups
             puts $report "chain $chain lockup between $previous_domain and $domain"

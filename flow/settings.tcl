@@ -26,6 +26,11 @@ set constraints {
     constraints/clocks_func.sdc
     constraints/ports.sdc
 }
+set shift_constraints {
+    constraints/mode_shift.sdc
+    constraints/clocks_shift.sdc
+    constraints/ports.sdc
+}
 
 set dont_use_cells {
     sg13g2_lgcp_1
@@ -113,6 +118,7 @@ set scan_enable     scan_en
 set scan_in_port    scan_in
 set scan_out_port   scan_out
 set scan_stripe     20.0
+set scan_tail       16
 set lockup_cell     sg13g2_dllrq_1
 set tie_high_cell   sg13g2_tiehi
 set clock_gate_cell sg13g2_slgcp_1
@@ -127,4 +133,61 @@ set scan_twins {
 set synchronizer_modules {
     sqm_sync       stage[0]
     sqm_reset_sync first
+}
+
+# ----------------------------------------------------------------------------
+# Corners after the clock tree
+# ----------------------------------------------------------------------------
+
+# Corner, cell view and SRAM view; the SRAMs are characterized at -55 C
+set corner_views {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The cells' fanout limit of 8 holds on clock nets too
+set cts_cluster_size  8
+set cts_max_skew      0.12
+set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Each SRAM clock pin leads its own wrapper registers by 0.3 to 0.5 ns at the
+# slow corner. The aim sits low in that range because the lead counts into
+# the 0.6-ns skew of core_clk.
+set sram_clock_lead   {0.30 0.50}
+set sram_clock_aim    0.34
+set branch_slowing    0.02
+set branch_delay_buffer sg13g2_buf_8
+set sram_clock_pins   {A_CLK B_CLK}
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+set setup_margin      0.05
+set hold_margin       0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set antenna_cell     sg13g2_antennanp
+set antenna_margin   30
+set filler_cells     {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set route_threads    8
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+# The SRAM layouts name bit-cell kit cells that carry no shapes of their own
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+
+# Corners of the hand-off timing views: cell view and SRAM view
+set handoff_views {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ  {typ_1p20V_25C   typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
 }

@@ -110,5 +110,14 @@ reason = "Gray-coded FIFO pointers through four flip-flop stages"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_packet.u_command_fifo.storage*", "u_packet.u_response_fifo.storage*"]
+from   = ["u_packet.u_command_fifo.g_word[*].word_data", "u_packet.u_response_fifo.g_word[*].word_data"]
 reason = "FIFO words are read only behind the synchronized write pointer, which they lead by a whole cycle of the writing clock"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The block has over 10,000 cells, so the kit's extra rules are left to the
+# release run, as they are there
+[decks]
+extra_rules = false

@@ -1,0 +1,51 @@
+.. ===========================================================================
+.. README.rst   Layout and sign-off runs of Batten-SQM
+.. ===========================================================================
+
+=====================
+Batten-SQM runs
+=====================
+
+1. Runs
+=======
+
+Each run that decided something has a record of its own in this folder.
+The runs are listed in the following table. WNS and TNS are the core_clk
+setup figures at the slow corner in function mode, hold is the worst hold
+slack over both corners and both modes where they were timed, overflow is
+that of the last global route, and area is the design area that the
+layout tool reports (cells and SRAMs, without fill).
+
+====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
+Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Hold (ns)     Overflow   DRC    Area (um2)
+====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
+001   ``scan_en`` at 5 ns           placement        -0.984       -46.7       not timed     not run    --     not recorded
+001   ``scan_en`` at 0 ns           placement        +0.333       0           not timed     not run    --     not recorded
+001   latest RTL                    placement        +0.470       0           not timed     not run    --     1,637,669 (57 %)
+002   first route, 8 threads        detailed route   +1.065       0           +0.065        2 tracks   0      1,676,110 (59 %)
+002   first route, 4 threads        detailed route   +1.016       0           +0.063        1 track    0      1,676,823 (59 %)
+003   sign-off of 002, 4 threads    sign-off         SIGNOFF_WNS  SIGNOFF_TNS SIGNOFF_HOLD  1 track    SIGNOFF_DRC  1,676,823 (59 %)
+004   shift hold, SRAM lead         detailed route   +0.958       0           +0.060        0          0      1,679,013 (59 %)
+====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
+
+The overflow of run 002 is against the adjusted capacity of the global
+router, on gcell edges that still had free tracks. The DRC column of the
+flow's runs is the router's own count, and that of a sign-off run is the
+kit's deck.
+
+2. Records
+==========
+
+The records are listed in the following table.
+
+==================================  ==================================================
+Record                              Subject
+==================================  ==================================================
+``001_placement_scan_enable.rst``   scan enable budget at the first placement
+``002_first_route.rst``             clock tree, SRAM clock pins and the first route
+``003_first_signoff.rst``           the first whole sign-off run
+``004_shift_and_lead.rst``          shift-mode hold, scan chain ends, SRAM clock lead
+==================================  ==================================================
+
+The figures of each complete sign-off run are kept in ``signoff.csv``,
+which the sign-off command writes.
