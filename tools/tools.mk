@@ -21,7 +21,11 @@ synthesize = timeout 1800 gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.lo
 # Layout: $(call layout,SCRIPT,LOG)
 # ----------------------------------------------------------------------------
 
-layout = FLOW_BUILD=$(FLOW) timeout 3600 laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+# The layout comes out a little different for another thread count, so the
+# layout tool keeps a count of its own
+LAYOUT_THREADS ?= 4
+
+layout = FLOW_BUILD=$(FLOW) timeout 3600 laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { grep -E 'ERROR|Error' $(2) | tail -20; exit 1; }
 
 # A check script that reads layouts: $(call layout_check,SCRIPT,LOG)
