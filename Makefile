@@ -11,6 +11,10 @@ FLOW    ?= build/flow
 SIGNOFF := signoff/batten_sqm.toml
 CONFIG  := flow/settings.tcl flow/libraries.tcl flow/corners.tcl flow/netlist.tcl tools/tools.mk
 SDC     := constraints/clocks_func.sdc constraints/ports.sdc constraints/clocks_shift.sdc constraints/mode_shift.sdc
+FINISH  := flow/gds_cells.py
+
+# Python with the klayout module, for the GDS
+export PYTHON_EXE ?= python3
 
 # RTL sources as the design description lists them
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
@@ -84,7 +88,7 @@ $(eval $(call stage,shift_hold,$(FLOW)/shift_hold/shift_hold.odb,$(FLOW)/cts/cts
 $(eval $(call stage,route,$(FLOW)/route/route.odb,$(FLOW)/shift_hold/shift_hold.odb))
 $(eval $(call stage,eco,$(FLOW)/eco_func/eco_func.odb,$(FLOW)/route/route.odb))
 $(eval $(call stage,eco_shift,$(FLOW)/eco_shift/eco_shift.odb,$(FLOW)/eco_func/eco_func.odb flow/eco.tcl))
-$(eval $(call stage,finish,$(FLOW)/final/batten_sqm.def,$(FLOW)/eco_shift/eco_shift.odb))
+$(eval $(call stage,finish,$(FLOW)/final/batten_sqm.def,$(FLOW)/eco_shift/eco_shift.odb $(FINISH)))
 
 floorplan: $(FLOW)/floorplan/floorplan.odb
 place: $(FLOW)/detail_place/detail_place.odb
@@ -179,7 +183,7 @@ handoff: $(FLOW)/final/batten_sqm.def
 # and the project's own checks run; both run even when the other fails
 signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
 	@failed=0; \
-	timeout 7200 signoff run $(SIGNOFF) --out build/signoff/full -j $(THREADS) || failed=1; \
+	timeout 14400 signoff run $(SIGNOFF) --out build/signoff/full -j $(THREADS) || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
 	test $$failed -eq 0
 

@@ -41,6 +41,7 @@ foreach macro $macro_cells {
 }
 write_gds -tech $platform_dir/sg13g2.lyt -cells $cell_layouts \
     -allow_empty $gds_allow_empty $out/$design_top.gds
+puts [exec $::env(PYTHON_EXE) flow/gds_cells.py $out/$design_top.gds $platform_dir/gds/sg13g2_stdcell.gds]
 
 # ----------------------------------------------------------------------------
 # Extracted timing

@@ -151,23 +151,23 @@ set rc_rules $platform_dir/rcx_patterns.rules
 # ----------------------------------------------------------------------------
 
 # The cells' fanout limit of 8 holds on clock nets too
-set cts_cluster_size  8
-set cts_max_skew      0.12
-set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size        8
+set cts_max_skew            0.12
+set cts_buffers             {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Each SRAM clock pin leads its own wrapper registers by 0.3 to 0.5 ns at the
 # slow corner. The aim sits low in that range because the lead counts into
 # the 0.6-ns skew of core_clk.
-set sram_clock_lead   {0.30 0.50}
-set sram_clock_aim    0.34
-set branch_slowing    0.02
-set branch_delay_buffer sg13g2_buf_8
-set sram_clock_pins   {A_CLK B_CLK}
-set sram_clock_buffer sg13g2_buf_4
+set sram_clock_lead         {0.30 0.50}
+set sram_clock_aim          0.34
+set sram_clock_pins         {A_CLK B_CLK}
+set sram_clock_buffer       sg13g2_buf_4
 set sram_clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set branch_delay_buffer     sg13g2_buf_8
+set branch_slowing          0.02
 
-set setup_margin      0.05
-set hold_margin       0.10
+set setup_margin            0.05
+set hold_margin             0.10
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -176,7 +176,6 @@ set hold_margin       0.10
 set antenna_cell     sg13g2_antennanp
 set antenna_margin   30
 set filler_cells     {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-set route_threads    8
 
 # ----------------------------------------------------------------------------
 # Final views

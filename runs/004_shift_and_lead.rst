@@ -47,7 +47,9 @@ loading the gate is refused.
 ==========
 
 The flow's figures before and after the fixes are given in the following
-table (slow corner unless marked).
+table (slow corner unless marked). The sign-off command's own figures for
+this layout, from a run of its timing, crossing and electrical checks
+alone, which all passed, stand in record 003.
 
 =================================  ================  ================
 Figure                             record 002        this run
@@ -66,6 +68,7 @@ lockup latches                     1                 2
 4. Not checked
 ==============
 
-The shift-mode figure is the flow's own on its extraction. The typical
-corner, the crossings and the port buffers are judged by the next sign-off
-run.
+The DRC deck, LVS and the other checks of a whole run were not run on this
+layout when this record was written. The GDS now carries every cell of the
+kit's library (record 003). The ECO rounds found nothing to repair in
+either mode, so their repair path has not been exercised.

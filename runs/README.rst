@@ -24,14 +24,17 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 001   latest RTL                    placement        +0.470       0           not timed     not run    --     1,637,669 (57 %)
 002   first route, 8 threads        detailed route   +1.065       0           +0.065        2 tracks   0      1,676,110 (59 %)
 002   first route, 4 threads        detailed route   +1.016       0           +0.063        1 track    0      1,676,823 (59 %)
-003   sign-off of 002, 4 threads    sign-off         SIGNOFF_WNS  SIGNOFF_TNS SIGNOFF_HOLD  1 track    SIGNOFF_DRC  1,676,823 (59 %)
+003   sign-off of 002, 4 threads    sign-off, cut    +0.919       0           -0.297        1 track    --     1,676,823 (59 %)
 004   shift hold, SRAM lead         detailed route   +0.958       0           +0.060        0          0      1,679,013 (59 %)
+004   the same, signed off in part  sign-off, part   +0.891       0           +0.043        0          --     1,679,013 (59 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
 
 The overflow of run 002 is against the adjusted capacity of the global
 router, on gcell edges that still had free tracks. The DRC column of the
 flow's runs is the router's own count, and that of a sign-off run is the
-kit's deck.
+kit's deck, which neither sign-off run reached. Run 003 was cut by its time
+limit, and run 004 was judged by ``--only`` on timing, crossings and the
+electrical checks.
 
 2. Records
 ==========
