@@ -5,6 +5,10 @@
 include = "signoff/batten_sqm.limits.toml"
 design  = "design.json"
 
+# The die is about 3 mm2 and the gate-level runs are long: every tool's
+# time-out is doubled
+patience = 2
+
 # The layout under judgement; -D layout=build/flow/detail_place/detail_place
 # judges the placed design with the checks that need no routes
 [vars]
