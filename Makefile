@@ -183,7 +183,7 @@ handoff: $(FLOW)/final/batten_sqm.def
 # and the project's own checks run; both run even when the other fails
 signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
 	@failed=0; \
-	timeout 14400 signoff run $(SIGNOFF) --out build/signoff/full -j $(THREADS) || failed=1; \
+	timeout 18000 signoff run $(SIGNOFF) --out build/signoff/full -j $(THREADS) || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
 	test $$failed -eq 0
 
