@@ -180,11 +180,14 @@ handoff: $(FLOW)/final/batten_sqm.def
 # ----------------------------------------------------------------------------
 
 # Every stage is rebuilt as needed up to the GDS, then the sign-off command
-# and the project's own checks run; both run even when the other fails
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
+# and the project's own checks run: those on the layout, the floorplan's
+# utilization, and each check again on a bad input, where it must fail.
+# All of them run even when one fails.
 signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
 	@failed=0; \
-	timeout 18000 signoff run $(SIGNOFF) --out build/signoff/full -j $(THREADS) || failed=1; \
-	$(MAKE) --no-print-directory checks || failed=1; \
+	timeout 18000 signoff run $(SIGNOFF) --out build/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory checks check-floorplan test-checks || failed=1; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
