@@ -1492,16 +1492,20 @@ module sqm_tb;
         integer    closed;
         pulse_fabric_reset();
 
-        // The fabric's own synchronizer takes two edges, and the port then
-        // stays closed for two or three more.
+        // The fabric's own synchronizer releases on the second edge, and the
+        // port then stays closed for two cycles while the core's reset state
+        // crosses its two stages again, so s_axis_tready rises on the fifth
+        // edge. A third closed cycle needs a synchronizer that resolves late,
+        // which the simulator never has.
         closed = 0;
         do begin
             @(posedge fabric_clk);
             #0.5;
             closed = closed + 1;
         end while (s_axis_tready !== 1'b1 && closed < 40);
-        if (closed < 4 || closed > 5)
-            fail($sformatf("%s: s_axis_tready rose at edge %0d after the fabric reset", what, closed));
+        if (closed != 5)
+            fail($sformatf("%s: s_axis_tready rose at edge %0d after the fabric reset, expected 5",
+                           what, closed));
         rx_queue.delete();
         tx_no_gap = 1'b1;
         push_beat({OP_REG_READ, 8'h00, address}, 1'b1);
