@@ -332,8 +332,9 @@ During a reset of the core alone, the packet port behaves as follows:
   and it can stand in place of a normal trailer, so that a ``REG_READ``
   answer of three beats can end with ``0xFF07_0000``.
 
-After a reset of the fabric alone ``s_axis_tready`` stays 0 for two or
-three cycles. A command that the core had already executed when it saw
+After a reset of the fabric alone, ``s_axis_tready`` rises on the fifth
+``fabric_clk`` edge after ``fabric_rst_n`` rises (or the sixth, as the
+synchronizer resolves). A command that the core had already executed when it saw
 the fabric reset takes effect, and only its response is dropped. A command
 not yet executed has no effect.
 
