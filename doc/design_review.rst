@@ -44,11 +44,11 @@ R6    Accumulation started and stopped at      high      Fold and eye accumulati
       unequal period counts.                           whole frames, counts are reported
                                                        (interface 7).
 R7    SRAM input hold of 1.0 to 1.1 ns at the  high      SRAM clock pins early by the tree,    Sign-off hold in ``func`` at the slow,
-      slow corner failed at about 490 pins.            delay cells at SRAM inputs, hold      typical and fast corners (run 003,
+      slow corner failed at about 490 pins.            delay cells at SRAM inputs, hold      typical and fast corners (run 005,
                                                        repaired at both corners.             passed)
 R8    SRAM read paths left 0.81 ns, less       high      Each SRAM and its pin registers on    Sign-off setup in ``func`` at the slow
       unshared clock path and a late SRAM              one clock gate inside its wrapper     corner, SRAM read paths included (run
-      clock.                                           (specification 5.2).                  003, passed)
+      clock.                                           (specification 5.2).                  005, passed)
 R9    A macro placed at fixed coordinates      medium    Macro positions computed by query     Floorplan check in CI
       reached beyond the core.                         from the core box and LEF sizes.      (``scripts/check_floorplan.tcl``),
                                                                                              early sign-off

@@ -27,14 +27,15 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 003   sign-off of 002, 4 threads    sign-off, cut    +0.919       0           -0.297        1 track    --     1,676,823 (59 %)
 004   shift hold, SRAM lead         detailed route   +0.958       0           +0.060        0          0      1,679,013 (59 %)
 004   the same, signed off in part  sign-off, part   +0.891       0           +0.043        0          --     1,679,013 (59 %)
+005   whole sign-off of 004         sign-off, whole  +0.891       0           +0.043        0          0      1,679,013 (59 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
 
 The overflow of run 002 is against the adjusted capacity of the global
 router, on gcell edges that still had free tracks. The DRC column of the
 flow's runs is the router's own count, and that of a sign-off run is the
-kit's deck, which neither sign-off run reached. Run 003 was cut by its time
-limit, and run 004 was judged by ``--only`` on timing, crossings and the
-electrical checks.
+kit's deck. Run 003 was cut by its time limit before the deck, run 004 was
+judged by ``--only`` on timing, crossings and the electrical checks, and
+run 005 was the first whole run to reach its verdict.
 
 2. Records
 ==========
@@ -48,6 +49,7 @@ Record                              Subject
 ``002_first_route.rst``             clock tree, SRAM clock pins and the first route
 ``003_first_signoff.rst``           the first whole sign-off run
 ``004_shift_and_lead.rst``          shift-mode hold, scan chain ends, SRAM clock lead
+``005_whole_signoff.rst``           the first complete whole sign-off run
 ==================================  ==================================================
 
 The figures of each complete sign-off run are kept in ``signoff.csv``,
