@@ -63,17 +63,16 @@ command. No exclusion is listed by the project.
 ==========
 
 The sign-off command draws 30 mutants over the whole design and 20 in the
-control logic, and needs 85% and 70% of them caught. On the testbench of
-commit 3e8a784 it caught 28 of 30 and 18 of 20 (``--only
-lock,design,bench,coverage,mutants``). Mutant 22 (the core reset state's
-synchronizer left without reset) is caught by the check in
-``reset_fabric`` that ``s_axis_tready`` returns on the fifth fabric
-edge. Mutants 9 and 114, which an earlier bench let through, are caught
-by ``same_counter`` and ``stop_cases``, and mutant 94 was proved
-equivalent by the command. Hand-made copies of mutants 9, 22 and 114 were
-simulated with the bench and fail it. The survivors that no legal
-stimulus can show at the ports are given in the following table, with
-the reason.
+control logic, and needs 85% and 70% of them caught. In the whole run 006
+(commit 0557a4a) it caught 28 of 30 and 17 of 20. Mutant 22 (the core
+reset state's synchronizer left without reset) is caught by the check in
+``reset_fabric`` that ``s_axis_tready`` returns on the fifth fabric edge.
+Mutants 9 and 114, which an earlier bench let through, are caught by
+``same_counter`` and ``stop_cases``. Hand-made copies of mutants 9, 22
+and 114 were simulated with the bench and fail it. The survivors of run
+006 cannot be shown at the ports by any legal stimulus, for the reasons
+given in the following table. In one earlier draw the command proved
+mutant 94 equivalent to the design.
 
 ====  ================================================  ==================================================
 No.   Mutant                                            Reason it cannot be seen at the ports
@@ -86,6 +85,10 @@ No.   Mutant                                            Reason it cannot be seen
 28    ``hold1_valid`` left out of the fold's ``busy``   It is the only busy term for at most two cycles,
                                                         while the drain needs seven idle cycles in a
                                                         row, so the drain never ends early.
+94    ``u_control.drain_count`` is never reset          It is read only while draining, and every entry
+                                                        into draining loads it with 16. Outside draining
+                                                        the settle count is forced to 0 whatever it
+                                                        holds.
 97    the transform's ``clear`` on ``~epoch_active``    An epoch leaves draining only after the
       stuck at 0                                        transform has been idle for seven cycles, and
                                                         each new epoch clears it at its start, so that
@@ -95,9 +98,10 @@ No.   Mutant                                            Reason it cannot be seen
                                                         in that cycle drops the command.
 ====  ================================================  ==================================================
 
-These arguments were checked with monitors inside the RTL over all twelve
-runs in a scratch copy of the bench. The monitors found no counterexample,
-which supports the arguments but does not prove them.
+The arguments for mutants 4, 28, 97 and 101 were checked with monitors
+inside the RTL over all twelve runs in a scratch copy of the bench. The
+monitors found no counterexample, which supports the arguments but does
+not prove them.
 
 4. Known limits
 ===============
