@@ -28,6 +28,7 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 004   shift hold, SRAM lead         detailed route   +0.958       0           +0.060        0          0      1,679,013 (59 %)
 004   the same, signed off in part  sign-off, part   +0.891       0           +0.043        0          --     1,679,013 (59 %)
 005   whole sign-off of 004         sign-off, whole  +0.891       0           +0.043        0          0      1,679,013 (59 %)
+006   whole sign-off, empty list    sign-off, PASS   +0.891       0           +0.043        0          0      1,679,013 (59 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
 
 The overflow of run 002 is against the adjusted capacity of the global
@@ -35,7 +36,8 @@ router, on gcell edges that still had free tracks. The DRC column of the
 flow's runs is the router's own count, and that of a sign-off run is the
 kit's deck. Run 003 was cut by its time limit before the deck, run 004 was
 judged by ``--only`` on timing, crossings and the electrical checks, and
-run 005 was the first whole run to reach its verdict.
+run 005 was the first whole run to reach its verdict. Run 006 gave
+``SIGNOFF PASS``.
 
 2. Records
 ==========
@@ -50,7 +52,9 @@ Record                              Subject
 ``003_first_signoff.rst``           the first whole sign-off run
 ``004_shift_and_lead.rst``          shift-mode hold, scan chain ends, SRAM clock lead
 ``005_whole_signoff.rst``           the first complete whole sign-off run
+``006_signoff_pass.rst``            the whole sign-off run that passed
 ==================================  ==================================================
 
 The figures of each complete sign-off run are kept in ``signoff.csv``,
-which the sign-off command writes.
+which the sign-off command writes. The file now holds those of run 005,
+and run 006 matched them.
