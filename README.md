@@ -11,76 +11,77 @@ is one flat hard macro on IHP SG13G2 with eight SRAM macros.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: not signed off.** The layout is routed and has been through a
-first whole sign-off run, which ended at its time limit before the DRC
-deck, so no verdict exists yet. Its open items are listed in
-`signoff/pending` and below. The RTL is frozen at commit 2f5bf2c. The figures in this file come from commit
-8e9719e (layout run 004) unless a row says otherwise.
+**Status: signed off.** `make signoff` on commit 0557a4a (run 006)
+rebuilt the layout to GDS, and the sign-off command gave `SIGNOFF PASS`
+in both modes at the slow, typical and fast corners (30 checks passed,
+four with nothing to judge). The project's own checks passed in the same
+run, and each failed on its bad input. `signoff/pending` is empty. The
+RTL is frozen at commit 2f5bf2c. The figures in this file come from run
+006 on commit 0557a4a unless a row says otherwise, and the commits after
+it change documents only.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results
-in the following table.
+in the following table. Sign-off figures come from run 006 (`make
+signoff` on commit 0557a4a), whose layout is the same as that of runs 004
+and 005.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), setup slack at least 0 | +0.958 ns | flow, run 004 |
-| Hold at the slow and fast corners, function mode | at least 0 | +0.060 ns (fast) | flow, run 004 |
-| Setup and hold in function mode, every corner | no failing item | passed | sign-off, run 003 |
-| Hold in shift mode | at least 0 | -0.297 ns in run 003; +0.069 ns in run 004 by the flow's own timing | sign-off 003, flow 004 |
-| Fabric clock | 100 MHz, setup slack at least 0 | +2.529 ns | flow, run 004 |
-| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.486 ns | flow, run 004 |
-| Core clock insertion delay | at most 2.7 ns | 1.881 ns | flow, run 004 |
+| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), setup slack at least 0 | +0.891 ns | sign-off slack, run 006 |
+| Hold, function mode, every corner | at least 0 | +0.044 ns (fast) | sign-off slack, run 006 |
+| Setup and hold, shift mode, every corner | at least 0 | setup +6.955 ns, hold +0.043 ns (fast) | sign-off slack, run 006 |
+| Fabric clock | 100 MHz, setup slack at least 0 | met (+2.529 ns by the flow) | sign-off slack, run 006; flow, run 004 |
+| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.486 ns | `make signoff` own check, run 006 |
+| Core clock insertion delay | at most 2.7 ns | 1.737 ns | `make signoff` own check, run 006 |
 | SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.32 to 0.38 ns | flow, run 004 |
-| Sample bus input delay, west | 3.3 ns | met (sdc and slack passed) | sign-off, run 003 |
-| Packet port input and output delay, north | 5.0 ns | met (sdc and slack passed) | sign-off, run 003 |
-| Die aspect, long side east-west | 1.39 to 1.41 | 2,053.44 x 1,466.64 um, 1.400 | flow, run 004 |
-| Utilization at the floorplan | 53% | 53.13% | flow, run 004 |
-| Signal layers | Metal1 to Metal5 | passed | sign-off routing, run 003 |
-| Static IR drop on each rail | at most 3% | passed | sign-off ir, run 003 |
-| Standard-cell idle power over workload | at most 15% | 9.9% (4.02 mW over 40.69 mW) | `make check-idle-ratio` on the routed layout of 18:44 (run 002) |
-| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 (3,663 per frame transform) | bench workload |
+| Sample bus input delay, west | 3.3 ns | met | sign-off sdc and slack, run 006 |
+| Packet port input and output delay, north | 5.0 ns | met | sign-off sdc and slack, run 006 |
+| Die aspect, long side east-west | 1.39 to 1.41 | 2,053.44 x 1,466.64 um, 1.400 | sign-off goals, run 006 |
+| Utilization at the floorplan | 53% | 53.13% | own floorplan check, run 006 |
+| Signal layers | Metal1 to Metal5 | passed | sign-off routing, run 006 |
+| Static IR drop on each rail | at most 3% | 0.091% (VDD) | sign-off ir, run 006 |
+| Standard-cell idle power over workload | at most 15% | 10.1% (4.111 mW over 40.528 mW) | `make signoff` own check, run 006 |
+| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 (3,663 per frame transform) | sign-off goals, run 006 |
 | Same-counter run | bit-exact | passed | bench same_counter |
 | Cells | about 31,000 | 28,437 (flat synthesis) | synthesis of the frozen RTL |
 | Transform share of the cells | 25% to 40% | 35% | synthesis, units kept apart |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.5% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | sign-off mutants |
-| DRC and LVS | no marker, no error | not yet judged (see open items) | |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | sign-off coverage, run 006 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants, run 006 |
+| DRC | no marker | 0 markers, 590 rules | sign-off drc, run 006 |
+| LVS | no error | passed | sign-off lvs, run 006 |
 
 ## Open items
 
-Closed: the specification, model, RTL, testbench and flow through
-routing exist at full size; the bench, coverage and mutant checks pass;
-placed, routed and partial sign-off timing meet at both corners; the
-placed netlist is proved equal to the RTL; crossings, electrical, clock,
-grid, antenna, IR-drop, power and routing checks pass.
+Closed: the specification, model, RTL and testbench at full size, the
+layout to GDS, the whole sign-off (run 006, `SIGNOFF PASS`) and the
+project's own checks in `make signoff`.
 
-Open, each with its figure in `signoff/pending` or `runs/`:
+Open, or not checked, with the reason:
 
-- DRC and LVS have not been judged on any layout. The first whole run
-  ended at its two-hour limit two minutes into the DRC deck, and LVS
-  stopped with an error of the sign-off command on kit cells that the GDS
-  did not hold. The GDS now carries every kit cell; no LVS run has
-  judged it yet.
-- The fixes for shift-mode hold, the scan chain ends, the crossing list
-  and the `fabric_rst_n` port buffer pass a partial sign-off on run 004,
-  but no whole run has confirmed them.
-- Gate-level simulation failed three runs on snapshot words that were
-  never written. The testbench was mended afterwards, and gatesim has not
-  been run again.
-- The goals, faults, levels and record checks were not reached, and
-  `runs/signoff.csv` has not been written.
-- The ECO stage has run but found nothing to repair, so it has never
-  edited a layout.
-- Five mutants survive with the bars met (27 of 30, 18 of 20). They
-  change nothing that a test at the ports can see from a start of zeros:
-  two lost resets in the packet port, a fold busy term hidden by the
-  drain time, a repeated transform clear and a decoder data register
-  that is never read while reloaded. The two-port SRAM model hides a
-  same-address clash, so that hazard rests on RTL assertions.
+- The release bars (`signoff run --release`) have not been applied.
+- DRC ran the kit's main deck (590 rules). The extra rules are not run on
+  a design of over 10,000 cells, and the density rules were not checked,
+  because fill is added at the chip's top level. The SRAM macros are
+  black boxes in DRC and LVS.
+- The sign-off command's `rtl` check settled 227 of 19,679 compare points
+  (multiplier partial products) by random simulation, not by proof. The
+  project's own proof of the placed netlist against the RTL is complete.
+  Both hold `scan_en` at 0.
+- Five mutants survive with the bars met (28 of 30, 17 of 20). None can
+  be shown at the ports by a legal stimulus, for the reasons given in
+  `doc/verification.rst`. Those reasons were checked by monitors in
+  simulation, not proved.
+- The two-port SRAM model hides a same-address clash, so that hazard
+  rests on RTL assertions.
 - `scan_out` is unknown after reset in function mode on the stitched
   netlist, because the chains end on flops without a reset. The
   four-state check runs on the synthesized netlist, where it is tied.
+- From an all-ones start, one RTL assertion fires before the internal
+  reset has acted (see `doc/verification.rst`).
+- The ECO stage has run but found nothing to repair, so it has never
+  edited a layout.
 - The cell count (28,437) is below the 31,000 estimate with
   `BFLY_MULTS` at its largest value, and is reported as it is.
 
@@ -94,9 +95,12 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement with its placed-timing check, the
 equivalence proof of the placed netlist against the RTL, the early
 sign-off on the placed layout and the floorplan check. `make signoff`
-rebuilds every stage from a clean checkout to GDS and runs the whole
-sign-off and the project's own checks (`scripts/checks.mk`), and
-`make handoff` writes the hand-off views into `build/handoff/`.
+rebuilds every stage from a clean checkout to GDS, runs the whole
+sign-off, then the project's own checks (`scripts/checks.mk`) and each
+of them again on a bad input, where it must fail. It takes about two
+hours on 8 cores, and `make signoff SIGNOFF_FLAGS=--record` also writes
+the run's figures to `runs/signoff.csv`. `make handoff` writes the
+hand-off views into `build/handoff/`.
 
 `build/` holds every product and is never committed. The project needs
 the IHP SG13G2 PDK (`$PDK_ROOT`), the OpenROAD flow scripts' IHP platform
@@ -111,6 +115,7 @@ the step each one runs are described in `tools/README.rst`.
 |---|---|
 | `doc/specification.rst` | the specification, with floorplan and clocking |
 | `doc/interface.rst` | ports, packets, registers and outcomes |
+| `doc/verification.rst` | testbench runs, coverage, mutants and known limits |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/integration.rst` | notes for the chip's top level |
 | `rtl/` | the RTL, one module per file |
@@ -120,5 +125,5 @@ the step each one runs are described in `tools/README.rst`.
 | `flow/` | one layout script per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures |
 | `tools/` | the tool layer |
