@@ -82,3 +82,8 @@ figure = "die_aspect"
 value  = "die_width_um / die_height_um"
 min    = 1.39
 max    = 1.41
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 53% utilization
+min    = 2996600.0                 # of the frozen netlist, 2,053.44 x 1,466.64 um,
+max    = 3026700.0                 # within 0.5%
