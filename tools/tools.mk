@@ -25,11 +25,14 @@ synthesize = timeout 1800 gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.lo
 # layout tool keeps a count of its own
 LAYOUT_THREADS ?= 4
 
-layout = FLOW_BUILD=$(FLOW) timeout 3600 laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+# Layout scripts find the tool's own commands behind the procedures of its hooks
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+layout = FLOW_BUILD=$(FLOW) LAYOUT_HOOKS=$(LAYOUT_HOOKS) timeout 3600 laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { grep -E 'ERROR|Error' $(2) | tail -20; exit 1; }
 
 # A check script that reads layouts: $(call layout_check,SCRIPT,LOG)
-layout_check = timeout 900 laypnr -threads 4 -no_splash -exit $(1) > $(2) 2>&1
+layout_check = LAYOUT_HOOKS=$(LAYOUT_HOOKS) timeout 900 laypnr -threads 4 -no_splash -exit $(1) > $(2) 2>&1
 
 # Picture of a DEF: $(call picture,SCRIPT,LOG)
 picture = QT_QPA_PLATFORM=offscreen timeout 900 openroad -threads 4 -no_splash -exit $(1) > $(2) 2>&1
@@ -83,4 +86,4 @@ simulate = timeout 1800 poppy sim --threads 4 -nospecify --top $(1) -f $(2) $(3)
 simulate_dump = timeout 1800 poppy sim --threads 4 -nospecify --top $(1) -f $(2) -vcd $(5) $(3) > $(4) 2>&1
 
 # A check script that reads a large dump: $(call layout_check_long,SCRIPT,LOG)
-layout_check_long = timeout 2700 laypnr -threads 4 -no_splash -exit $(1) > $(2) 2>&1
+layout_check_long = LAYOUT_HOOKS=$(LAYOUT_HOOKS) timeout 2700 laypnr -threads 4 -no_splash -exit $(1) > $(2) 2>&1
