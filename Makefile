@@ -4,14 +4,14 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-units floorplan place timing cts route eco finish eqcheck early check-floorplan bench picture \
+.PHONY: all synth synth-units floorplan place timing cts route eco finish equivalence early check-floorplan bench picture \
         picture-final congestion handoff signoff ci FORCE
 
 FLOW    ?= build/flow
 SIGNOFF := signoff/batten_sqm.toml
 CONFIG  := flow/settings.tcl flow/libraries.tcl flow/corners.tcl flow/netlist.tcl tools/tools.mk
 SDC     := constraints/clocks_func.sdc constraints/ports.sdc constraints/clocks_shift.sdc constraints/mode_shift.sdc
-FINISH  := flow/gds_cells.py
+FINISH  := flow/gds_merge.py
 
 # Python with the klayout module, for the GDS
 export PYTHON_EXE ?= python3
@@ -103,9 +103,9 @@ finish: $(FLOW)/final/batten_sqm.def
 # Checks
 # ----------------------------------------------------------------------------
 
-EQ_DIR = $(realpath $(dir $(FLOW)))/$(notdir $(FLOW))/eqcheck
+EQ_DIR = $(realpath $(dir $(FLOW)))/$(notdir $(FLOW))/equivalence
 
-eqcheck: $(FLOW)/detail_place/detail_place.odb $(FLOW)/synth/batten_sqm.v
+equivalence: $(FLOW)/detail_place/detail_place.odb $(FLOW)/synth/batten_sqm.v
 	@echo "equivalence of the placed netlist with the RTL"
 	$(call prove,$(EQ_DIR),$(abspath $(FLOW)/synth/sources.f),$(FLOW)/detail_place/batten_sqm_function.v,$(FLOW)/synth/stages)
 
@@ -195,7 +195,7 @@ signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
 # ----------------------------------------------------------------------------
 
 # Each check runs even when an earlier one fails; the last line counts them
-CI_CHECKS := bench timing eqcheck early check-floorplan
+CI_CHECKS := bench timing equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -15,7 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # No limit asks for buffers against crosstalk, which the repair would add
-set_signoff_parts -noise_cures 0
+hook_no_noise_repair
 
 set block [ord::get_db_block]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]

@@ -52,8 +52,7 @@ puts [format "eco: %s mode, setup %.3f ns, hold %.3f ns, %d limit misses" $eco_m
 # extracted wires, routes the touched nets again and extracts anew
 if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
     remove_fillers
-    repair_routed_timing -rounds 3 -setup_margin 0.0 -hold_margin 0.05 \
-        -extract_args [list -ext_model_file $rc_rules]
+    hook_repair_routed 3 0.0 0.05 $rc_rules
     filler_placement $filler_cells
     detailed_route -output_drc $out/drc.rpt -verbose 1
     require_supplies eco

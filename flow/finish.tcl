@@ -35,13 +35,14 @@ write_def     $out/$design_top.def
 write_verilog $out/$design_top.v
 write_verilog -include_pwr_gnd -remove_cells $filler_cells $out/${design_top}_power.v
 
-set cell_layouts [list $platform_dir/gds/sg13g2_stdcell.gds]
+# The GDS is merged from the DEF by KLayout
+set merge_args [list --def $out/$design_top.def --tech $platform_dir/sg13g2.lyt --top $design_top \
+    --lef $tech_lef --lef $cell_lef --gds $platform_dir/gds/sg13g2_stdcell.gds \
+    --kit-gds $platform_dir/gds/sg13g2_stdcell.gds --allow-empty $gds_allow_empty --out $out/$design_top.gds]
 foreach macro $macro_cells {
-    lappend cell_layouts $sram_dir/gds/$macro.gds
+    lappend merge_args --lef $sram_dir/lef/$macro.lef --gds $sram_dir/gds/$macro.gds
 }
-write_gds -tech $platform_dir/sg13g2.lyt -cells $cell_layouts \
-    -allow_empty $gds_allow_empty $out/$design_top.gds
-puts [exec $::env(PYTHON_EXE) flow/gds_cells.py $out/$design_top.gds $platform_dir/gds/sg13g2_stdcell.gds]
+puts [exec $::env(PYTHON_EXE) flow/gds_merge.py {*}$merge_args 2>@1]
 
 # ----------------------------------------------------------------------------
 # Extracted timing
