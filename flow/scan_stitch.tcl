@@ -151,6 +151,16 @@ proc output_net {block inst pin} {
 set buffer_master [$db findMaster $port_buffer]
 set lockup_master [$db findMaster $lockup_cell]
 set tie_master    [$db findMaster $tie_high_cell]
+set gate_master   [$db findMaster $scan_out_gate]
+
+# The scan enable after its port buffer
+set enable_net [port_net $block $scan_enable]
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm X] ne "NULL"} {
+        set enable_net [[[$iterm getInst] findITerm X] getNet]
+        break
+    }
+}
 set lockups 0
 file mkdir $build_dir/scan_stitch
 set report [open $build_dir/scan_stitch/chains.txt w]
@@ -199,28 +209,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous_inst $inst
     }
 
-    # Scan output: the buffer that held the port low now takes the last flop
+    # Scan output: an AND with the scan enable takes the place of the buffer
+    # that held the port low, so that the port stays at 0 in function mode
+    # and no output of the block is unknown after reset
     set out_net [port_net $block "$scan_out_port\[$chain\]"]
     set driver  [driver_of $out_net]
-    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
-        set held [[[$driver getInst] findITerm A] getNet]
-        [[$driver getInst] findITerm A] disconnect
-        [[$driver getInst] findITerm A] connect $previous
-        if {$held ne "NULL" && [llength [$held getITerms]] == 1} {
-            set tie [[lindex [$held getITerms] 0] getInst]
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $held
+    lassign [$previous_inst getLocation] x y
+    if {$driver ne "NULL"} {
+        set held_inst [$driver getInst]
+        set held_input [$held_inst findITerm A]
+        if {$held_input ne "NULL" && [$held_input getNet] ne "NULL"} {
+            set held [$held_input getNet]
+            $held_input disconnect
+            if {[llength [$held getITerms]] == 1} {
+                odb::dbInst_destroy [[lindex [$held getITerms] 0] getInst]
+                odb::dbNet_destroy $held
+            }
         }
-    } else {
-        if {$driver ne "NULL"} {
-            $driver disconnect
-        }
-        lassign [$previous_inst getLocation] x y
-        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-        place_near $buffer $x $y
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm X] connect $out_net
+        lassign [$held_inst getLocation] x y
+        odb::dbInst_destroy $held_inst
     }
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    place_near $gate $x $y
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm X] connect $out_net
 
     puts $report [format "chain %d length %d first %s last %s" $chain [llength $members] \
         [plain_name [[lindex $members 0 1] getName]] [plain_name [[lindex $members end 1] getName]]]

@@ -122,6 +122,7 @@ set scan_chains     8
 set scan_enable     scan_en
 set scan_in_port    scan_in
 set scan_out_port   scan_out
+set scan_out_gate   sg13g2_and2_1
 set scan_stripe     20.0
 set scan_tail       16
 set lockup_cell     sg13g2_dllrq_1
