@@ -156,6 +156,11 @@ congestion:
 	    $(call picture,flow/picture.tcl,$(FLOW)/logs/picture_congestion.log)
 	@echo "wrote $(FLOW)/route/overflow_congestion.png"
 
+# Placed cells coloured by unit, with the density of each channel
+units: $(FLOW)/detail_place/detail_place.odb
+	FLOW_BUILD=$(FLOW) $(call picture,flow/units.tcl,$(FLOW)/logs/units.log)
+	@cat $(FLOW)/detail_place/units.txt
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
