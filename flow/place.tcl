@@ -28,10 +28,101 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 require_supplies place
 
 # ----------------------------------------------------------------------------
+# Front-end region in the west column
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# Registers keep their unit's name, and a gate joins the front end when
+# every load it drives belongs to it
+foreach inst [$block getInsts] {
+    set front($inst) [regexp "^([join $front_end_units |])\\." [$inst getName]]
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {$front($inst) || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set loads 0
+        set outside 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+                continue
+            }
+            incr outside [llength [$net getBTerms]]
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal]} {
+                    incr loads
+                    if {!$front([$sink getInst])} {
+                        incr outside
+                    }
+                }
+            }
+        }
+        if {$loads && !$outside} {
+            set front($inst) 1
+            set changed 1
+        }
+    }
+}
+
+set members {}
+set front_area 0.0
+foreach inst [$block getInsts] {
+    if {$front($inst)} {
+        lappend members $inst
+        set master [$inst getMaster]
+        set front_area [expr {$front_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+
+# The column runs from the core's west edge to the keep-out of the first
+# macro. The region rises from the core's south edge, past the sample pins,
+# as far as the front end needs.
+set core  [$block getCoreArea]
+set east  [$core xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set east [expr {min($east, [[$inst getBBox] xMin] - round($macro_halo * $dbu))}]
+    }
+}
+set west  [$core xMin]
+set south [$core yMin]
+
+set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
+set column_rows [expr {int(ceil($front_area / $front_density / (double($east - $west) / $dbu) / (double($row_height) / $dbu)))}]
+set north       [expr {$south + $column_rows * $row_height}]
+if {![llength $members] || $north > [$core yMax]} {
+    error "place: [llength $members] front-end cells of [format %.0f $front_area] um2 do not fit the column"
+}
+
+set region [odb::dbRegion_create $block front_end]
+odb::dbBox_create $region $west $south $east $north
+set group [odb::dbGroup_create $region front_end]
+foreach inst $members {
+    $group addInst $inst
+}
+puts [format "place: %d front-end cells, %.0f um2, in the column %.2f-%.2f x %.2f-%.2f um" \
+    [llength $members] $front_area [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] \
+    [expr {double($south) / $dbu}] [expr {double($north) / $dbu}]]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -virtual_cts -density $place_density
+
+# The region ends with global placement. Repair and clock buffers join no
+# group, and detailed placement would push those of the front end out of
+# the column.
+foreach inst [$group getInsts] {
+    $group removeInst $inst
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 estimate_parasitics -placement
 report_design_area

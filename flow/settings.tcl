@@ -109,6 +109,11 @@ set place_density    0.60
 set layer_adjustment 0.30
 set port_buffer      sg13g2_buf_4
 
+# Units of the front end, placed in the south of the west column during
+# global placement, in a region that they fill to this density
+set front_end_units  {u_input u_wipeoff u_code_nco}
+set front_density    0.50
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
