@@ -17,8 +17,9 @@ of 8,850, and the final layout meets setup with +1.141 ns at the slow
 corner against +0.958 ns. The sign-off hold margins fell by 12 to 47 ps
 and stay positive at every corner. The detailed route has no violation, the
 floorplan check passed (52 items at the floorplan, 70 on the placed
-design, and the turned copy failed as it must), and the placed netlist was
-proved equivalent to the RTL.
+design, and the turned copy failed as it must), the placed netlist was
+proved equivalent to the RTL, and ``make early`` passed its four checks on
+the placed layout.
 
 The quick sign-off run (``--only slack,electrical``) on the final layout
 gave::
@@ -34,8 +35,8 @@ gave::
 No script placed the front end, so the placer put each unit where its
 wires were shortest. The wipe-off landed in the west of the chip-domain
 channel, next to the fold, and both NCOs landed in the transform channel
-near the register file, about 1,100 um from the sample pins. The column
-held 89,392 um2 of cells (28.6% of its rows), nearly all of them butterfly
+near the register file, 1,300 to 1,500 um east of the sample pins. The
+column held 89,392 um2 of cells (28.6% of its rows), most of them butterfly
 cells that had spilled out of the transform channel, and only 6,512 um2 of
 front-end cells. The ``smp_valid`` port buffer drove 0.21 pF to a register
 far from the pin.
@@ -195,7 +196,7 @@ Picture                        Layout
 No whole sign-off was run. Its ``record`` check holds the figures to
 ``runs/signoff.csv``, which still holds those of run 005, so setup slack,
 hold slack and wire length will differ there until a whole run records
-new ones. The floorplan's ``make early`` check was not run. The final
-channel densities of the layout before were not measured. The butterfly
-no longer sits between the FFT banks, where the first floorplan put it,
-and the paths through those banks lost 0.68 ns at placement.
+new ones. The final channel densities of the layout before were not
+measured. The butterfly no longer sits between the FFT banks, where the
+first floorplan put it, and the paths through those banks lost 0.68 ns at
+placement.
