@@ -134,12 +134,32 @@ module sqm_async_fifo (
     // Checks
     // ------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+    // A simulation may start from any state with the resets already
+    // released, so the checks wait until a reset has acted on their side
+    reg write_reset_seen;
+    reg read_reset_seen;
+
+    initial begin
+        write_reset_seen = 1'b0;
+        read_reset_seen  = 1'b0;
+    end
+
+    always @(posedge write_clk or negedge write_rst_n)
+        if (!write_rst_n)
+            write_reset_seen <= 1'b1;
+
+    always @(posedge read_clk or negedge read_rst_n)
+        if (!read_rst_n)
+            read_reset_seen <= 1'b1;
+
     always @(posedge write_clk)
-        if (write_rst_n && !write_hold && write_enable)
+        if (write_reset_seen && write_rst_n && !write_hold && write_enable)
             assert (!write_full) else $error("write into a full packet FIFO");
 
     always @(posedge read_clk)
-        if (read_rst_n && !read_hold && read_enable)
+        if (read_reset_seen && read_rst_n && !read_hold && read_enable)
             assert (!read_empty) else $error("read from an empty packet FIFO");
+`endif
 
 endmodule

@@ -298,11 +298,24 @@ module sqm_code_nco (
     // Checks
     // ------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+    // A simulation may start from any state with the internal reset already
+    // released, so the checks wait until a reset has acted
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge clk) begin
-        if (rst_n && nco_load)
+        if (reset_seen && rst_n && nco_load)
             assert (in_valid && epoch_active && !epoch_start) else $error("nco_load outside a valid epoch cycle");
-        if (rst_n && nco_load)
+        if (reset_seen && rst_n && nco_load)
             assert (phase == {code_phase, 16'd0}) else $error("code phase not preloaded at nco_load");
     end
+`endif
 
 endmodule

@@ -274,12 +274,25 @@ module sqm_control (
     // Checks
     // ------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+    // A simulation may start from any state with the internal reset already
+    // released, so the checks wait until a reset has acted
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge clk)
-        if (rst_n && cmd_start)
+        if (reset_seen && rst_n && cmd_start)
             assert (epoch_state == STATE_IDLE && !dump_active) else $error("START outside idle");
 
     always @(posedge clk)
-        if (rst_n && dump_active)
+        if (reset_seen && rst_n && dump_active)
             assert (epoch_state == STATE_IDLE) else $error("dump during an epoch");
+`endif
 
 endmodule

@@ -174,12 +174,25 @@ module sqm_dump_sequencer (
     // Checks
     // ------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+    // A simulation may start from any state with the internal reset already
+    // released, so the checks wait until a reset has acted
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge clk)
-        if (rst_n && start)
+        if (reset_seen && rst_n && start)
             assert (!mem_active) else $error("memory operation started while the port is busy");
 
     always @(posedge clk)
-        if (rst_n && !abort && word_valid)
+        if (reset_seen && rst_n && !abort && word_valid)
             assert (response_level != 5'd16) else $error("dump word pushed into a full response FIFO");
+`endif
 
 endmodule

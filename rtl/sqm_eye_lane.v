@@ -149,10 +149,23 @@ module sqm_eye_lane (
     // Checks
     // ------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+    // A simulation may start from any state with the internal reset already
+    // released, so the checks wait until a reset has acted
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge clk) begin
-        if (rst_n && ram_read && ram_write)
+        if (reset_seen && rst_n && ram_read && ram_write)
             assert (ram_read_address != ram_write_address)
                 else $error("eye lane reads and writes word %0d on one edge", ram_read_address);
     end
+`endif
 
 endmodule

@@ -387,13 +387,26 @@ module sqm_fold (
     // Checks
     // ------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+    // A simulation may start from any state with the internal reset already
+    // released, so the checks wait until a reset has acted
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge gated_clk) begin
-        if (rst_n && epoch_active)
+        if (reset_seen && rst_n && epoch_active)
             assert (!((take1 || take2) && hold2_valid && !hold2_issue) && !(late && end1 && end2))
                 else $error("fold update arrived while both holding registers were taken");
-        if (rst_n)
+        if (reset_seen && rst_n)
             assert (!(bank0_read && bank0_write) && !(bank1_read && bank1_write))
                 else $error("fold bank read and write requested in one cycle");
     end
+`endif
 
 endmodule

@@ -109,10 +109,23 @@ module sqm_snapshot #(
     // Checks
     // ------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+    // A simulation may start from any state with the internal reset already
+    // released, so the checks wait until a reset has acted
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge gated_clk) begin
-        if (rst_n)
+        if (reset_seen && rst_n)
             assert (!(capture && read))
                 else $error("snapshot capture write meets a transform read");
     end
+`endif
 
 endmodule

@@ -605,19 +605,32 @@ module sqm_transform #(
     wire [8:0] load_address0 = {^load_word0, load_word0};
     wire [8:0] load_address1 = {~^load_word1, load_word1};
 
+`ifndef SYNTHESIS
+    // A simulation may start from any state with the internal reset already
+    // released, so the checks wait until a reset has acted
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge unit_clk) begin
-        if (bank0_read && bank0_write)
+        if (reset_seen && rst_n && bank0_read && bank0_write)
             assert (bank0_read_address != bank0_write_address)
             else $error("FFT bank 0 word %0d read and written on one edge", bank0_write_address);
-        if (bank1_read && bank1_write)
+        if (reset_seen && rst_n && bank1_read && bank1_write)
             assert (bank1_read_address != bank1_write_address)
             else $error("FFT bank 1 word %0d read and written on one edge", bank1_write_address);
-        if (load_tag[7] && power_phase)
+        if (reset_seen && rst_n && load_tag[7] && power_phase)
             assert ((load_address0 < power_bins_read) && (load_address1 < power_bins_read))
             else $error("FFT bank load ahead of the power pass");
-        if (snapshot_ready)
+        if (reset_seen && rst_n && snapshot_ready)
             assert (!busy_q)
             else $error("snapshot ready while the transform is busy");
     end
+`endif
 
 endmodule

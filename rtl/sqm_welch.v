@@ -193,13 +193,26 @@ module sqm_welch (
     // Checks
     // ------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+    // A simulation may start from any state with the internal reset already
+    // released, so the checks wait until a reset has acted
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge gated_clk) begin
-        if (rst_n && epoch_active && power_valid)
+        if (reset_seen && rst_n && epoch_active && power_valid)
             assert (!hold_valid || issue)
                 else $error("power value arrived before the previous one was issued");
-        if (rst_n)
+        if (reset_seen && rst_n)
             assert (!(ram_read && ram_write))
                 else $error("Welch memory read and write requested in one cycle");
     end
+`endif
 
 endmodule

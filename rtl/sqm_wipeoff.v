@@ -170,9 +170,22 @@ module sqm_wipeoff (
     // Checks
     // ------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+    // A simulation may start from any state with the internal reset already
+    // released, so the checks wait until a reset has acted
+    reg reset_seen;
+
+    initial
+        reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     always @(posedge clk) begin
-        if (rst_n && nco_load)
+        if (reset_seen && rst_n && nco_load)
             assert (phase == carr_phase) else $error("carrier phase not preloaded at nco_load");
     end
+`endif
 
 endmodule
