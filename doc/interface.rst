@@ -46,7 +46,7 @@ Port               Dir    Width  Clock         Edge  Function
 ``test_mode``      in     1      static        east  Test mode, 0 in function
 ``scan_en``        in     1      static        east  Scan shift enable, 0 in function
 ``scan_in``        in     8      core_clk      east  Scan chain inputs
-``scan_out``       out    8      core_clk      east  Scan chain outputs
+``scan_out``       out    8      core_clk      east  Chain outputs, 0 while ``scan_en`` is 0
 =================  =====  =====  ============  ====  ==========================================
 
 A beat is transferred on a rising edge of ``fabric_clk`` at which both

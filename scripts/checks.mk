@@ -20,7 +20,7 @@ FINAL_GDS      ?= $(FINAL).gds
 
 SCAN_NETLIST   ?= $(FINAL_NETLIST)
 SCAN_REPORT    ?= $(FLOW)/scan_stitch/chains.txt
-XCHECK_NETLIST ?= $(FLOW)/synth/batten_sqm.v
+XCHECK_NETLIST ?= $(FINAL_NETLIST)
 POWER_NETLIST  ?= $(FINAL_NETLIST)
 LAYOUT_DEF     ?= $(FINAL_DEF)
 LAYOUT_GDS     ?= $(FINAL_GDS)
@@ -95,7 +95,7 @@ check-scan: $(SCAN_NETLIST) $(SCAN_REPORT)
 check-xstate: $(XCHECK_NETLIST)
 	@$(call require_tool,simulate)
 	@mkdir -p $(CHECKS)/xstate
-	@echo "control outputs after reset, from X, on $(XCHECK_NETLIST)"
+	@echo "every output after reset, from X, on $(XCHECK_NETLIST)"
 	@$(call file_list,$(CHECKS)/xstate/files.f,$(XCHECK_NETLIST) scripts/xcheck_tb.sv)
 	@$(call simulate,xcheck_tb,$(CHECKS)/xstate/files.f,,$(CHECKS)/xstate/xcheck.log) \
 	    || { grep -E '^XCHECK' $(CHECKS)/xstate/xcheck.log | tail -n 6; tail -n 3 $(CHECKS)/xstate/xcheck.log; exit 1; }

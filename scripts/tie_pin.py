@@ -38,6 +38,25 @@ def main():
 
     # Statements end at semicolons, which no escaped name here contains
     pieces = text.split(";")
+
+    # A port buffer of the layout may stand between the driver and the net
+    if options.driver is not None:
+        pin, net = options.driver
+        for step in range(4):
+            buffers = []
+            for piece in pieces:
+                match = STATEMENT.match(piece)
+                if not match or not re.match(r"sg13g2_buf_\d+$", match.group(1)):
+                    continue
+                output = connection("X").search(match.group(3))
+                source = connection("A").search(match.group(3))
+                if output and source and plain(output.group(2)) == net:
+                    buffers.append(plain(source.group(2)))
+            if len(buffers) != 1:
+                break
+            net = buffers[0]
+        options.driver = [pin, net]
+
     found = []
     for index, piece in enumerate(pieces):
         match = STATEMENT.match(piece)

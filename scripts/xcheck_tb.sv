@@ -1,5 +1,5 @@
 // ============================================================================
-// xcheck_tb.sv   Control outputs known after reset, from X
+// xcheck_tb.sv   Every output known after reset, from X
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -68,7 +68,7 @@ module xcheck_tb;
         .scan_out      (scan_out)
     );
 
-    wire [10:0] controls = {scan_out, m_axis_tlast, m_axis_tvalid, s_axis_tready};
+    wire [42:0] outputs = {m_axis_tdata, scan_out, m_axis_tlast, m_axis_tvalid, s_axis_tready};
 
     // ========================================================================
     // Checks
@@ -77,7 +77,7 @@ module xcheck_tb;
     reg     checking = 1'b0;
     integer failures = 0;
 
-    function automatic string unknown_names(input [10:0] value);
+    function automatic string unknown_names(input [42:0] value);
         string names;
         integer bit_index;
         names = "";
@@ -87,18 +87,21 @@ module xcheck_tb;
         for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
             if ($isunknown(value[3 + bit_index]))
                 names = {names, $sformatf(" scan_out[%0d]", bit_index)};
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+            if ($isunknown(value[11 + bit_index]))
+                names = {names, $sformatf(" m_axis_tdata[%0d]", bit_index)};
         return names;
     endfunction
 
     task automatic check(input string when);
-        if (checking && $isunknown(controls)) begin
+        if (checking && $isunknown(outputs)) begin
             failures = failures + 1;
             if (failures <= 20)
-                $display("XCHECK FAIL at %0t (%s), unknown:%s", $time, when, unknown_names(controls));
+                $display("XCHECK FAIL at %0t (%s), unknown:%s", $time, when, unknown_names(outputs));
         end
     endtask
 
-    always @(controls)
+    always @(outputs)
         check("output change");
 
     always @(posedge core_clk)
@@ -117,8 +120,8 @@ module xcheck_tb;
             repeat (RESET_CYCLES) @(posedge fabric_clk);
         join
         @(negedge fabric_clk);
-        if ($isunknown(controls))
-            $display("unknown while both resets are asserted:%s", unknown_names(controls));
+        if ($isunknown(outputs))
+            $display("unknown while both resets are asserted:%s", unknown_names(outputs));
         core_rst_n   = 1'b1;
         fabric_rst_n = 1'b1;
         checking     = 1'b1;
@@ -134,10 +137,10 @@ module xcheck_tb;
 
         if (failures != 0) begin
             $display("XCHECK FAIL %0d unknown samples after reset", failures);
-            $error("control outputs unknown after reset");
+            $error("outputs unknown after reset");
         end else begin
-            $display("XCHECK PASS tready %b, tvalid %b, tlast %b, scan_out %b after %0d cycles",
-                     s_axis_tready, m_axis_tvalid, m_axis_tlast, scan_out, IDLE_CYCLES);
+            $display("XCHECK PASS tready %b, tvalid %b, tlast %b, tdata %h, scan_out %b after %0d cycles",
+                     s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tdata, scan_out, IDLE_CYCLES);
         end
         $finish;
     end
