@@ -82,6 +82,10 @@ LIBERTY_LIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(l
 # Gate-level netlists run from X with the cells' functional models
 simulate = timeout 1800 poppy sim --threads 4 -nospecify --top $(1) -f $(2) $(3) > $(4) 2>&1
 
+# RTL from an all-ones start of one module, assertions enabled:
+# $(call simulate_ones,TOP,FILE_LIST,PLUSARGS,LOG,MODULE)
+simulate_ones = timeout 1800 poppy sim --threads 2 --top $(1) -f $(2) --two-state=1 --two-state-module $(5) $(3) > $(4) 2>&1
+
 # The same with every signal dumped: $(call simulate_dump,TOP,FILE_LIST,PLUSARGS,LOG,VCD)
 simulate_dump = timeout 1800 poppy sim --threads 4 -nospecify --top $(1) -f $(2) -vcd $(5) $(3) > $(4) 2>&1
 
