@@ -82,6 +82,36 @@ if {[llength $domains] > 1} {
 # Chains
 # ----------------------------------------------------------------------------
 
+# SRAM wrappers, by the instance names of their macros
+set sram_wrappers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_wrappers [lindex [split [plain_name [$inst getName]] .] 0]
+    }
+}
+
+proc in_wrapper {wrappers name} {
+    set top [lindex [split [plain_name $name] .] 0]
+    return [expr {$top in $wrappers}]
+}
+
+# The chain member at INDEX, where TEST holds for it, swaps places with the
+# nearest member of its domain in direction STEP for which TEST does not
+proc swap_end {members index step test} {
+    set end [lindex $members $index]
+    if {![{*}$test [[lindex $end 1] getName]]} {
+        return $members
+    }
+    for {set other [expr {$index + $step}]} {$other >= 0 && $other < [llength $members]} {incr other $step} {
+        set candidate [lindex $members $other]
+        if {[lindex $candidate 0] eq [lindex $end 0] && ![{*}$test [[lindex $candidate 1] getName]]} {
+            set members [lreplace $members $other $other $end]
+            return [lreplace $members $index $index $candidate]
+        }
+    }
+    error "scan_stitch: no flop of [lindex $end 0] can take the place of [[lindex $end 1] getName]"
+}
+
 set total [llength $order]
 set base  [expr {$total / $scan_chains}]
 set extra [expr {$total % $scan_chains}]
@@ -91,20 +121,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # A chain must not end on a synchronizer's first stage: swap the end
-    # with the nearest earlier flop of the same domain that is none
+    # A chain must not end on a synchronizer's first stage, and no chain
+    # begins or ends on one or on a pin register of an SRAM wrapper, whose
+    # branch runs late for the SRAM clock lead and would widen the port skew
     set last [expr {[llength $members] - 1}]
-    if {[is_first_stage $first_stages [[lindex $members $last 1] getName]]} {
-        set domain [lindex $members $last 0]
-        for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-            set candidate [lindex $members $index]
-            if {[lindex $candidate 0] eq $domain && ![is_first_stage $first_stages [[lindex $candidate 1] getName]]} {
-                set members [lreplace $members $index $index [lindex $members $last]]
-                set members [lreplace $members $last $last $candidate]
-                break
-            }
-        }
-    }
+    set avoid {apply {{name} {
+        global first_stages sram_wrappers
+        expr {[is_first_stage $first_stages $name] || [in_wrapper $sram_wrappers $name]}
+    }}}
+    set members [swap_end $members 0 1 $avoid]
+    set members [swap_end $members $last -1 $avoid]
     set chains($chain) $members
 }
 
@@ -209,31 +235,38 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous_inst $inst
     }
 
-    # Scan output: an AND with the scan enable takes the place of the buffer
-    # that held the port low, so that the port stays at 0 in function mode
-    # and no output of the block is unknown after reset
+    # Scan output: an AND with the scan enable drives the port buffer, so
+    # that the port stays at 0 in function mode and no output of the block
+    # is unknown after reset
     set out_net [port_net $block "$scan_out_port\[$chain\]"]
     set driver  [driver_of $out_net]
-    lassign [$previous_inst getLocation] x y
-    if {$driver ne "NULL"} {
-        set held_inst [$driver getInst]
-        set held_input [$held_inst findITerm A]
-        if {$held_input ne "NULL" && [$held_input getNet] ne "NULL"} {
-            set held [$held_input getNet]
-            $held_input disconnect
-            if {[llength [$held getITerms]] == 1} {
-                odb::dbInst_destroy [[lindex [$held getITerms] 0] getInst]
-                odb::dbNet_destroy $held
-            }
-        }
-        lassign [$held_inst getLocation] x y
-        odb::dbInst_destroy $held_inst
-    }
-    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
-    place_near $gate $x $y
+    set gated   [new_net $block "scan_out_gated_$chain"]
+    set gate    [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $enable_net
-    [$gate findITerm X] connect $out_net
+    [$gate findITerm X] connect $gated
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+        set buffer [$driver getInst]
+        set held [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        if {$held ne "NULL" && [llength [$held getITerms]] == 0} {
+            odb::dbNet_destroy $held
+        } elseif {$held ne "NULL" && [llength [$held getITerms]] == 1} {
+            odb::dbInst_destroy [[lindex [$held getITerms] 0] getInst]
+            odb::dbNet_destroy $held
+        }
+    } else {
+        if {$driver ne "NULL"} {
+            $driver disconnect
+        }
+        lassign [$previous_inst getLocation] x y
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        place_near $buffer $x $y
+        [$buffer findITerm X] connect $out_net
+    }
+    [$buffer findITerm A] connect $gated
+    lassign [$buffer getLocation] x y
+    place_near $gate $x $y
 
     puts $report [format "chain %d length %d first %s last %s" $chain [llength $members] \
         [plain_name [[lindex $members 0 1] getName]] [plain_name [[lindex $members end 1] getName]]]
