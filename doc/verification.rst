@@ -50,6 +50,14 @@ Run                  Content
 
 The same runs are simulated by the sign-off command on the synthesized
 and the final netlist, from three random start states and from all ones.
+Every assertion in the RTL waits until its module's reset has acted (a
+flag behind ``ifndef SYNTHESIS``), because a simulation may start from
+any state with the internal reset already released. All twelve runs
+passed on the RTL from an all-ones start of ``batten_sqm`` in the
+simulator, with every assertion enabled, on commit d806190. Before that
+change, ``dump_start`` from all ones failed at the first clock edge on the
+checks in ``sqm_control``, ``sqm_fold``, ``sqm_eye_lane``, ``sqm_welch``
+and ``sqm_transform``.
 
 2. Coverage
 ===========
@@ -109,11 +117,6 @@ not prove them.
 - The two-port SRAM model of the kit does not model a read and a write of
   one address in the same cycle, so the bench cannot see that hazard. It
   rests on the assertions in the RTL.
-- ``scan_out`` is unknown after reset in function mode on the stitched
-  netlist, because the chains end on flops without a reset. The project's
-  four-state check runs on the synthesized netlist, where the scan outputs
-  are tied.
-- From an all-ones start, the assertion on a dump during an epoch in
-  ``sqm_control.v`` fires at about 4 ns, before the internal reset has
-  acted. The sign-off runs start from zeros or from netlists without
-  assertions, so no run is affected.
+- The project's four-state check runs on the final netlist from X, with
+  idle inputs, and requires every output bit to be known after reset. It
+  shows no unknown output in that state only, not under traffic.

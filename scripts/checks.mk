@@ -2,7 +2,7 @@
 # checks.mk   Own sign-off checks of Batten-SQM and their failing cases
 # ============================================================================
 
-.PHONY: checks check-scan check-xstate check-clock-tree check-idle-ratio check-clock-slew \
+.PHONY: checks check-scan check-ones check-xstate check-clock-tree check-idle-ratio check-clock-slew \
         check-topmetal2 test-checks
 
 FLOW   ?= build/flow
@@ -71,7 +71,7 @@ require_tool = $(if $(value $(1)),:,echo "tools/tools.mk defines no $(1)"; exit 
 # The sub-make of a failing case reads the same makefiles
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-checks: check-scan check-xstate check-clock-tree check-idle-ratio check-clock-slew check-topmetal2
+checks: check-scan check-ones check-xstate check-clock-tree check-idle-ratio check-clock-slew check-topmetal2
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -89,7 +89,24 @@ check-scan: $(SCAN_NETLIST) $(SCAN_REPORT)
 	@grep '^SCAN PASS' $(CHECKS)/scan/shift.log
 
 # ----------------------------------------------------------------------------
-# Control outputs after reset, from X
+# Bench from an all-ones start, RTL assertions enabled
+# ----------------------------------------------------------------------------
+
+ONES_RTL   ?= $(RTL_FILES)
+ONES_TESTS ?= $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+check-ones:
+	@$(call require_tool,simulate_ones)
+	@mkdir -p $(CHECKS)/ones
+	@echo "testbench runs from an all-ones start of batten_sqm: $(ONES_TESTS)"
+	@$(call file_list,$(CHECKS)/ones/files.f,$(ONES_RTL) $(BENCH_FILES))
+	@printf '%s\n' $(ONES_TESTS) | xargs -P 4 -I {} sh -c \
+	    '$(call simulate_ones,sqm_tb,$(CHECKS)/ones/files.f,+test={},$(CHECKS)/ones/{}.log,batten_sqm); \
+	     grep -q "^BENCH PASS" $(CHECKS)/ones/{}.log && ! grep -q "^ERROR" $(CHECKS)/ones/{}.log \
+	     && echo "check_ones: PASS {}" || { echo "check_ones: FAIL {}"; grep -m 3 "^ERROR" $(CHECKS)/ones/{}.log; exit 1; }'
+
+# ----------------------------------------------------------------------------
+# Outputs after reset, from X
 # ----------------------------------------------------------------------------
 
 check-xstate: $(XCHECK_NETLIST)
@@ -209,6 +226,9 @@ test-checks: $(SCAN_NETLIST) $(SCAN_REPORT) $(XCHECK_NETLIST) $(LAYOUT_GDS) $(CH
 	@grep -q '^idle_ratio: FAIL 1.0000' $(BAD)/idle-ratio/same_run.txt \
 	    || { echo "test-checks: idle-ratio failed for another reason"; cat $(BAD)/idle-ratio/same_run.txt; exit 1; }
 	@echo "test-checks: idle-ratio fails as it must: $$(tail -n 1 $(BAD)/idle-ratio/same_run.txt)"
+	@mkdir -p $(BAD)/ones_rtl
+	@sed 's/reset_seen && //' rtl/sqm_control.v > $(BAD)/ones_rtl/sqm_control.v
+	$(call must_fail,ones,check-ones ONES_TESTS=dump_start ONES_RTL="$(patsubst rtl/sqm_control.v,$(BAD)/ones_rtl/sqm_control.v,$(RTL_FILES))",$(BAD)/ones/ones/dump_start.log,sqm_control.v:[0-9]+: (dump during an epoch|START outside idle))
 	@$(PYTHON_EXE) scripts/topmetal2_fault.py $(LAYOUT_GDS) $(BAD)/topmetal2.gds
 	$(call must_fail,topmetal2,check-topmetal2 LAYOUT_GDS=$(BAD)/topmetal2.gds,$(BAD)/topmetal2/topmetal2/topmetal2.txt,^check_topmetal2: FAIL.+2 shapes on TopMetal2)
 	@echo "test-checks: every check fails on its bad input"
