@@ -93,7 +93,9 @@ LVS                                 stopped in the tool  passed
 ==================================  ===================  ===================
 
 The own checks of ``make signoff`` gave: scan shift through all 8 chains
-of 1,450 flops, no unknown control output after reset, core clock skew
+(six of 725 flops and two of 724, 5,798 in all by the stitching report,
+each shifted with a pattern of 1,450 bits), no unknown control output
+after reset, core clock skew
 0.486 ns and insertion 1.737 ns with all 12 SRAM clock pins on the tree,
 idle ratio 10.1 % (4.111 mW over 40.528 mW), no clock slew limit in the
 constraints, nothing on TopMetal2, and the floorplan check at the

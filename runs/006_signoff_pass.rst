@@ -62,8 +62,9 @@ Some lines of the report::
 =============
 
 The project's checks in ``make signoff`` passed on the same layout. The
-scan shift filled all 8 chains of 1,450 flops, and no control output was
-unknown after reset. Core clock skew was 0.486 ns and insertion 1.737 ns
+scan shift passed through all 8 chains (six of 725 flops and two of 724,
+5,798 in all by the stitching report, each shifted with a pattern of
+1,450 bits), and no control output was unknown after reset. Core clock skew was 0.486 ns and insertion 1.737 ns
 with all 12 SRAM clock pins on the tree. The idle ratio was 10.1 %
 (4.111 mW over 40.528 mW of standard-cell power). The constraints set no
 clock slew limit, nothing is drawn on TopMetal2, and the floorplan check
