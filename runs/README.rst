@@ -29,6 +29,8 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 004   the same, signed off in part  sign-off, part   +0.891       0           +0.043        0          --     1,679,013 (59 %)
 005   whole sign-off of 004         sign-off, whole  +0.891       0           +0.043        0          0      1,679,013 (59 %)
 006   whole sign-off, empty list    sign-off, PASS   +0.891       0           +0.043        0          0      1,679,013 (59 %)
+007   front end in west column      detailed route   +1.141       0           +0.051        0          0      1,675,833 (59 %)
+007   the same, signed off in part  sign-off, part   +1.148       0           +0.032        0          --     1,675,833 (59 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
 
 The overflow of run 002 is against the adjusted capacity of the global
@@ -53,6 +55,7 @@ Record                              Subject
 ``004_shift_and_lead.rst``          shift-mode hold, scan chain ends, SRAM clock lead
 ``005_whole_signoff.rst``           the first complete whole sign-off run
 ``006_signoff_pass.rst``            the whole sign-off run that passed
+``007_frontend_column.rst``         front end placed in the west column
 ==================================  ==================================================
 
 The figures of each complete sign-off run are kept in ``signoff.csv``,
