@@ -163,6 +163,9 @@ congestion:
 HANDOFF         := build/handoff
 HANDOFF_CORNERS := slow typ fast
 
+# The LEF and the Liberty views are also committed as release views
+RELEASE_VIEWS := views
+
 handoff: $(FLOW)/final/batten_sqm.def
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@sed '/set_driving_cell/d' constraints/ports.sdc > $(HANDOFF)/ports_view.sdc
@@ -174,6 +177,105 @@ handoff: $(FLOW)/final/batten_sqm.def
 	@rm $(HANDOFF)/ports_view.sdc
 	cp $(FLOW)/final/batten_sqm.gds $(HANDOFF)/
 	@ls $(HANDOFF)
+
+# Copies the views that are committed, after a change of the layout
+release-views: handoff
+	@mkdir -p $(RELEASE_VIEWS)
+	cp $(HANDOFF)/batten_sqm.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/batten_sqm_$(corner).lib) $(RELEASE_VIEWS)/
+
+# ----------------------------------------------------------------------------
+# Read-in of the views
+# ----------------------------------------------------------------------------
+
+.PHONY: release-views handoff-check test-handoff-check
+
+HANDOFF_VIEWS   ?= $(HANDOFF)
+HANDOFF_CHECK   ?= build/handoff_check
+SIGNOFF_REPORT  ?= build/signoff/full/report.json
+HANDOFF_LAYERS  := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+# Tolerances of doc/integration.rst, in ns
+HANDOFF_SLACK_TOLERANCE := 0.100
+HANDOFF_PORT_TOLERANCE  := 0.250
+
+# A fresh session on the views that must also print no warning:
+# $(call handoff_session,VIEWS,FOLDER,PART,CORNER,MODE,NAME)
+handoff_session = HANDOFF_VIEWS=$(1) CHECK_PART=$(3) CHECK_CORNER=$(4) CHECK_MODE=$(5) \
+	CHECK_FLAT=$(HANDOFF_CHECK)/block_$(4)_func.txt CHECK_RESULT=$(2)/$(6).txt \
+	$(call layout_check,scripts/handoff_check.tcl,$(2)/$(6).log) \
+	&& ! grep -E '^\[WARNING|^Warning' $(2)/$(6).log
+
+handoff-check:
+	@$(call require_tool,layout_check)
+	@test -f $(HANDOFF_VIEWS)/batten_sqm.lef || { echo "no views in $(HANDOFF_VIEWS): run make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    echo "block views at $$corner, function and shift mode"; \
+	    for mode in func shift; do \
+	        ( $(call handoff_session,$(HANDOFF_VIEWS),$(HANDOFF_CHECK),block,$${corner},$${mode},block_$${corner}_$${mode}); \
+	          echo $$? > $(HANDOFF_CHECK)/block_$${corner}_$$mode.status ) & \
+	    done; \
+	    wait; \
+	    for mode in func shift; do \
+	        grep -E '^handoff_check|^\[WARNING|^Warning|Error' $(HANDOFF_CHECK)/block_$${corner}_$$mode.log; \
+	        test "$$(cat $(HANDOFF_CHECK)/block_$${corner}_$$mode.status)" = 0 || failed=1; \
+	    done; \
+	    echo "test top of two blocks at $$corner"; \
+	    $(call handoff_session,$(HANDOFF_VIEWS),$(HANDOFF_CHECK),top,$${corner},func,top_$${corner}) || failed=1; \
+	    grep -E '^handoff_check|^\[WARNING|^Warning|Error' $(HANDOFF_CHECK)/top_$$corner.log; \
+	done; \
+	echo "timing of the views against $(SIGNOFF_REPORT) and the flat STA"; \
+	python3 scripts/handoff_timing.py $(HANDOFF_CHECK) --report $(SIGNOFF_REPORT) --corners $(HANDOFF_CORNERS) \
+	    --slack-tolerance $(HANDOFF_SLACK_TOLERANCE) --port-tolerance $(HANDOFF_PORT_TOLERANCE) \
+	    > $(HANDOFF_CHECK)/timing.txt || failed=1; \
+	cat $(HANDOFF_CHECK)/timing.txt; \
+	echo "GDS against the LEF"; \
+	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_VIEWS)/batten_sqm.gds $(HANDOFF_VIEWS)/batten_sqm.lef \
+	    --layer-map $(HANDOFF_LAYERS) > $(HANDOFF_CHECK)/gds.txt 2>&1 || failed=1; \
+	cat $(HANDOFF_CHECK)/gds.txt; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Failing cases of the read-in
+# ----------------------------------------------------------------------------
+
+# Each part runs again on a broken copy of one view and must fail for the
+# stated reason. The copies link to the good views but for that one file.
+HANDOFF_BAD = $(HANDOFF_CHECK)/bad
+
+# $(call handoff_copy,CASE,BROKEN_FILE)
+handoff_copy = rm -rf $(HANDOFF_BAD)/$(1) && mkdir -p $(HANDOFF_BAD)/$(1)/views && \
+	for file in $(abspath $(HANDOFF_VIEWS))/*; do ln -s $$file $(HANDOFF_BAD)/$(1)/views/; done && \
+	rm $(HANDOFF_BAD)/$(1)/views/$(2)
+
+# $(call handoff_must_fail,CASE,COMMAND,EXPECTED)
+define handoff_must_fail
+	@if $(2) > $(HANDOFF_BAD)/$(1)/run.log 2>&1; then echo "test-handoff-check: $(1) passed a broken view"; exit 1; fi
+	@cat $(HANDOFF_BAD)/$(1)/*.log $(HANDOFF_BAD)/$(1)/*.txt 2>/dev/null | grep -q -E '$(3)' \
+	    || { echo "test-handoff-check: $(1) failed for another reason"; tail -n 8 $(HANDOFF_BAD)/$(1)/run.log; exit 1; }
+	@echo "test-handoff-check: $(1) fails as it must: $$(cat $(HANDOFF_BAD)/$(1)/*.log $(HANDOFF_BAD)/$(1)/*.txt | grep -m 1 -E '$(3)')"
+endef
+
+test-handoff-check:
+	@test -f $(HANDOFF_CHECK)/block_slow_func.txt || { echo "run make handoff-check first"; exit 1; }
+	@$(call handoff_copy,lef_pin,batten_sqm.lef)
+	@sed -E 's/^(  PIN|  END) smp_valid$$/\1 smp_valid_renamed/' $(HANDOFF_VIEWS)/batten_sqm.lef > $(HANDOFF_BAD)/lef_pin/views/batten_sqm.lef
+	$(call handoff_must_fail,lef_pin,$(call handoff_session,$(HANDOFF_BAD)/lef_pin/views,$(HANDOFF_BAD)/lef_pin,top,slow,func,top_slow),FAIL 1 LEF pins are missing from the Liberty view: smp_valid_renamed)
+	@$(call handoff_copy,liberty_arc,batten_sqm_slow.lib)
+	@awk '/pin\("smp_valid"\)/ { inside = 1 } \
+	      inside && /^ *timing\(\) *\{/ { held = $$0 "\n"; depth = 1; next } \
+	      depth > 0 { held = held $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+	                  if (depth == 0) { if (held !~ /setup_rising/) printf "%s", held; else inside = 0 } next } \
+	      { print }' $(HANDOFF_VIEWS)/batten_sqm_slow.lib > $(HANDOFF_BAD)/liberty_arc/views/batten_sqm_slow.lib
+	$(call handoff_must_fail,liberty_arc,$(call handoff_session,$(HANDOFF_BAD)/liberty_arc/views,$(HANDOFF_BAD)/liberty_arc,top,slow,func,top_slow),FAIL no path at the top through u_antenna0/smp_valid)
+	@$(call handoff_copy,sdc_port,batten_sqm_func.sdc)
+	@sed 's/get_ports {smp_valid}/get_ports {smp_valid_renamed}/' $(HANDOFF_VIEWS)/batten_sqm_func.sdc > $(HANDOFF_BAD)/sdc_port/views/batten_sqm_func.sdc
+	$(call handoff_must_fail,sdc_port,$(call handoff_session,$(HANDOFF_BAD)/sdc_port/views,$(HANDOFF_BAD)/sdc_port,block,slow,func,block_slow_func),FAIL func constraints: .*smp_valid_renamed matches nothing)
+	@$(call handoff_copy,gds_label,batten_sqm.gds)
+	@$(PYTHON_EXE) scripts/handoff_gds_fault.py $(HANDOFF_VIEWS)/batten_sqm.gds $(HANDOFF_BAD)/gds_label/views/batten_sqm.gds --label 'smp_i0[3]'
+	$(call handoff_must_fail,gds_label,$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_BAD)/gds_label/views/batten_sqm.gds $(HANDOFF_VIEWS)/batten_sqm.lef --layer-map $(HANDOFF_LAYERS),FAIL 1 of 127 LEF pins have no labelled shape on their layer: ..smp_i0.3.)
+	@echo "test-handoff-check: every part fails on its broken view"
 
 # ----------------------------------------------------------------------------
 # Sign-off
