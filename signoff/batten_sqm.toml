@@ -125,3 +125,16 @@ reason = "FIFO words are read only behind the synchronized write pointer, which 
 # release run, as they are there
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Release views
+# ----------------------------------------------------------------------------
+
+# The LEF and Liberty views of make handoff, committed by make release-views
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/handoff/*.lib"
