@@ -20,47 +20,97 @@ doc/specification.rst and doc/interface.rst.
 =================
 
 ``make handoff`` builds the views of the following table into
-``build/handoff/`` from the routed layout.
+``build/handoff/`` from the final layout, one corner a session. The LEF and
+the Liberty views are also committed in ``views/`` by ``make
+release-views``, and the sign-off holds them to the views just built.
 
-=================  ==========================================================
-View               Content
-=================  ==========================================================
-GDS                The block with its standard cells and SRAM macros merged
-LEF                Abstract with pins, obstructions on Metal1 to Metal5 and
-                   TopMetal1, and the supply straps as pins
-Liberty            Timing views for the slow, typical and fast corners, each
-                   written in a session with only that corner loaded
-Netlist            The final Verilog netlist, with scan chains stitched
-SPEF               Parasitics for each corner
-SDC                The function-mode and shift-mode constraints
-=================  ==========================================================
+==============================  ==============================================
+File                            Content
+==============================  ==============================================
+``batten_sqm.gds``              The block merged with its standard cells and
+                                SRAM macros, pins as labelled shapes
+``batten_sqm.lef``              Abstract with pins, obstructions on Metal1 to
+                                Metal5 and TopMetal1, supply straps as pins
+``batten_sqm.v``                Final netlist, scan chains stitched
+``batten_sqm_CORNER.lib``       Timing view at ``slow``, ``typ`` and ``fast``
+``batten_sqm_CORNER.spef``      Parasitics at each corner
+``batten_sqm_func.sdc``         Function-mode constraints
+``batten_sqm_shift.sdc``        Shift-mode constraints
+==============================  ==============================================
 
-3. Physical
-===========
+The corners are those of the sign-off. The SPEF of the slow corner carries
+max RC and that of the fast corner min RC, with every capacitance of the
+kit's nominal extraction scaled by 1.12 and 0.88. Each SDC file stands
+alone: the port budgets are written against a reference register clock pin
+of the netlist, and no file is sourced.
 
-The block occupies the die given in runs/README.rst for the run named in
-the README. Signals use Metal1 to Metal5. The supply pins are the vertical
-TopMetal1 straps of ``VDD`` and ``VSS``, which the chip's grid must feed
-from TopMetal2. The block draws nothing on TopMetal2, which belongs to
-the chip, and the chip must not route over the block on Metal5 or below.
+3. Reading the views in
+=======================
+
+A chip top reads the kit's technology and cell LEF, ``batten_sqm.lef``
+and the Liberty view of the corner being timed. The timing view carries
+the block's own clock tree, so the top must time with propagated clocks.
+The view is written without the block's derates and without a driving
+cell on its inputs, so the chip's own 5% derates apply to it as to any
+cell. The block's own STA reads the kit's cell and SRAM views, the netlist,
+one SDC file and the SPEF of the corner.
+
+The port budgets of section 6 count from the block's clock arrival at the
+reference pin named in its SDC. A top that times from its clock ports adds
+that arrival (``core_clk`` about 1.64 ns and ``fabric_clk`` about 1.09 ns
+at the slow corner in the views of run 006) to every input delay and takes
+it from every output delay.
+
+4. Pins
+=======
+
+The pins are placed as in the following table. Every signal pin sits on
+the block's edge.
+
+==================================================  =====  =========  ============
+Pins                                                Side   Layer      Clock
+==================================================  =====  =========  ============
+``core_clk``, ``core_rst_n``                        west   Metal3
+``smp_valid``, ``smp_i0``, ``smp_q0``,              west   Metal3     ``core_clk``
+``smp_i1``, ``smp_q1``
+``fabric_clk``, ``fabric_rst_n``                    north  Metal2
+``s_axis_*``, ``m_axis_*``                          north  Metal2     ``fabric_clk``
+``test_mode``, ``scan_en``                          east   Metal3
+``scan_in``, ``scan_out``                           east   Metal3     ``core_clk``
+==================================================  =====  =========  ============
+
+5. Supplies and TopMetal2
+=========================
+
+The supply pins are the vertical TopMetal1 straps of ``VDD`` and ``VSS``,
+2.2 um wide at a pitch of 75.6 um. The chip's grid must feed them from
+TopMetal2. The block draws nothing on TopMetal2, which belongs to the chip,
+and the chip must not route over the block on Metal5 or below.
+
+The chip's TopMetal2 straps must keep the kit's rule TM2.bR: two TopMetal2
+lines that run side by side for more than 50 um, one of them wider than
+5 um, must be at least 5 um apart. This holds for power straps and rings
+too.
 
 The static drop inside the block, fed at its TopMetal1 pins, is budgeted
-at 3% of the supply on each rail. The drop in the chip's grid down to
-those pins adds to it, so the chip-level limit must be shared out between
-the two levels.
+at 3% of the supply on each rail, and run 006 measured 0.09% (1.1 mV). The
+drop of the chip's grid down to those pins adds to it, so the chip-level
+limit must be shared out between the two levels, and the block's share is
+3% of it.
 
-4. Clocks and resets
+6. Clocks and resets
 ====================
 
 ``core_clk`` must run at 120 MHz and ``fabric_clk`` at 100 MHz. The two
 are asynchronous, and the block synchronizes every crossing itself. In
 scan shift both run at 25 MHz from the tester and are timed together.
 
-Each reset must be held for at least 16 cycles of both clocks. Either
-reset may be asserted alone, and the outcome is given in doc/interface.rst,
-section 8.
+Each reset must be held for at least 16 cycles of its own clock and at
+least 16 cycles of the other clock, which is 134 ns for ``core_rst_n`` and
+160 ns for ``fabric_rst_n`` at the function-mode periods. Either reset may
+be asserted alone, and the outcome is given in doc/interface.rst, section 8.
 
-5. Port timing
+7. Port timing
 ==============
 
 The port budgets of the following table are met by the block, counted
@@ -77,3 +127,43 @@ others              any       driver sg13g2_buf_4, 20 fF
 
 ``test_mode`` and ``scan_en`` are static in function mode and must be held
 at 0 there. The scan chains run from ``scan_in[k]`` to ``scan_out[k]``.
+
+8. Read-in check
+================
+
+``make handoff-check`` reads the views as the chip would, in fresh
+sessions that see only the PDK and ``build/handoff/``, and ``make
+test-handoff-check`` runs each part again on a broken copy of one view,
+where it must fail. The parts are the following:
+
+* A test top with two instances of ``batten_sqm`` links against the LEF and
+  each corner's Liberty view. The pins of the LEF, the Liberty view and the
+  netlist must be the same, and no read may warn. Its SDC
+  (scripts/handoff_top.sdc) times every port through the block's arcs.
+* The netlist links against the kit's cells and SRAM views with no
+  instance left without a timing view. Each corner's SPEF annotates every
+  loaded net, and each SDC reads with no warning and no object that matches
+  nothing.
+* The GDS has one top cell ``batten_sqm``, the LEF outline as its bounding
+  box, a label over a pin shape for every LEF pin on its layer, and nothing
+  on TopMetal2.
+
+The timing figures must agree within the tolerances of the following table.
+
+=============================================  =========  ==================
+Comparison                                     Tolerance  Largest in run 006
+=============================================  =========  ==================
+Worst setup and hold slack of each mode and    0.100 ns   0.074 ns
+corner, views against the sign-off report
+Setup and hold slack of each port, test top    0.250 ns   0.218 ns
+against the block's flat STA
+=============================================  =========  ==================
+
+The block's STA from the views reads function-mode setup 51 to 74 ps worse
+than the sign-off at every corner, and the other figures within 23 ps. The
+port differences are largest on ``scan_out`` hold (0.22 ns at the slow
+corner) and on inputs (0.15 ns), because the top clock reaches the view's
+clock pin with an ideal edge and the block's reference pin arrival spans
+its early and late derates. The figures were taken on the views of the
+layout signed off by run 006.
+
