@@ -254,7 +254,7 @@ define handoff_must_fail
 	@if $(2) > $(HANDOFF_BAD)/$(1)/run.log 2>&1; then echo "test-handoff-check: $(1) passed a broken view"; exit 1; fi
 	@cat $(HANDOFF_BAD)/$(1)/*.log $(HANDOFF_BAD)/$(1)/*.txt 2>/dev/null | grep -q -E '$(3)' \
 	    || { echo "test-handoff-check: $(1) failed for another reason"; tail -n 8 $(HANDOFF_BAD)/$(1)/run.log; exit 1; }
-	@echo "test-handoff-check: $(1) fails as it must: $$(cat $(HANDOFF_BAD)/$(1)/*.log $(HANDOFF_BAD)/$(1)/*.txt | grep -m 1 -E '$(3)')"
+	@echo "test-handoff-check: $(1) fails as it must: $$(cat $(HANDOFF_BAD)/$(1)/*.log $(HANDOFF_BAD)/$(1)/*.txt 2>/dev/null | grep -m 1 -E '$(3)')"
 endef
 
 test-handoff-check:
