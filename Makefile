@@ -174,13 +174,14 @@ RELEASE_VIEWS := views
 handoff: $(FLOW)/final/batten_sqm.def
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@sed '/set_driving_cell/d' constraints/ports.sdc > $(HANDOFF)/ports_view.sdc
+	@{ sed '/scan_en/d' constraints/mode_func.sdc; echo 'set_false_path -from [get_ports scan_en]'; } > $(HANDOFF)/mode_view.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "hand-off views at $$corner"; \
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
 	        $(call layout,flow/handoff.tcl,$(FLOW)/logs/handoff_$$corner.log); \
 	done
-	@rm $(HANDOFF)/ports_view.sdc
-	cp $(FLOW)/final/batten_sqm.gds $(HANDOFF)/
+	@rm $(HANDOFF)/ports_view.sdc $(HANDOFF)/mode_view.sdc
+	$(PYTHON_EXE) flow/gds_view.py $(FLOW)/final/batten_sqm.gds batten_sqm $(HANDOFF)/batten_sqm.gds
 	@ls $(HANDOFF)
 
 # Copies the views that are committed, after a change of the layout
@@ -286,15 +287,18 @@ test-handoff-check:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every stage is rebuilt as needed up to the GDS, then the sign-off command
-# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
-# and the project's own checks run: those on the layout, the floorplan's
-# utilization, and each check again on a bad input, where it must fail.
-# All of them run even when one fails.
+# Every stage is rebuilt as needed up to the GDS and the hand-off views, then
+# the sign-off command (SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv) and the project's own checks run: those on the layout,
+# the floorplan's utilization, the read-in of the views, and each check
+# again on a bad input, where it must fail. All of them run even when one
+# fails.
 signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
+	$(MAKE) --no-print-directory handoff
 	@failed=0; \
 	timeout 18000 signoff run $(SIGNOFF) --out build/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory checks check-floorplan test-checks || failed=1; \
+	$(MAKE) --no-print-directory handoff-check test-handoff-check || failed=1; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------

@@ -28,7 +28,8 @@ release-views``, and the sign-off holds them to the views just built.
 File                            Content
 ==============================  ==============================================
 ``batten_sqm.gds``              The block merged with its standard cells and
-                                SRAM macros, pins as labelled shapes
+                                SRAM macros, pins as labelled shapes, with
+                                ``batten_sqm`` as its only top cell
 ``batten_sqm.lef``              Abstract with pins, obstructions on Metal1 to
                                 Metal5 and TopMetal1, supply straps as pins
 ``batten_sqm.v``                Final netlist, scan chains stitched
@@ -52,7 +53,10 @@ and the Liberty view of the corner being timed. The timing view carries
 the block's own clock tree, so the top must time with propagated clocks.
 The view is written without the block's derates and without a driving
 cell on its inputs, so the chip's own 5% derates apply to it as to any
-cell. The block's own STA reads the kit's cell and SRAM views, the netlist,
+cell. It is written in function mode, but with ``scan_en`` as a false path
+rather than a constant, so that ``scan_out`` keeps its arcs from the clock
+(it is the last flip-flop of each chain ANDed with ``scan_en``). The chip
+must hold ``test_mode`` and ``scan_en`` at 0 in function mode. The block's own STA reads the kit's cell and SRAM views, the netlist,
 one SDC file and the SPEF of the corner.
 
 The port budgets of section 6 count from the block's clock arrival at the

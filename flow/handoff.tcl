@@ -77,9 +77,12 @@ read_spef $out/${design_top}_$corner.spef
 # ----------------------------------------------------------------------------
 
 # The timing view takes a copy of the port constraints without the slow
-# library's driving cell, which would be counted into every arc. The SPEF
-# is read again after the loads are set.
-read_constraints [list constraints/mode_func.sdc constraints/clocks_func.sdc $out/ports_view.sdc]
+# library's driving cell, which would be counted into every arc, and a copy
+# of the mode in which scan_en is a false path instead of a constant.
+# scan_out would otherwise be a constant with no arc, which the chip's
+# reader warns of. scan_en is static in function mode, and the chip holds
+# it at 0. The SPEF is read again after the loads are set.
+read_constraints [list $out/mode_view.sdc constraints/clocks_func.sdc $out/ports_view.sdc]
 read_spef $out/${design_top}_$corner.spef
 
 write_timing_model -library_name ${design_top}_$corner $out/${design_top}_$corner.lib

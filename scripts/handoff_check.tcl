@@ -20,10 +20,10 @@ proc fault {message} {
 set results [open $result w]
 
 # Ports compared between the flat STA and the timing view, by clock. Resets
-# are bounded by set_max_delay only, and test_mode and scan_en are constant
-# in function mode.
+# are bounded by set_max_delay only, and test_mode, scan_en and scan_out
+# are constant in function mode.
 set compared_ports {
-    core_clk   {smp_valid smp_i0* smp_q0* smp_i1* smp_q1* scan_in* scan_out*}
+    core_clk   {smp_valid smp_i0* smp_q0* smp_i1* smp_q1* scan_in*}
     fabric_clk {s_axis_* m_axis_*}
 }
 
