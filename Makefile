@@ -297,8 +297,8 @@ signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
 	$(MAKE) --no-print-directory handoff
 	@failed=0; \
 	timeout 18000 signoff run $(SIGNOFF) --out build/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) --no-print-directory checks check-floorplan test-checks || failed=1; \
-	$(MAKE) --no-print-directory handoff-check test-handoff-check || failed=1; \
+	$(MAKE) --no-print-directory -k checks check-floorplan test-checks || failed=1; \
+	$(MAKE) --no-print-directory -k handoff-check test-handoff-check || failed=1; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------

@@ -147,11 +147,14 @@ foreach entry $sram_pins {
 dict for {net_name pins} $pins_of_gate {
     set gate_net [$block findNet $net_name]
     set sram_buffers {}
+
+    # The buffers stand beside the gate, whose weak output would otherwise
+    # drive the long wires to the SRAM clock pins and slow its whole branch
+    lassign [[driver_of $gate_net] getAvgXY] found x y
     foreach entry $pins {
         lassign $entry inst pin
         set pin_name "[$inst getName]/$pin"
         set name [plain_name [$inst getName]]_${pin}_lead
-        lassign [[$inst findITerm $pin] getAvgXY] found x y
         [$inst findITerm $pin] connect $gate_net
         set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $pin_name] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -251,6 +254,49 @@ dict for {net_name pins} $pins_of_gate {
     }
 }
 close $lead_report
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# The skew limit counts the SRAM clock pins too, and the builder balances the
+# gated branches only coarsely. A branch whose SRAM pins arrive earlier than
+# the latest register less the aim is delayed as a whole, ahead of its gate,
+# so that its SRAM lead stays as it is.
+estimate_parasitics -placement
+set latest 0.0
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+        continue
+    }
+    set latency [pin_latency [get_full_name $pin] slow]
+    if {$latency ne "" && $latency > $latest} {
+        set latest $latency
+    }
+}
+
+set balance_report [open $out/branch_balance.txt w]
+puts $balance_report [format "%-24s %8s %8s %6s" gate latest_ns sram_ns steps]
+dict for {net_name pins} $pins_of_gate {
+    set gate [[driver_of [$block findNet $net_name]] getInst]
+    set gate_name [$gate getName]
+    for {set step 0} {$step <= $branch_balance_steps} {incr step} {
+        estimate_parasitics -placement
+        set earliest 1e9
+        foreach entry $pins {
+            lassign $entry inst pin
+            set earliest [expr {min($earliest, [pin_latency "[$inst getName]/$pin" slow])}]
+        }
+        if {$latest - $earliest <= $clock_skew_aim || $step == $branch_balance_steps} {
+            break
+        }
+        set name [plain_name $gate_name]_balance_$step
+        insert_buffer -buffer_cell $branch_balance_buffer -load_pins [list "$gate_name/CLK"] \
+            -buffer_name $name -net_name $name
+    }
+    puts $balance_report [format "%-24s %8.3f %8.3f %6d" [plain_name $gate_name] $latest $earliest $step]
+}
+close $balance_report
 clock_spread $out/clock_spread_lead.txt
 
 # Port budgets follow the tree, so the constraints are read once more

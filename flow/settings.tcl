@@ -175,6 +175,9 @@ set sram_clock_pins         {A_CLK B_CLK}
 set sram_clock_buffer       sg13g2_buf_4
 set sram_clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set branch_delay_buffer     sg13g2_buf_8
+set branch_balance_buffer   sg13g2_buf_2
+set branch_balance_steps    4
+set clock_skew_aim          0.47
 set branch_slowing          0.02
 
 set setup_margin            0.05
