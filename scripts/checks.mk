@@ -2,7 +2,7 @@
 # checks.mk   Own sign-off checks of Batten-SQM and their failing cases
 # ============================================================================
 
-.PHONY: checks check-scan check-ones check-xstate check-clock-tree check-idle-ratio check-clock-slew \
+.PHONY: checks timing-groups check-scan check-ones check-xstate check-clock-tree check-idle-ratio check-clock-slew \
         check-topmetal2 test-checks
 
 FLOW   ?= build/flow
@@ -87,6 +87,17 @@ check-scan: $(SCAN_NETLIST) $(SCAN_REPORT)
 	    || { grep -E '^SCAN' $(CHECKS)/scan/shift.log | tail -n 8; tail -n 3 $(CHECKS)/scan/shift.log; exit 1; }
 	@grep -E '^chain [0-9]+: [0-9]+ of' $(CHECKS)/scan/shift.log
 	@grep '^SCAN PASS' $(CHECKS)/scan/shift.log
+
+# ----------------------------------------------------------------------------
+# Worst setup paths by group, for the run records
+# ----------------------------------------------------------------------------
+
+timing-groups: $(LAYOUT_DEF) $(FINAL_SPEF)
+	@mkdir -p $(CHECKS)/timing_groups
+	@CHECK_DEF=$(LAYOUT_DEF) CHECK_PARASITICS=$(FINAL_SPEF) CHECK_REPORT=$(CHECKS)/timing_groups/groups.txt \
+	    $(call layout_check,scripts/timing_groups.tcl,$(CHECKS)/timing_groups/groups.log) \
+	    || { grep -E 'Error|error' $(CHECKS)/timing_groups/groups.log; exit 1; }
+	@cat $(CHECKS)/timing_groups/groups.txt
 
 # ----------------------------------------------------------------------------
 # Bench from an all-ones start, RTL assertions enabled
