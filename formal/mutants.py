@@ -1,0 +1,590 @@
+#!/usr/bin/env python3
+# ============================================================================
+# mutants.py   Mutant copies of the RTL and their proof setups
+# ============================================================================
+
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+RTL = ROOT / "rtl"
+FORMAL = ROOT / "formal"
+
+# ----------------------------------------------------------------------------
+# Mutations
+# ----------------------------------------------------------------------------
+
+# Each mutation is a list of (file, text, replacement); the text must occur
+# exactly once, so that a change of the RTL stops the generator.
+MUTATIONS = {
+    "4": [
+        ("sqm_dump_sequencer.v",
+         "            mem_active  <= 1'b0;\n", ""),
+        ("sqm_dump_sequencer.v",
+         "            mem_active  <= active_next;\n", ""),
+        ("sqm_dump_sequencer.v",
+         "    always @(posedge clk or negedge rst_n) begin\n"
+         "        if (!rst_n) begin\n"
+         "            mem_request <= 1'b0;\n",
+         "    always @(posedge clk)\n"
+         "        mem_active <= active_next;\n\n"
+         "    always @(posedge clk or negedge rst_n) begin\n"
+         "        if (!rst_n) begin\n"
+         "            mem_request <= 1'b0;\n"),
+    ],
+    "28": [
+        ("sqm_fold.v",
+         "decode_busy | hold1_valid | hold2_valid",
+         "decode_busy | 1'b0 | hold2_valid"),
+    ],
+    "97": [
+        ("sqm_transform.v",
+         "        .clear                  (clear),\n",
+         "        .clear                  (epoch_start),\n"),
+    ],
+    "101": [
+        ("sqm_command_decoder.v",
+         "        if (data_taken) begin\n"
+         "            data     <= beat_data;\n"
+         "            value_ok <= beat_value_ok;\n"
+         "        end\n",
+         "        data <= beat_data;\n"
+         "        if (data_taken)\n"
+         "            value_ok <= beat_value_ok;\n"),
+    ],
+    # Caught by the bench, for the failing runs
+    "102": [
+        ("sqm_fft_sequencer.v",
+         "    output reg        issue_swap,\n",
+         "    output wire       issue_swap,\n"),
+        ("sqm_fft_sequencer.v",
+         "    reg [1:0] phase;\n",
+         "    reg issue_swap_q;\n"
+         "    assign issue_swap = ~issue_swap_q;\n\n"
+         "    reg [1:0] phase;\n"),
+        ("sqm_fft_sequencer.v",
+         "            issue_swap  <= load_swap;",
+         "            issue_swap_q <= load_swap;"),
+        ("sqm_fft_sequencer.v",
+         "            issue_swap  <= fft_swap;",
+         "            issue_swap_q <= fft_swap;"),
+        ("sqm_fft_sequencer.v",
+         "            issue_swap  <= power_swap;",
+         "            issue_swap_q <= power_swap;"),
+    ],
+    "107": [
+        ("sqm_fold.v",
+         "assign busy = lane0_on | lane1_on | track_open | decode_busy | hold1_valid | hold2_valid",
+         "assign busy = 1'b0"),
+    ],
+    "113": [
+        ("sqm_fold.v",
+         "clear_active | (mem_write_request & ~mem_bank);",
+         "clear_active | (mem_write_request & 1'b1);"),
+    ],
+    "110": [
+        ("sqm_command_decoder.v",
+         "assign memory_load        = (opcode == OPCODE_LOAD);",
+         "assign memory_load        = ~(opcode == OPCODE_LOAD);"),
+    ],
+}
+
+# ----------------------------------------------------------------------------
+# Setups
+# ----------------------------------------------------------------------------
+
+# The fold's neighbours hold their memory requests and epoch signals low in
+# reset, and the dump takes the read data four edges after each read request.
+FOLD_ENVIRONMENT = """    always @*
+        if (!rst_n)
+            assume (!mem_request && !mem_write && mem_select == 3'd0
+                    && !unit_en && !epoch_active && !clear_active);
+
+    reg [3:0] read_returns = 4'd0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            read_returns <= 4'd0;
+        else
+            read_returns <= {read_returns[2:0], mem_request & ~mem_write};
+"""
+
+
+# A fabric reset lasts 16 fabric cycles or more, which holds fabric_in_reset
+# for about 18 core cycles; the proofs ask for 8 only.
+COMMAND_ENVIRONMENT = """    reg [3:0] fabric_edges = 4'd0;
+
+    always @(posedge clk)
+        fabric_edges <= fabric_in_reset ? fabric_edges + {3'd0, fabric_edges != 4'd8} : 4'd0;
+
+    always @*
+        if (fabric_edges != 4'd0 && fabric_edges != 4'd8)
+            assume (fabric_in_reset);
+"""
+
+# mode miter:  two copies of the scope share every input and are compared at
+#              every output of the scope
+# mode shadow: inside one copy of the scope, a second sequencer or epoch
+#              control sees what the mutant would give it, and its outputs are
+#              compared with the design's own
+SETUPS = {
+    "mutant4": dict(
+        mutant="4", scope="formal_command", mode="miter", multiclock=True,
+        expect="fail", environment=COMMAND_ENVIRONMENT),
+    "mutant4_after_reset": dict(
+        mutant="4", scope="formal_command", mode="miter", multiclock=True,
+        expect="pass", environment=COMMAND_ENVIRONMENT,
+        compare={"mem_active": "(rst_n || !rst_n_previous) ? "
+                               "(mutant_mem_active == design_mem_active) : "
+                               "(design_mem_select == 3'd0 && !design_mem_request)"}),
+    "mutant4_fold": dict(
+        mutant=None, scope="formal_fold_banks", mode="miter", multiclock=True,
+        expect="pass", extra_inputs=["mem_extra"],
+        mutant_inputs={"mem_active": "mem_active | (mem_extra & !rst_n)"},
+        compare={"mem_read_data": "!read_returns[3] || "
+                                  "(mutant_mem_read_data == design_mem_read_data)"},
+        environment=FOLD_ENVIRONMENT),
+    "mutant28_shadow": dict(
+        mutant="28", scope="formal_drain_shadow", mode="shadow", shadow="control",
+        multiclock=True, expect="pass"),
+    "mutant97": dict(
+        mutant="97", scope="formal_epoch", mode="shadow", shadow="sequencer", multiclock=True,
+        expect="pass"),
+    "mutant101": dict(
+        mutant="101", scope="formal_command", mode="miter", multiclock=True,
+        expect="fail", environment=COMMAND_ENVIRONMENT),
+    "mutant101_loads": dict(
+        mutant="101", scope="formal_command", mode="miter", multiclock=True,
+        expect="pass", environment=COMMAND_ENVIRONMENT,
+        compare={"mem_write_data": "!design_mem_write || "
+                                   "(mutant_mem_write_data == design_mem_write_data)"}),
+    "killed107_shadow": dict(
+        mutant="107", scope="formal_drain_shadow", mode="shadow", shadow="control",
+        multiclock=True, expect="fail", depth=120),
+    "killed113_banks": dict(
+        mutant="113", scope="formal_fold_banks", mode="miter", multiclock=True,
+        expect="fail", environment=FOLD_ENVIRONMENT),
+    "killed102": dict(
+        mutant="102", scope="formal_epoch", mode="shadow", shadow="sequencer", multiclock=True,
+        expect="fail"),
+    "killed110": dict(
+        mutant="110", scope="formal_command", mode="miter", multiclock=True,
+        expect="fail", environment=COMMAND_ENVIRONMENT),
+}
+
+# The shadow sequencer and its check, placed after the design's own
+SHADOW_ANCHOR = "        .issue_index            (issue_index)\n    );\n"
+
+SHADOW_OUTPUTS = [
+    ("idle", 1), ("power_phase", 1), ("power_bins_read", 9),
+    ("issue_load", 1), ("issue_butterfly", 1), ("issue_power", 1),
+    ("issue_slot", 1), ("issue_swap", 1), ("issue_scale", 1),
+    ("issue_word0", 8), ("issue_word1", 8), ("issue_snapshot_address", 9),
+    ("issue_index", 8),
+]
+
+DESIGN_NAMES = {
+    "idle": "sequencer_idle", "power_phase": "power_phase",
+    "power_bins_read": "power_bins_read", "issue_load": "issue_load",
+    "issue_butterfly": "issue_butterfly", "issue_power": "issue_power",
+    "issue_slot": "issue_slot", "issue_swap": "issue_swap",
+    "issue_scale": "issue_scale", "issue_word0": "issue_word0",
+    "issue_word1": "issue_word1",
+    "issue_snapshot_address": "issue_snapshot_address",
+    "issue_index": "issue_index",
+}
+
+PROOF_TIMEOUT = 1200
+BMC_DEPTH = {False: 40, True: 80}
+
+# ----------------------------------------------------------------------------
+# Source edits
+# ----------------------------------------------------------------------------
+
+
+def replace_once(text, old, new, where):
+    count = text.count(old)
+    if count != 1:
+        sys.exit(f"mutants.py: {where}: expected text found {count} times: {old.strip()[:60]!r}")
+    return text.replace(old, new)
+
+
+def rename_modules(text):
+    text = re.sub(r"\b(sqm_\w+|batten_sqm)\b", r"\1_mutant", text)
+    return re.sub(r"\b(formal_(command|epoch|fold_banks))\b", r"\1_mutant", text)
+
+
+def write_sources(setup, work):
+    design = work / "design"
+    mutant = work / "mutant"
+    design.mkdir(parents=True, exist_ok=True)
+    mutant.mkdir(parents=True, exist_ok=True)
+    edits = MUTATIONS.get(setup["mutant"], [])
+
+    for source in sorted(RTL.glob("*.v")):
+        (design / source.name).write_text(source.read_text())
+
+    if setup["mode"] == "miter":
+        for source in sorted(RTL.glob("*.v")) + [FORMAL / "scopes.v"]:
+            text = source.read_text()
+            for name, old, new in edits:
+                if name == source.name:
+                    text = replace_once(text, old, new, name)
+            (mutant / source.name).write_text(rename_modules(text))
+        return
+
+    # Control shadow: the fold copy also gives its busy as the mutant has it
+    if setup["shadow"] == "control":
+        fold = design / "sqm_fold.v"
+        text = fold.read_text()
+        statement = re.search(r"^    assign busy = .*?;\n", text, re.M | re.S).group(0)
+        mutated = statement
+        for name, old, new in edits:
+            mutated = replace_once(mutated, old, new, name)
+        mutated = mutated.replace("assign busy =", "assign busy_mutant =")
+        text = replace_once(text, statement, statement + "\n" + mutated, "sqm_fold.v")
+        text = replace_once(text, "    output wire        busy,\n",
+                            "    output wire        busy,\n    output wire        busy_mutant,\n", "sqm_fold.v")
+        fold.write_text(text)
+        return
+
+    # Sequencer shadow: only the sequencer is copied, and the transform gains it
+    text = (RTL / "sqm_fft_sequencer.v").read_text()
+    for name, old, new in edits:
+        if name == "sqm_fft_sequencer.v":
+            text = replace_once(text, old, new, name)
+    (mutant / "sqm_fft_sequencer.v").write_text(rename_modules(text))
+
+    clear = "clear"
+    for name, old, new in edits:
+        if name == "sqm_transform.v":
+            clear = "epoch_start"
+    width = sum(bits for _, bits in SHADOW_OUTPUTS)
+    ports = "".join(f"        .{port:<22} (shadow_{port}),\n" for port, _ in SHADOW_OUTPUTS)
+    wires = "".join(f"    wire [{bits - 1}:0] shadow_{port};\n" for port, bits in SHADOW_OUTPUTS)
+    design_bus = ", ".join(DESIGN_NAMES[port] for port, _ in SHADOW_OUTPUTS)
+    shadow_bus = ", ".join(f"shadow_{port}" for port, _ in SHADOW_OUTPUTS)
+    shadow = (
+        "\n" + wires + "\n"
+        "    sqm_fft_sequencer_mutant #(.BFLY_MULTS(BFLY_MULTS)) u_sequencer_shadow (\n"
+        "        .clk                    (unit_clk),\n"
+        "        .rst_n                  (rst_n),\n"
+        f"        .clear                  ({clear}),\n"
+        "        .start                  (snapshot_ready),\n"
+        + ports.rstrip(",\n") + "\n    );\n\n"
+        "    formal_shadow_check u_shadow_check (\n"
+        f"        .expected ({{{256 - width}'d0, {design_bus}}}),\n"
+        f"        .actual   ({{{256 - width}'d0, {shadow_bus}}})\n"
+        "    );\n")
+    transform = design / "sqm_transform.v"
+    text = transform.read_text()
+    transform.write_text(replace_once(text, SHADOW_ANCHOR, SHADOW_ANCHOR + shadow, "sqm_transform.v"))
+
+
+# ----------------------------------------------------------------------------
+# Harness
+# ----------------------------------------------------------------------------
+
+
+def scope_ports(scope):
+    text = (FORMAL / "scopes.v").read_text() + (FORMAL / "shadows.v").read_text()
+    body = re.search(rf"module {scope} \((.*?)\);", text, re.S).group(1)
+    ports = []
+    for direction, width, name in re.findall(
+            r"(input|output)\s+wire\s+(\[\d+:0\])?\s*(\w+)", body):
+        bits = int(re.match(r"\[(\d+)", width).group(1)) + 1 if width else 1
+        ports.append((direction, bits, name))
+    return ports
+
+
+def vector(bits):
+    return f"[{bits - 1}:0] " if bits > 1 else ""
+
+
+def write_harness(name, setup, work):
+    multiclock = setup["multiclock"]
+    ports = scope_ports(setup["scope"])
+    shared = [(bits, port) for direction, bits, port in ports
+              if direction == "input" and port not in ("clk", "rst_n", "scan_en")]
+    shared += [(1, port) for port in setup.get("extra_inputs", [])]
+    outputs = [(bits, port) for direction, bits, port in ports if direction == "output"]
+    mutant_inputs = setup.get("mutant_inputs", {})
+
+    lines = ["module formal_miter ("]
+    declared = ["    input wire reset_in_n"]
+    if not multiclock:
+        declared.append("    input wire clk")
+    declared += [f"    input wire {vector(bits)}{port}" for bits, port in shared]
+    lines.append(",\n".join(declared))
+    lines.append(");\n")
+
+    # Clock and reset
+    if multiclock:
+        lines += ["    reg clk = 1'b0;",
+                  "    reg clk_previous = 1'b0;",
+                  "",
+                  "    always @($global_clock) begin",
+                  "        clk <= !clk;",
+                  "        clk_previous <= clk;",
+                  "    end",
+                  ""]
+    lines += ["    wire rst_n;",
+              "",
+              "    sqm_reset_sync u_reset_sync (",
+              "        .clk       (clk),",
+              "        .rst_in_n  (reset_in_n),",
+              "        .test_mode (1'b0),",
+              "        .rst_out_n (rst_n)",
+              "    );",
+              ""]
+
+    # Each reset lasts 16 clock edges or more
+    lines += ["    reg [4:0] reset_edges = 5'd0;",
+              "    reg       rst_n_previous = 1'b0;",
+              "",
+              "    always @(posedge clk) begin",
+              "        reset_edges    <= reset_in_n ? 5'd0 : reset_edges + {4'd0, reset_edges != 5'd16};",
+              "        rst_n_previous <= rst_n;",
+              "    end",
+              "",
+              "    always @* begin",
+              "        if ($initstate)",
+              "            assume (!reset_in_n);",
+              "        if (reset_edges != 5'd0 && reset_edges != 5'd16)",
+              "            assume (!reset_in_n);",
+              "    end",
+              ""]
+
+    # Inputs change only with the rising clock edge
+    if multiclock:
+        for bits, port in shared:
+            lines.append(f"    reg {vector(bits)}{port}_previous;")
+        lines.append("")
+        lines.append("    always @($global_clock) begin")
+        for bits, port in shared:
+            lines.append(f"        {port}_previous <= {port};")
+        lines.append("    end")
+        lines.append("")
+        lines.append("    always @*")
+        lines.append("        if (!$initstate && !(clk && !clk_previous)) begin")
+        for bits, port in shared:
+            lines.append(f"            assume ({port} == {port}_previous);")
+        lines.append("        end")
+        lines.append("")
+
+    if "environment" in setup:
+        lines.append(setup["environment"])
+
+    copies = ["design"] if setup["mode"] == "shadow" else ["design", "mutant"]
+    for copy in copies:
+        for bits, port in outputs:
+            lines.append(f"    wire {vector(bits)}{copy}_{port};")
+        lines.append("")
+        module = setup["scope"] + ("_mutant" if copy == "mutant" else "")
+        connections = []
+        for direction, bits, port in ports:
+            if port == "scan_en":
+                signal = "1'b0"
+            elif direction == "output":
+                signal = f"{copy}_{port}"
+            elif copy == "mutant" and port in mutant_inputs:
+                signal = mutant_inputs[port]
+            else:
+                signal = port
+            connections.append(f"        .{port:<20} ({signal})")
+        lines.append(f"    {module} {copy} (")
+        lines.append(",\n".join(connections))
+        lines.append("    );\n")
+
+    # One property for the whole scope, which suits the model checker better
+    if setup["mode"] == "miter":
+        compare = setup.get("compare", {})
+        terms = []
+        for bits, port in outputs:
+            term = compare.get(port, f"mutant_{port} == design_{port}")
+            terms.append(f"            ({term})")
+        lines.append("    wire outputs_equal =")
+        lines.append(" &&\n".join(terms) + ";\n")
+        lines.append("    always @*")
+        lines.append("        assert (outputs_equal);\n")
+
+    lines.append("endmodule")
+    (work / "harness.v").write_text("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Flat model with equal power-up state
+# ----------------------------------------------------------------------------
+
+
+def write_model(name, setup, work):
+    design = sorted(str(path) for path in (work / "design").glob("*.v"))
+    mutant = sorted(str(path) for path in (work / "mutant").glob("*.v"))
+    tops = [setup["scope"], "sqm_reset_sync"]
+    if setup["mode"] == "miter":
+        tops.append(setup["scope"] + "_mutant")
+    script = [
+        f"read_verilog -formal {FORMAL / 'cells.v'}",
+        "read_slang --ignore-assertions " + " ".join(f"--top {top}" for top in tops)
+        + " " + " ".join(design + mutant + [str(FORMAL / "scopes.v"), str(FORMAL / "shadows.v")]),
+        f"read_verilog -formal {work / 'harness.v'}",
+        "hierarchy -top formal_miter",
+        "proc",
+        "flatten",
+        "delete t:$print t:$scopeinfo",
+        "chformal -lower",
+        "opt_clean",
+        f"write_rtlil {work / 'flat.il'}",
+    ]
+    (work / "model.ys").write_text("\n".join(script) + "\n")
+    with open(work / "model.log", "w") as log:
+        result = subprocess.run(["yosys", "-s", str(work / "model.ys")],
+                                stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        sys.exit(f"mutants.py: {name}: yosys failed, see {work / 'model.log'}")
+
+    # Pairs of registers by name
+    if setup["mode"] == "miter":
+        first, second = "design.", "mutant."
+    elif setup["shadow"] == "control":
+        first, second = "design.u_control.", "design.u_control_shadow."
+    else:
+        first, second = "design.u_transform.u_sequencer.", "design.u_transform.u_sequencer_shadow."
+    text = (work / "flat.il").read_text()
+    widths = {}
+    for match in re.finditer(r"^  wire (?:width (\d+) )?(?:(?:input|output|inout) \d+ )?\\(\S+)$", text, re.M):
+        widths[match.group(2)] = int(match.group(1) or 1)
+    registers = set()
+    for cell in re.finditer(r"^  cell \$(\w+) .*?^  end$", text, re.M | re.S):
+        if re.search(r"dff|dlatch|\$ff\b", "$" + cell.group(1)):
+            output = re.search(r"^    connect \\Q \\(\S+)$", cell.group(0), re.M)
+            if output:
+                registers.add(output.group(1))
+    pairs = sorted(register for register in registers
+                   if register.startswith(first) and second + register[len(first):] in registers)
+    if not pairs:
+        sys.exit(f"mutants.py: {name}: no register pairs found in the flat model")
+
+    # Registers that no reset sets power up alike in the design and the mutant
+    cells = ["  wire $formal$initial",
+             "  cell $initstate $formal$initstate",
+             "    connect \\Y $formal$initial",
+             "  end"]
+    for index, register in enumerate(pairs):
+        width = widths[register]
+        cells += [f"  wire $formal$equal{index}",
+                  f"  cell $eq $formal$eq{index}",
+                  "    parameter \\A_SIGNED 0",
+                  "    parameter \\B_SIGNED 0",
+                  f"    parameter \\A_WIDTH {width}",
+                  f"    parameter \\B_WIDTH {width}",
+                  "    parameter \\Y_WIDTH 1",
+                  f"    connect \\A \\{register}",
+                  f"    connect \\B \\{second}{register[len(first):]}",
+                  f"    connect \\Y $formal$equal{index}",
+                  "  end",
+                  f"  cell $assume $formal$assume{index}",
+                  f"    connect \\A $formal$equal{index}",
+                  "    connect \\EN $formal$initial",
+                  "  end"]
+
+    # Macro cut: the mutant reads what the design reads, and both must make
+    # the same accesses
+    if setup["mode"] == "miter":
+        records = [register for register in pairs
+                   if register.endswith(".access") or register.endswith(".access_toggle")]
+        for index, register in enumerate(records):
+            width = widths[register]
+            cells += [f"  wire $formal$same{index}",
+                      f"  cell $eq $formal$access{index}",
+                      "    parameter \\A_SIGNED 0",
+                      "    parameter \\B_SIGNED 0",
+                      f"    parameter \\A_WIDTH {width}",
+                      f"    parameter \\B_WIDTH {width}",
+                      "    parameter \\Y_WIDTH 1",
+                      f"    connect \\A \\{register}",
+                      f"    connect \\B \\{second}{register[len(first):]}",
+                      f"    connect \\Y $formal$same{index}",
+                      "  end",
+                      f"  cell $assert $formal$assert{index}",
+                      f"    connect \\A $formal$same{index}",
+                      "    connect \\EN 1'1",
+                      "  end"]
+        for wire in sorted(widths):
+            if wire.startswith(second) and wire.endswith(".u_macro.read_value"):
+                source = re.compile(r"^  cell \$anyseq \S+\n(?:    .*\n)*?    connect \\Y \\"
+                                    + re.escape(wire) + r"\n  end\n", re.M)
+                text, count = source.subn("", text)
+                if count != 1:
+                    sys.exit(f"mutants.py: {name}: no single source for {wire}")
+                cells.append(f"  connect \\{wire} \\{first}{wire[len(second):]}")
+
+    # RTLIL wants each wire declared before it is used
+    wires = [line for line in cells if line.startswith("  wire ")]
+    cells = [line for line in cells if not line.startswith("  wire ")]
+    top = text.index("\n", text.index("module \\formal_miter")) + 1
+    end = text.index("\nend\n", top)
+    text = text[:top] + "\n".join(wires) + "\n" + text[top:end] + "\n" + "\n".join(cells) + text[end:]
+    (work / "flat.il").write_text(text)
+    return len(pairs)
+
+
+# ----------------------------------------------------------------------------
+# Proof files
+# ----------------------------------------------------------------------------
+
+
+def write_sby(name, setup, work):
+    multiclock = setup["multiclock"]
+    text = f"""[tasks]
+prove
+bmc
+
+[options]
+prove: mode prove
+bmc: mode bmc
+bmc: depth {setup.get("depth", BMC_DEPTH[multiclock])}
+multiclock {"on" if multiclock else "off"}
+aigsmt z3
+timeout {PROOF_TIMEOUT}
+
+[engines]
+prove: abc pdr
+bmc: smtbmc z3
+
+[script]
+read_rtlil flat.il
+prep -top formal_miter
+
+[files]
+flat.il
+"""
+    (work / f"{name}.sby").write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the mutant proof setups")
+    parser.add_argument("build", type=pathlib.Path)
+    parser.add_argument("setups", nargs="*")
+    arguments = parser.parse_args()
+
+    names = arguments.setups or list(SETUPS)
+    for name in names:
+        if name not in SETUPS:
+            sys.exit(f"mutants.py: unknown setup {name}")
+        setup = SETUPS[name]
+        work = arguments.build / name
+        write_sources(setup, work)
+        write_harness(name, setup, work)
+        pairs = write_model(name, setup, work)
+        write_sby(name, setup, work)
+        (work / "expect").write_text(setup["expect"] + "\n")
+        print(f"{name}: mutant {setup['mutant']}, scope {setup['scope']}, "
+              f"{setup['mode']}, {pairs} registers paired, expect {setup['expect']}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,483 @@
+// ============================================================================
+// scopes.v   Unit groups that the mutant proofs compare
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Command decoder, registers and memory dump
+// ----------------------------------------------------------------------------
+
+module formal_command (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        fabric_in_reset,
+    input  wire        command_empty,
+    input  wire [32:0] command_data,
+    input  wire        response_full,
+    input  wire [4:0]  response_level,
+    input  wire [2:0]  state,
+    input  wire [31:0] status,
+    input  wire [31:0] valid_count,
+    input  wire [31:0] epoch_start_index,
+    input  wire [11:0] epoch_periods,
+    input  wire [31:0] epoch_frames,
+    input  wire [31:0] fold_mem_data,
+    input  wire [31:0] eye_mem_data,
+    input  wire [31:0] snapshot_mem_data,
+    input  wire [31:0] welch_mem_data,
+    output wire        command_read,
+    output wire        response_write,
+    output wire [32:0] response_data,
+    output wire        cmd_start,
+    output wire        cmd_start_at_count,
+    output wire        cmd_start_keep,
+    output wire        cmd_stop,
+    output wire [31:0] carr_freq,
+    output wire [31:0] carr_phase,
+    output wire [35:0] code_rate,
+    output wire [9:0]  code_len,
+    output wire [31:0] code_phase,
+    output wire [11:0] periods,
+    output wire [31:0] start_count,
+    output wire        dump_active,
+    output wire        mem_active,
+    output wire [2:0]  mem_select,
+    output wire        mem_request,
+    output wire        mem_write,
+    output wire [11:0] mem_index,
+    output wire [31:0] mem_write_data
+);
+
+    wire        register_write;
+    wire [3:0]  register_address;
+    wire [31:0] register_write_data;
+    wire [31:0] register_read_data;
+
+    wire        memory_start;
+    wire        memory_load;
+    wire [2:0]  memory_number;
+    wire [11:0] memory_first_index;
+    wire [11:0] memory_word_count;
+    wire [31:0] memory_load_data;
+    wire        memory_word_valid;
+    wire [31:0] memory_word;
+    wire        memory_transfer_done;
+
+    sqm_command_decoder u_decoder (
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .fabric_in_reset      (fabric_in_reset),
+        .command_empty        (command_empty),
+        .command_data         (command_data),
+        .command_read         (command_read),
+        .response_full        (response_full),
+        .response_write       (response_write),
+        .response_data        (response_data),
+        .state                (state),
+        .cmd_start            (cmd_start),
+        .cmd_start_at_count   (cmd_start_at_count),
+        .cmd_start_keep       (cmd_start_keep),
+        .cmd_stop             (cmd_stop),
+        .register_write       (register_write),
+        .register_address     (register_address),
+        .register_write_data  (register_write_data),
+        .register_read_data   (register_read_data),
+        .memory_start         (memory_start),
+        .memory_load          (memory_load),
+        .memory_number        (memory_number),
+        .memory_first_index   (memory_first_index),
+        .memory_word_count    (memory_word_count),
+        .memory_load_data     (memory_load_data),
+        .memory_active        (mem_active),
+        .memory_word_valid    (memory_word_valid),
+        .memory_word          (memory_word),
+        .memory_transfer_done (memory_transfer_done)
+    );
+
+    sqm_register_file u_registers (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .write             (register_write),
+        .address           (register_address),
+        .write_data        (register_write_data),
+        .read_data         (register_read_data),
+        .status            (status),
+        .valid_count       (valid_count),
+        .epoch_start_index (epoch_start_index),
+        .epoch_periods     (epoch_periods),
+        .epoch_frames      (epoch_frames),
+        .carr_freq         (carr_freq),
+        .carr_phase        (carr_phase),
+        .code_rate         (code_rate),
+        .code_len          (code_len),
+        .code_phase        (code_phase),
+        .periods           (periods),
+        .start_count       (start_count)
+    );
+
+    sqm_dump_sequencer u_dump (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .abort             (fabric_in_reset),
+        .start             (memory_start),
+        .load              (memory_load),
+        .memory            (memory_number),
+        .first_index       (memory_first_index),
+        .word_count        (memory_word_count),
+        .load_data         (memory_load_data),
+        .response_level    (response_level),
+        .response_write    (response_write),
+        .word_valid        (memory_word_valid),
+        .word_data         (memory_word),
+        .transfer_done     (memory_transfer_done),
+        .dump_active       (dump_active),
+        .mem_active        (mem_active),
+        .mem_select        (mem_select),
+        .mem_request       (mem_request),
+        .mem_write         (mem_write),
+        .mem_index         (mem_index),
+        .mem_write_data    (mem_write_data),
+        .fold_mem_data     (fold_mem_data),
+        .eye_mem_data      (eye_mem_data),
+        .snapshot_mem_data (snapshot_mem_data),
+        .welch_mem_data    (welch_mem_data)
+    );
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Epoch control, code NCO, snapshot and transform
+// ----------------------------------------------------------------------------
+
+module formal_epoch (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        in_valid,
+    input  wire        cmd_start,
+    input  wire        cmd_start_at_count,
+    input  wire        cmd_start_keep,
+    input  wire        cmd_stop,
+    input  wire [31:0] start_count,
+    input  wire        dump_active,
+    input  wire        fold_busy,
+    input  wire        eye_busy,
+    input  wire        frame_added,
+    input  wire        fold_saturated,
+    input  wire        eye_saturated,
+    input  wire        welch_saturated,
+    input  wire [35:0] code_rate,
+    input  wire [9:0]  code_len,
+    input  wire [31:0] code_phase,
+    input  wire [11:0] periods,
+    input  wire [31:0] fe_raw,
+    input  wire        mem_active,
+    input  wire [2:0]  mem_select,
+    input  wire        mem_request,
+    input  wire        mem_write,
+    input  wire [11:0] mem_index,
+    input  wire [31:0] mem_write_data,
+    input  wire [31:0] snapshot_ram_read_data,
+    input  wire [31:0] bank0_read_data,
+    input  wire [31:0] bank1_read_data,
+    output wire [2:0]  state,
+    output wire        transform_busy
+);
+
+    wire        unit_en;
+    wire        epoch_active;
+    wire        epoch_start;
+    wire        nco_load;
+    wire        stop_at_wrap;
+    wire        stop_now;
+    wire        clear_active;
+    wire [8:0]  clear_address;
+    wire [31:0] status;
+    wire [31:0] valid_count;
+    wire [31:0] epoch_start_index;
+    wire [31:0] epoch_frames;
+
+    wire        incr_take;
+    wire        first_wrap_seen;
+    wire        accum_ended;
+    wire [11:0] period_count;
+    wire        fe_valid;
+    wire [1:0]  fe_accumulate;
+    wire [1:0]  fe_first;
+    wire [9:0]  fe_bin0;
+    wire [9:0]  fe_bin1;
+    wire [3:0]  fe_phase0;
+    wire [3:0]  fe_phase1;
+
+    wire        snapshot_ready;
+    wire        snapshot_read;
+    wire [8:0]  snapshot_read_address;
+    wire [31:0] snapshot_read_data;
+    wire [31:0] snapshot_mem_data;
+    wire        snapshot_ram_enable;
+    wire        snapshot_ram_read;
+    wire        snapshot_ram_write;
+    wire [8:0]  snapshot_ram_address;
+    wire [31:0] snapshot_ram_write_data;
+    wire [31:0] snapshot_ram_write_mask;
+
+    wire        power_valid;
+    wire [8:0]  power_bin;
+    wire [23:0] power_value;
+    wire        power_last;
+    wire        bank0_enable;
+    wire        bank0_read;
+    wire [7:0]  bank0_read_address;
+    wire        bank0_write;
+    wire [7:0]  bank0_write_address;
+    wire [31:0] bank0_write_data;
+    wire        bank1_enable;
+    wire        bank1_read;
+    wire [7:0]  bank1_read_address;
+    wire        bank1_write;
+    wire [7:0]  bank1_write_address;
+    wire [31:0] bank1_write_data;
+
+    sqm_control u_control (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .in_valid           (in_valid),
+        .cmd_start          (cmd_start),
+        .cmd_start_at_count (cmd_start_at_count),
+        .cmd_start_keep     (cmd_start_keep),
+        .cmd_stop           (cmd_stop),
+        .start_count        (start_count),
+        .dump_active        (dump_active),
+        .first_wrap_seen    (first_wrap_seen),
+        .accum_ended        (accum_ended),
+        .fold_busy          (fold_busy),
+        .eye_busy           (eye_busy),
+        .transform_busy     (transform_busy),
+        .frame_added        (frame_added),
+        .fold_saturated     (fold_saturated),
+        .eye_saturated      (eye_saturated),
+        .welch_saturated    (welch_saturated),
+        .state              (state),
+        .status             (status),
+        .valid_count        (valid_count),
+        .epoch_start_index  (epoch_start_index),
+        .epoch_frames       (epoch_frames),
+        .epoch_start        (epoch_start),
+        .nco_load           (nco_load),
+        .stop_at_wrap       (stop_at_wrap),
+        .stop_now           (stop_now),
+        .clear_active       (clear_active),
+        .clear_address      (clear_address),
+        .unit_en            (unit_en),
+        .epoch_active       (epoch_active)
+    );
+
+    sqm_code_nco u_code_nco (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .unit_en         (unit_en),
+        .epoch_active    (epoch_active),
+        .epoch_start     (epoch_start),
+        .in_valid        (in_valid),
+        .nco_load        (nco_load),
+        .code_rate       (code_rate),
+        .code_len        (code_len),
+        .code_phase      (code_phase),
+        .periods         (periods),
+        .stop_at_wrap    (stop_at_wrap),
+        .stop_now        (stop_now),
+        .incr_take       (incr_take),
+        .first_wrap_seen (first_wrap_seen),
+        .accum_ended     (accum_ended),
+        .period_count    (period_count),
+        .fe_valid        (fe_valid),
+        .fe_accumulate   (fe_accumulate),
+        .fe_first        (fe_first),
+        .fe_bin0         (fe_bin0),
+        .fe_bin1         (fe_bin1),
+        .fe_phase0       (fe_phase0),
+        .fe_phase1       (fe_phase1)
+    );
+
+    sqm_snapshot u_snapshot (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .unit_en        (unit_en),
+        .epoch_active   (epoch_active),
+        .epoch_start    (epoch_start),
+        .fe_valid       (fe_valid),
+        .fe_accumulate  (fe_accumulate),
+        .fe_raw         (fe_raw),
+        .snapshot_ready (snapshot_ready),
+        .read           (snapshot_read),
+        .read_address   (snapshot_read_address),
+        .read_data      (snapshot_read_data),
+        .mem_active     (mem_active),
+        .mem_select     (mem_select),
+        .mem_request    (mem_request),
+        .mem_write      (mem_write),
+        .mem_index      (mem_index),
+        .mem_write_data (mem_write_data),
+        .mem_read_data  (snapshot_mem_data),
+        .ram_enable     (snapshot_ram_enable),
+        .ram_read       (snapshot_ram_read),
+        .ram_write      (snapshot_ram_write),
+        .ram_address    (snapshot_ram_address),
+        .ram_write_data (snapshot_ram_write_data),
+        .ram_write_mask (snapshot_ram_write_mask),
+        .ram_read_data  (snapshot_ram_read_data)
+    );
+
+    sqm_transform u_transform (
+        .clk                   (clk),
+        .rst_n                 (rst_n),
+        .scan_en               (scan_en),
+        .unit_en               (unit_en),
+        .epoch_active          (epoch_active),
+        .epoch_start           (epoch_start),
+        .snapshot_ready        (snapshot_ready),
+        .snapshot_read         (snapshot_read),
+        .snapshot_read_address (snapshot_read_address),
+        .snapshot_read_data    (snapshot_read_data),
+        .busy                  (transform_busy),
+        .power_valid           (power_valid),
+        .power_bin             (power_bin),
+        .power_value           (power_value),
+        .power_last            (power_last),
+        .bank0_enable          (bank0_enable),
+        .bank0_read            (bank0_read),
+        .bank0_read_address    (bank0_read_address),
+        .bank0_read_data       (bank0_read_data),
+        .bank0_write           (bank0_write),
+        .bank0_write_address   (bank0_write_address),
+        .bank0_write_data      (bank0_write_data),
+        .bank1_enable          (bank1_enable),
+        .bank1_read            (bank1_read),
+        .bank1_read_address    (bank1_read_address),
+        .bank1_read_data       (bank1_read_data),
+        .bank1_write           (bank1_write),
+        .bank1_write_address   (bank1_write_address),
+        .bank1_write_data      (bank1_write_data)
+    );
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Fold with its two banks
+// ----------------------------------------------------------------------------
+
+module formal_fold_banks (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        unit_en,
+    input  wire        epoch_active,
+    input  wire        fe_valid,
+    input  wire [1:0]  fe_accumulate,
+    input  wire [1:0]  fe_first,
+    input  wire [9:0]  fe_bin0,
+    input  wire [9:0]  fe_bin1,
+    input  wire [11:0] fe_i0,
+    input  wire [11:0] fe_q0,
+    input  wire [11:0] fe_i1,
+    input  wire [11:0] fe_q1,
+    input  wire        clear_active,
+    input  wire [8:0]  clear_address,
+    input  wire        mem_active,
+    input  wire [2:0]  mem_select,
+    input  wire        mem_request,
+    input  wire        mem_write,
+    input  wire [11:0] mem_index,
+    input  wire [31:0] mem_write_data,
+    output wire [31:0] mem_read_data,
+    output wire        saturated,
+    output wire        busy
+);
+
+    wire        bank0_enable;
+    wire        bank0_read;
+    wire        bank0_write;
+    wire [8:0]  bank0_address;
+    wire [63:0] bank0_write_data;
+    wire [63:0] bank0_write_mask;
+    wire [63:0] bank0_read_data;
+    wire        bank1_enable;
+    wire        bank1_read;
+    wire        bank1_write;
+    wire [8:0]  bank1_address;
+    wire [63:0] bank1_write_data;
+    wire [63:0] bank1_write_mask;
+    wire [63:0] bank1_read_data;
+
+    sqm_fold u_fold (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (scan_en),
+        .unit_en          (unit_en),
+        .epoch_active     (epoch_active),
+        .fe_valid         (fe_valid),
+        .fe_accumulate    (fe_accumulate),
+        .fe_first         (fe_first),
+        .fe_bin0          (fe_bin0),
+        .fe_bin1          (fe_bin1),
+        .fe_i0            (fe_i0),
+        .fe_q0            (fe_q0),
+        .fe_i1            (fe_i1),
+        .fe_q1            (fe_q1),
+        .clear_active     (clear_active),
+        .clear_address    (clear_address),
+        .mem_active       (mem_active),
+        .mem_select       (mem_select),
+        .mem_request      (mem_request),
+        .mem_write        (mem_write),
+        .mem_index        (mem_index),
+        .mem_write_data   (mem_write_data),
+        .mem_read_data    (mem_read_data),
+        .saturated        (saturated),
+        .busy             (busy),
+        .bank0_enable     (bank0_enable),
+        .bank0_read       (bank0_read),
+        .bank0_write      (bank0_write),
+        .bank0_address    (bank0_address),
+        .bank0_write_data (bank0_write_data),
+        .bank0_write_mask (bank0_write_mask),
+        .bank0_read_data  (bank0_read_data),
+        .bank1_enable     (bank1_enable),
+        .bank1_read       (bank1_read),
+        .bank1_write      (bank1_write),
+        .bank1_address    (bank1_address),
+        .bank1_write_data (bank1_write_data),
+        .bank1_write_mask (bank1_write_mask),
+        .bank1_read_data  (bank1_read_data)
+    );
+
+    sqm_sram_1p512 #(.WIDTH(64)) u_bank0 (
+        .clk        (clk),
+        .test_mode  (1'b0),
+        .scan_en    (scan_en),
+        .enable     (bank0_enable),
+        .read       (bank0_read),
+        .write      (bank0_write),
+        .address    (bank0_address),
+        .write_data (bank0_write_data),
+        .write_mask (bank0_write_mask),
+        .read_data  (bank0_read_data)
+    );
+
+    sqm_sram_1p512 #(.WIDTH(64)) u_bank1 (
+        .clk        (clk),
+        .test_mode  (1'b0),
+        .scan_en    (scan_en),
+        .enable     (bank1_enable),
+        .read       (bank1_read),
+        .write      (bank1_write),
+        .address    (bank1_address),
+        .write_data (bank1_write_data),
+        .write_mask (bank1_write_mask),
+        .read_data  (bank1_read_data)
+    );
+
+endmodule
