@@ -6,8 +6,8 @@
 
 FORMAL_BUILD  ?= build/formal
 FORMAL_JOBS   ?= 3
-FORMAL_SETUPS := mutant4 mutant4_after_reset mutant4_fold mutant28_shadow mutant97 \
-                 mutant101 mutant101_loads killed102 killed107_shadow killed110 killed113_banks
+FORMAL_SETUPS := killed110 killed110_induction mutant4_after_reset mutant101_loads killed102 killed113_banks killed107_shadow \
+                 mutant4 mutant101 mutant4_fold_power_up mutant4_fold mutant28_shadow mutant97
 
 formal-setups:
 	python3 formal/mutants.py $(FORMAL_BUILD) $(FORMAL_SETUPS)

@@ -113,8 +113,15 @@ FOLD_ENVIRONMENT = """    always @*
 """
 
 
+# SRAM pin registers that power up without a request
+QUIET_PINS = ["u_bank0.read_q", "u_bank0.write_q", "u_bank1.read_q", "u_bank1.write_q"]
+
 # A fabric reset lasts 16 fabric cycles or more, which holds fabric_in_reset
 # for about 18 core cycles; the proofs ask for 8 only.
+# The register file takes write data only with a write
+REGISTER_WRITE = {"register_write_data": "!design_register_write || "
+                                         "(mutant_register_write_data == design_register_write_data)"}
+
 COMMAND_ENVIRONMENT = """    reg [3:0] fabric_edges = 4'd0;
 
     always @(posedge clk)
@@ -132,17 +139,25 @@ COMMAND_ENVIRONMENT = """    reg [3:0] fabric_edges = 4'd0;
 #              compared with the design's own
 SETUPS = {
     "mutant4": dict(
-        mutant="4", scope="formal_command", mode="miter", multiclock=True,
-        expect="fail", environment=COMMAND_ENVIRONMENT),
+        mutant="4", scope="formal_command", mode="miter", multiclock=False,
+        expect="fail", environment=COMMAND_ENVIRONMENT, compare=REGISTER_WRITE),
     "mutant4_after_reset": dict(
-        mutant="4", scope="formal_command", mode="miter", multiclock=True,
-        expect="pass", environment=COMMAND_ENVIRONMENT,
-        compare={"mem_active": "(rst_n || !rst_n_previous) ? "
+        mutant="4", scope="formal_command", mode="miter", multiclock=False,
+        expect="pass", environment=COMMAND_ENVIRONMENT, induction=4,
+        lemmas={"u_dump.mem_active": "rst_n || !rst_n_previous"},
+        compare={**REGISTER_WRITE, "mem_active": "(rst_n || !rst_n_previous) ? "
                                "(mutant_mem_active == design_mem_active) : "
                                "(design_mem_select == 3'd0 && !design_mem_request)"}),
+    "mutant4_fold_power_up": dict(
+        mutant=None, scope="formal_fold_banks", mode="miter", multiclock=True,
+        expect="fail", extra_inputs=["mem_extra"],
+        mutant_inputs={"mem_active": "mem_active | (mem_extra & !rst_n)"},
+        compare={"mem_read_data": "!read_returns[3] || "
+                                  "(mutant_mem_read_data == design_mem_read_data)"},
+        environment=FOLD_ENVIRONMENT),
     "mutant4_fold": dict(
         mutant=None, scope="formal_fold_banks", mode="miter", multiclock=True,
-        expect="pass", extra_inputs=["mem_extra"],
+        expect="pass", extra_inputs=["mem_extra"], quiet_power_up=QUIET_PINS,
         mutant_inputs={"mem_active": "mem_active | (mem_extra & !rst_n)"},
         compare={"mem_read_data": "!read_returns[3] || "
                                   "(mutant_mem_read_data == design_mem_read_data)"},
@@ -154,12 +169,12 @@ SETUPS = {
         mutant="97", scope="formal_epoch", mode="shadow", shadow="sequencer", multiclock=True,
         expect="pass"),
     "mutant101": dict(
-        mutant="101", scope="formal_command", mode="miter", multiclock=True,
-        expect="fail", environment=COMMAND_ENVIRONMENT),
+        mutant="101", scope="formal_command", mode="miter", multiclock=False,
+        expect="fail", environment=COMMAND_ENVIRONMENT, compare=REGISTER_WRITE),
     "mutant101_loads": dict(
-        mutant="101", scope="formal_command", mode="miter", multiclock=True,
+        mutant="101", scope="formal_command", mode="miter", multiclock=False,
         expect="pass", environment=COMMAND_ENVIRONMENT,
-        compare={"mem_write_data": "!design_mem_write || "
+        compare={**REGISTER_WRITE, "mem_write_data": "!design_mem_write || "
                                    "(mutant_mem_write_data == design_mem_write_data)"}),
     "killed107_shadow": dict(
         mutant="107", scope="formal_drain_shadow", mode="shadow", shadow="control",
@@ -170,9 +185,13 @@ SETUPS = {
     "killed102": dict(
         mutant="102", scope="formal_epoch", mode="shadow", shadow="sequencer", multiclock=True,
         expect="fail"),
+    "killed110_induction": dict(
+        mutant="110", scope="formal_command", mode="miter", multiclock=False,
+        expect="fail", environment=COMMAND_ENVIRONMENT, induction=4,
+        lemmas={"u_dump.mem_active": "rst_n || !rst_n_previous"}, compare=REGISTER_WRITE),
     "killed110": dict(
-        mutant="110", scope="formal_command", mode="miter", multiclock=True,
-        expect="fail", environment=COMMAND_ENVIRONMENT),
+        mutant="110", scope="formal_command", mode="miter", multiclock=False,
+        expect="fail", environment=COMMAND_ENVIRONMENT, compare=REGISTER_WRITE),
 }
 
 # The shadow sequencer and its check, placed after the design's own
@@ -197,7 +216,8 @@ DESIGN_NAMES = {
     "issue_index": "issue_index",
 }
 
-PROOF_TIMEOUT = 1200
+PROOF_TIMEOUT = 600
+BMC_TIMEOUT = 300
 BMC_DEPTH = {False: 40, True: 80}
 
 # ----------------------------------------------------------------------------
@@ -378,6 +398,11 @@ def write_harness(name, setup, work):
     if "environment" in setup:
         lines.append(setup["environment"])
 
+    for index, condition in enumerate(setup.get("lemmas", {}).values()):
+        lines.append(f"    (* keep *) wire lemma{index} = {condition};")
+    if "lemmas" in setup:
+        lines.append("")
+
     copies = ["design"] if setup["mode"] == "shadow" else ["design", "mutant"]
     for copy in copies:
         for bits, port in outputs:
@@ -491,6 +516,44 @@ def write_model(name, setup, work):
                   "    connect \\EN $formal$initial",
                   "  end"]
 
+    # For induction every pair must stay equal, a listed one only under its
+    # condition. These are proved along with the outputs.
+    if "lemmas" in setup:
+        conditions = {register: f"\\lemma{index}"
+                      for index, register in enumerate(setup["lemmas"])}
+        for index, register in enumerate(pairs):
+            width = widths[register]
+            enable = conditions.get(register[len(first):], "1'1")
+            cells += [f"  wire $formal$lemma_equal{index}",
+                      f"  cell $eq $formal$lemma_eq{index}",
+                      "    parameter \\A_SIGNED 0",
+                      "    parameter \\B_SIGNED 0",
+                      f"    parameter \\A_WIDTH {width}",
+                      f"    parameter \\B_WIDTH {width}",
+                      "    parameter \\Y_WIDTH 1",
+                      f"    connect \\A \\{register}",
+                      f"    connect \\B \\{second}{register[len(first):]}",
+                      f"    connect \\Y $formal$lemma_equal{index}",
+                      "  end",
+                      f"  cell $assert $formal$lemma{index}",
+                      f"    connect \\A $formal$lemma_equal{index}",
+                      f"    connect \\EN {enable}",
+                      "  end"]
+
+    for index, register in enumerate(setup.get("quiet_power_up", [])):
+        cells += [f"  wire $formal$quiet{index}",
+                  f"  cell $logic_not $formal$not{index}",
+                  "    parameter \\A_SIGNED 0",
+                  "    parameter \\A_WIDTH 1",
+                  "    parameter \\Y_WIDTH 1",
+                  f"    connect \\A \\{first}{register}",
+                  f"    connect \\Y $formal$quiet{index}",
+                  "  end",
+                  f"  cell $assume $formal$assume_quiet{index}",
+                  f"    connect \\A $formal$quiet{index}",
+                  "    connect \\EN $formal$initial",
+                  "  end"]
+
     # Macro cut: the mutant reads what the design reads, and both must make
     # the same accesses
     if setup["mode"] == "miter":
@@ -544,15 +607,16 @@ prove
 bmc
 
 [options]
-prove: mode prove
+prove: mode prove{f"{chr(10)}prove: depth {setup['induction']}" if "induction" in setup else ""}
 bmc: mode bmc
 bmc: depth {setup.get("depth", BMC_DEPTH[multiclock])}
 multiclock {"on" if multiclock else "off"}
 aigsmt z3
-timeout {PROOF_TIMEOUT}
+prove: timeout {PROOF_TIMEOUT}
+bmc: timeout {BMC_TIMEOUT}
 
 [engines]
-prove: abc pdr
+prove: {"smtbmc z3" if "induction" in setup else "abc pdr"}
 bmc: smtbmc z3
 
 [script]

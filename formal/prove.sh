@@ -9,13 +9,8 @@ expect=$(cat "$work/expect") || exit 1
 cd "$work" || exit 1
 rm -rf "${name}_prove" "${name}_bmc" verdict
 
-# Survivors are proved, caught mutants only need a counterexample
-if [ "$expect" = pass ]; then
-    task=prove
-else
-    task=bmc
-fi
-
+# The same proof runs for caught mutants, which must give a counterexample
+task=prove
 start=$(date +%s)
 sby -f "$name.sby" "$task" > "$task.out" 2>&1
 status=$(cut -d' ' -f1 "${name}_$task/status" 2>/dev/null)
@@ -23,12 +18,15 @@ seconds=$(( $(date +%s) - start ))
 verdict="$name $task ${status:-ERROR} ${seconds}s"
 
 # An open proof still gets a bounded check, which is reported but never passes
-if [ "$task" = prove ] && [ "$status" != PASS ] && [ "$status" != FAIL ]; then
+if [ "$status" != PASS ] && [ "$status" != FAIL ]; then
     start=$(date +%s)
     sby -f "$name.sby" bmc > bmc.out 2>&1
     bounded=$(cut -d' ' -f1 "${name}_bmc/status" 2>/dev/null)
     depth=$(sed -n 's/^depth //p' "${name}_bmc/config.sby")
     verdict="$verdict, bmc to depth $depth ${bounded:-ERROR} $(( $(date +%s) - start ))s"
+    if [ "$bounded" = FAIL ]; then
+        status=FAIL
+    fi
 fi
 
 echo "$verdict" | tee verdict

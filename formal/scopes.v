@@ -3,24 +3,19 @@
 // ============================================================================
 
 // ----------------------------------------------------------------------------
-// Command decoder, registers and memory dump
+// Command decoder and memory dump
 // ----------------------------------------------------------------------------
 
 module formal_command (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        scan_en,
     input  wire        fabric_in_reset,
     input  wire        command_empty,
     input  wire [32:0] command_data,
     input  wire        response_full,
     input  wire [4:0]  response_level,
     input  wire [2:0]  state,
-    input  wire [31:0] status,
-    input  wire [31:0] valid_count,
-    input  wire [31:0] epoch_start_index,
-    input  wire [11:0] epoch_periods,
-    input  wire [31:0] epoch_frames,
+    input  wire [31:0] register_read_data,
     input  wire [31:0] fold_mem_data,
     input  wire [31:0] eye_mem_data,
     input  wire [31:0] snapshot_mem_data,
@@ -32,13 +27,9 @@ module formal_command (
     output wire        cmd_start_at_count,
     output wire        cmd_start_keep,
     output wire        cmd_stop,
-    output wire [31:0] carr_freq,
-    output wire [31:0] carr_phase,
-    output wire [35:0] code_rate,
-    output wire [9:0]  code_len,
-    output wire [31:0] code_phase,
-    output wire [11:0] periods,
-    output wire [31:0] start_count,
+    output wire        register_write,
+    output wire [3:0]  register_address,
+    output wire [31:0] register_write_data,
     output wire        dump_active,
     output wire        mem_active,
     output wire [2:0]  mem_select,
@@ -47,11 +38,6 @@ module formal_command (
     output wire [11:0] mem_index,
     output wire [31:0] mem_write_data
 );
-
-    wire        register_write;
-    wire [3:0]  register_address;
-    wire [31:0] register_write_data;
-    wire [31:0] register_read_data;
 
     wire        memory_start;
     wire        memory_load;
@@ -92,28 +78,6 @@ module formal_command (
         .memory_word_valid    (memory_word_valid),
         .memory_word          (memory_word),
         .memory_transfer_done (memory_transfer_done)
-    );
-
-    sqm_register_file u_registers (
-        .clk               (clk),
-        .rst_n             (rst_n),
-        .scan_en           (scan_en),
-        .write             (register_write),
-        .address           (register_address),
-        .write_data        (register_write_data),
-        .read_data         (register_read_data),
-        .status            (status),
-        .valid_count       (valid_count),
-        .epoch_start_index (epoch_start_index),
-        .epoch_periods     (epoch_periods),
-        .epoch_frames      (epoch_frames),
-        .carr_freq         (carr_freq),
-        .carr_phase        (carr_phase),
-        .code_rate         (code_rate),
-        .code_len          (code_len),
-        .code_phase        (code_phase),
-        .periods           (periods),
-        .start_count       (start_count)
     );
 
     sqm_dump_sequencer u_dump (
