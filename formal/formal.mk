@@ -6,8 +6,8 @@
 
 FORMAL_BUILD  ?= build/formal
 FORMAL_JOBS   ?= 3
-FORMAL_SETUPS := killed110 killed110_induction mutant4_after_reset mutant101_loads killed102 killed113_banks killed107_shadow \
-                 mutant4 mutant101 mutant4_fold_power_up mutant4_fold mutant28_shadow mutant97
+FORMAL_SETUPS := mutant101_loads mutant4_fold mutant28_shadow mutant97 mutant4_after_reset \
+                 mutant4 mutant101 killed110 killed110_induction killed102 killed113_banks killed107_shadow
 
 formal-setups:
 	python3 formal/mutants.py $(FORMAL_BUILD) $(FORMAL_SETUPS)

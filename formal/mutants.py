@@ -113,9 +113,6 @@ FOLD_ENVIRONMENT = """    always @*
 """
 
 
-# SRAM pin registers that power up without a request
-QUIET_PINS = ["u_bank0.read_q", "u_bank0.write_q", "u_bank1.read_q", "u_bank1.write_q"]
-
 # A fabric reset lasts 16 fabric cycles or more, which holds fabric_in_reset
 # for about 18 core cycles; the proofs ask for 8 only.
 # The register file takes write data only with a write
@@ -148,23 +145,16 @@ SETUPS = {
         compare={**REGISTER_WRITE, "mem_active": "(rst_n || !rst_n_previous) ? "
                                "(mutant_mem_active == design_mem_active) : "
                                "(design_mem_select == 3'd0 && !design_mem_request)"}),
-    "mutant4_fold_power_up": dict(
+    "mutant4_fold": dict(
         mutant=None, scope="formal_fold_banks", mode="miter", multiclock=True,
         expect="fail", extra_inputs=["mem_extra"],
         mutant_inputs={"mem_active": "mem_active | (mem_extra & !rst_n)"},
         compare={"mem_read_data": "!read_returns[3] || "
                                   "(mutant_mem_read_data == design_mem_read_data)"},
         environment=FOLD_ENVIRONMENT),
-    "mutant4_fold": dict(
-        mutant=None, scope="formal_fold_banks", mode="miter", multiclock=True,
-        expect="pass", extra_inputs=["mem_extra"], quiet_power_up=QUIET_PINS,
-        mutant_inputs={"mem_active": "mem_active | (mem_extra & !rst_n)"},
-        compare={"mem_read_data": "!read_returns[3] || "
-                                  "(mutant_mem_read_data == design_mem_read_data)"},
-        environment=FOLD_ENVIRONMENT),
     "mutant28_shadow": dict(
         mutant="28", scope="formal_drain_shadow", mode="shadow", shadow="control",
-        multiclock=True, expect="pass"),
+        multiclock=True, expect="pass", depth=120),
     "mutant97": dict(
         mutant="97", scope="formal_epoch", mode="shadow", shadow="sequencer", multiclock=True,
         expect="pass"),
@@ -539,20 +529,6 @@ def write_model(name, setup, work):
                       f"    connect \\A $formal$lemma_equal{index}",
                       f"    connect \\EN {enable}",
                       "  end"]
-
-    for index, register in enumerate(setup.get("quiet_power_up", [])):
-        cells += [f"  wire $formal$quiet{index}",
-                  f"  cell $logic_not $formal$not{index}",
-                  "    parameter \\A_SIGNED 0",
-                  "    parameter \\A_WIDTH 1",
-                  "    parameter \\Y_WIDTH 1",
-                  f"    connect \\A \\{first}{register}",
-                  f"    connect \\Y $formal$quiet{index}",
-                  "  end",
-                  f"  cell $assume $formal$assume_quiet{index}",
-                  f"    connect \\A $formal$quiet{index}",
-                  "    connect \\EN $formal$initial",
-                  "  end"]
 
     # Macro cut: the mutant reads what the design reads, and both must make
     # the same accesses

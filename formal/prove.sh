@@ -23,7 +23,8 @@ if [ "$status" != PASS ] && [ "$status" != FAIL ]; then
     sby -f "$name.sby" bmc > bmc.out 2>&1
     bounded=$(cut -d' ' -f1 "${name}_bmc/status" 2>/dev/null)
     depth=$(sed -n 's/^depth //p' "${name}_bmc/config.sby")
-    verdict="$verdict, bmc to depth $depth ${bounded:-ERROR} $(( $(date +%s) - start ))s"
+    reached=$(grep -o 'Checking assertions in step [0-9]*' "${name}_bmc/logfile.txt" | tail -n 1 | grep -o '[0-9]*$')
+    verdict="$verdict, bmc to depth $depth ${bounded:-ERROR} $(( $(date +%s) - start ))s (last step checked ${reached:-none})"
     if [ "$bounded" = FAIL ]; then
         status=FAIL
     fi
