@@ -6,8 +6,9 @@
 
 FORMAL_BUILD  ?= build/formal
 FORMAL_JOBS   ?= 3
-FORMAL_SETUPS := mutant101_loads mutant4_fold mutant28_shadow mutant97 mutant4_after_reset \
-                 mutant4 mutant101 killed110 killed110_induction killed102 killed113_banks killed107_shadow
+FORMAL_SETUPS := mutant97 mutant28_shadow mutant4 mutant4_after_reset mutant4_fold mutant101 \
+                 mutant101_loads killed102 killed107_shadow killed110 killed110_induction \
+                 killed110_loads killed113_banks
 
 formal-setups:
 	python3 formal/mutants.py $(FORMAL_BUILD) $(FORMAL_SETUPS)

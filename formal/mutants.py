@@ -129,6 +129,38 @@ COMMAND_ENVIRONMENT = """    reg [3:0] fabric_edges = 4'd0;
             assume (fabric_in_reset);
 """
 
+# The decoder's data must agree only where a register write or a load
+# executes, and the dump's write data only for a load. A memory transfer of
+# several words is always a dump, which the decoder follows to its end.
+DATA_LEMMAS = dict(
+    induction=12,
+    lemmas={"u_decoder.data": None, "u_dump.mem_write_data": None},
+    internal={
+        "phase":       "design.u_decoder.phase",
+        "opcode":      "design.u_decoder.opcode",
+        "data":        "design.u_decoder.data",
+        "data_mutant": "mutant.u_decoder.data",
+        "write_data":  "design.u_dump.mem_write_data",
+        "write_data_mutant": "mutant.u_dump.mem_write_data",
+        "mem_write":   "design.u_dump.mem_write",
+        "words_left":  "design.u_dump.words_left",
+    },
+    invariants="""    localparam [3:0] PHASE_EXECUTE   = 4'd3;
+    localparam [3:0] PHASE_LOAD_WAIT = 4'd5;
+    localparam [3:0] PHASE_DUMP      = 4'd8;
+
+    always @* begin
+        if (phase == PHASE_EXECUTE && (opcode == 8'h01 || opcode == 8'h06))
+            assert (data_mutant == data);
+        if (mem_write)
+            assert (write_data_mutant == write_data);
+        if (words_left != 12'd0)
+            assert (phase == PHASE_LOAD_WAIT || phase == PHASE_DUMP);
+        if (phase == PHASE_DUMP)
+            assert (!mem_write);
+    end
+""")
+
 # mode miter:  two copies of the scope share every input and are compared at
 #              every output of the scope
 # mode shadow: inside one copy of the scope, a second sequencer or epoch
@@ -165,7 +197,8 @@ SETUPS = {
         mutant="101", scope="formal_command", mode="miter", multiclock=False,
         expect="pass", environment=COMMAND_ENVIRONMENT,
         compare={**REGISTER_WRITE, "mem_write_data": "!design_mem_write || "
-                                   "(mutant_mem_write_data == design_mem_write_data)"}),
+                                   "(mutant_mem_write_data == design_mem_write_data)"},
+        **DATA_LEMMAS),
     "killed107_shadow": dict(
         mutant="107", scope="formal_drain_shadow", mode="shadow", shadow="control",
         multiclock=True, expect="fail", depth=120),
@@ -179,6 +212,10 @@ SETUPS = {
         mutant="110", scope="formal_command", mode="miter", multiclock=False,
         expect="fail", environment=COMMAND_ENVIRONMENT, induction=4,
         lemmas={"u_dump.mem_active": "rst_n || !rst_n_previous"}, compare=REGISTER_WRITE),
+    "killed110_loads": dict(
+        mutant="110", scope="formal_command", mode="miter", multiclock=False,
+        expect="fail", environment=COMMAND_ENVIRONMENT, compare=REGISTER_WRITE,
+        **DATA_LEMMAS),
     "killed110": dict(
         mutant="110", scope="formal_command", mode="miter", multiclock=False,
         expect="fail", environment=COMMAND_ENVIRONMENT, compare=REGISTER_WRITE),
@@ -323,6 +360,8 @@ def write_harness(name, setup, work):
     outputs = [(bits, port) for direction, bits, port in ports if direction == "output"]
     mutant_inputs = setup.get("mutant_inputs", {})
 
+    setup["inputs"] = ["reset_in_n", "clk"] + [port for bits, port in shared]
+
     lines = ["module formal_miter ("]
     declared = ["    input wire reset_in_n"]
     if not multiclock:
@@ -389,7 +428,8 @@ def write_harness(name, setup, work):
         lines.append(setup["environment"])
 
     for index, condition in enumerate(setup.get("lemmas", {}).values()):
-        lines.append(f"    (* keep *) wire lemma{index} = {condition};")
+        if condition is not None:
+            lines.append(f"    (* keep *) wire lemma{index} = {condition};")
     if "lemmas" in setup:
         lines.append("")
 
@@ -511,9 +551,13 @@ def write_model(name, setup, work):
     if "lemmas" in setup:
         conditions = {register: f"\\lemma{index}"
                       for index, register in enumerate(setup["lemmas"])}
+        conditions.update({register: None for register, condition in setup["lemmas"].items()
+                           if condition is None})
         for index, register in enumerate(pairs):
             width = widths[register]
             enable = conditions.get(register[len(first):], "1'1")
+            if enable is None:
+                continue
             cells += [f"  wire $formal$lemma_equal{index}",
                       f"  cell $eq $formal$lemma_eq{index}",
                       "    parameter \\A_SIGNED 0",
@@ -572,12 +616,54 @@ def write_model(name, setup, work):
 
 
 # ----------------------------------------------------------------------------
+# Invariants over internal registers
+# ----------------------------------------------------------------------------
+
+
+def write_invariants(name, setup, work):
+    internal = setup["internal"]
+    selection = " ".join(f"w:{wire}" for wire in internal.values())
+    script = (f"read_rtlil {work / 'flat.il'}; expose {selection}; "
+              f"rename formal_miter formal_core; write_rtlil {work / 'core.il'}")
+    with open(work / "core.log", "w") as log:
+        result = subprocess.run(["yosys", "-p", script], stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        sys.exit(f"mutants.py: {name}: yosys failed, see {work / 'core.log'}")
+
+    text = (work / "core.il").read_text()
+    widths = {}
+    for match in re.finditer(r"^  wire (?:width (\d+) )?(?:input|output) \d+ \\(\S+)$", text, re.M):
+        widths[match.group(2)] = int(match.group(1) or 1)
+    inputs = [(widths[port], port) for port in setup["inputs"] if port != "clk"]
+
+    lines = ["module formal_miter (", "    input wire clk", ");", ""]
+    lines += [f"    (* anyseq *) wire {vector(bits)}{port};" for bits, port in inputs]
+    lines.append("")
+    lines += [f"    wire {vector(widths[wire])}{local};" for local, wire in internal.items()]
+    lines.append("")
+    connections = ["        .clk (clk)"]
+    connections += [f"        .{port} ({port})" for bits, port in inputs]
+    connections += [f"        .\\{wire} ({local})" for local, wire in internal.items()]
+    lines.append("    formal_core core (")
+    lines.append(",\n".join(connections))
+    lines.append("    );")
+    lines.append("")
+    lines.append(setup["invariants"])
+    lines.append("endmodule")
+    (work / "outer.v").write_text("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
 # Proof files
 # ----------------------------------------------------------------------------
 
 
 def write_sby(name, setup, work):
     multiclock = setup["multiclock"]
+    if "internal" in setup:
+        sources = ("read_rtlil core.il\nread_verilog -formal outer.v", "core.il\nouter.v")
+    else:
+        sources = ("read_rtlil flat.il", "flat.il")
     text = f"""[tasks]
 prove
 bmc
@@ -596,11 +682,11 @@ prove: {"smtbmc z3" if "induction" in setup else "abc pdr"}
 bmc: smtbmc z3
 
 [script]
-read_rtlil flat.il
+{sources[0]}
 prep -top formal_miter
 
 [files]
-flat.il
+{sources[1]}
 """
     (work / f"{name}.sby").write_text(text)
 
@@ -620,6 +706,8 @@ def main():
         write_sources(setup, work)
         write_harness(name, setup, work)
         pairs = write_model(name, setup, work)
+        if "internal" in setup:
+            write_invariants(name, setup, work)
         write_sby(name, setup, work)
         (work / "expect").write_text(setup["expect"] + "\n")
         print(f"{name}: mutant {setup['mutant']}, scope {setup['scope']}, "
