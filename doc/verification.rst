@@ -77,14 +77,21 @@ mutant 94 equivalent to the design.
 ====  ================================================  ==================================================
 No.   Mutant                                            Reason it cannot be seen at the ports
 ====  ================================================  ==================================================
-4     ``u_dump.mem_active`` is never reset              During a core reset the flop's input is 0, and
-                                                        the internal reset covers at least two core
-                                                        edges, so the flop is 0 before the reset ends.
-                                                        Until then it only opens one more gated SRAM
-                                                        edge with every request input at 0.
-28    ``hold1_valid`` left out of the fold's ``busy``   It is the only busy term for at most two cycles,
-                                                        while the drain needs seven idle cycles in a
-                                                        row, so the drain never ends early.
+4     ``u_dump.mem_active`` is never reset              The mutant's flop differs from the design's only
+                                                        from the assertion of a core reset to the first
+                                                        core edge in it, while ``mem_select`` is 0 and no
+                                                        request is made (proved, section 4). In that
+                                                        window the fold alone can get one more clock
+                                                        edge. That edge only carries out an SRAM access
+                                                        that the pin registers still hold from power-up
+                                                        or from before the reset, which the design
+                                                        carries out at the fold's next edge instead. The
+                                                        access is the same and no other access comes
+                                                        between, so the contents agree.
+28    ``hold1_valid`` left out of the fold's ``busy``   Proved equivalent (section 4). It is the only
+                                                        busy term for at most two cycles, while the drain
+                                                        needs seven idle cycles in a row, so the drain
+                                                        never ends early.
 94    ``u_control.drain_count`` is never reset          It is read only while draining, and every entry
                                                         into draining loads it with 16. Outside draining
                                                         the settle count is forced to 0 whatever it
@@ -92,18 +99,170 @@ No.   Mutant                                            Reason it cannot be seen
 97    the transform's ``clear`` on ``~epoch_active``    An epoch leaves draining only after the
       stuck at 0                                        transform has been idle for seven cycles, and
                                                         each new epoch clears it at its start, so that
-                                                        clear always meets an empty transform.
-101   the decoder's ``data_taken`` stuck at 1           ``data`` is read only in the first execute cycle,
-                                                        which no memory access holds, and a fabric reset
-                                                        in that cycle drops the command.
+                                                        clear always meets an empty transform. The proof
+                                                        is undecided (section 4).
+101   the decoder's ``data_taken`` stuck at 1           ``data`` then follows the beat register. In the
+                                                        command group the mutant is proved to differ only
+                                                        in ``register_write_data`` without a register
+                                                        write and in ``mem_write_data`` without a load
+                                                        (section 4). ``DUMP`` copies ``data`` into
+                                                        ``mem_write_data``, which the memories take only
+                                                        for a write, and no epoch writes them during a
+                                                        dump.
 ====  ================================================  ==================================================
 
 The arguments for mutants 4, 28, 97 and 101 were checked with monitors
 inside the RTL over all twelve runs in a scratch copy of the bench. The
 monitors found no counterexample, which supports the arguments but does
-not prove them.
+not prove them. The formal checks of section 4 replace them where they
+finish.
 
-4. Known limits
+4. Formal checks of the survivors
+=================================
+
+4.1 Setup
+---------
+
+``make formal-mutants`` (``formal/formal.mk``) checks the four survivors
+with SBY. ``formal/mutants.py`` copies the RTL into ``build/formal/``,
+applies each mutation there as the sign-off run describes it, and builds
+one of two checks around the smallest group of units that the argument
+needs.
+
+- A miter holds the design's and the mutant's copy of the group. Both see
+  the same inputs, and every output of the group is compared in every
+  step.
+- A shadow check holds one copy of the group. Beside the unit that the
+  mutation acts on, a second instance of that unit gets what the mutant
+  would give it, and its outputs are compared with the design's. The rest
+  of the group only sees the design's unit, so a shadow that never differs
+  shows that the mutant behaves as the design does.
+
+In every check the group is held in reset for 16 clock edges from the
+start, and every later reset also lasts 16 edges or more. ``scan_en`` and
+``test_mode`` are 0. Each register of the mutant's copy (or of the shadow)
+powers up with the value of the design's. Clock gates are modelled with
+their latch, so groups with a gated clock run in SBY's multiclock mode,
+where one core cycle takes two steps and inputs change only with the
+rising edge. The assertions of the RTL are left out. Every input that the group does not
+drive is free, which covers more than the design can do, and only the
+constraints in the following table narrow it.
+
+=========================  ===========================================  ====================================================
+Group                      Units                                        Constraint on its inputs
+=========================  ===========================================  ====================================================
+``formal_command``         command decoder, dump sequencer              ``fabric_in_reset`` stays high for 8 core edges or
+                                                                        more. A fabric reset of 16 fabric cycles holds it
+                                                                        for about 18.
+``formal_fold_banks``      fold, both fold SRAM wrappers                While the core reset is asserted, every memory
+                                                                        request, ``mem_select``, ``unit_en``,
+                                                                        ``epoch_active`` and ``clear_active`` are 0, as
+                                                                        the dump sequencer and the epoch control reset
+                                                                        them.
+``formal_drain_shadow``    epoch control, fold, shadow epoch control    none
+``formal_epoch``           epoch control, code NCO, snapshot,           none
+                           transform with a shadow FFT sequencer
+=========================  ===========================================  ====================================================
+
+The SRAM macros of ``formal_fold_banks`` are cut. Their contents are not
+modelled, and the read data is a free value that both copies share. This
+is sound only while both copies make the same accesses, so every enabled
+access (a clock edge with ``A_MEN`` high, with data and mask for a write)
+is recorded in each copy and compared in every step. An edge with
+``A_MEN`` low changes nothing, as in the kit's model. In the other groups
+the read data of every SRAM is a free input. Group outputs that the
+neighbours read only under a condition are compared under that condition,
+as section 4.2 states.
+
+Proofs run ABC's ``pdr`` through SBY, with z3 (``aigsmt z3``) to replay a
+trace, for at most 600 s. The checks that name register lemmas use
+k-induction with ``smtbmc z3`` instead, in which every register pair is
+asserted equal as well, under its listed condition or in the form of an
+invariant. A proof that ends
+undecided is followed by a
+bounded check with ``smtbmc z3`` to the depth given, for at most 300 s,
+and the target then fails. Yices is not used. Each check holds one thread,
+and three run at once. The flow's equivalence checker and EQY were not
+run on the mutants.
+
+4.2 Results
+-----------
+
+The checks are listed in the following table, with the figures of the run
+of ``make formal-mutants`` on commit 02c96d2 with two checks at once. A
+step is half a core cycle in the multiclock groups and one cycle in
+``formal_command``, and the reset takes the first 18 core cycles.
+
+=======================  ======  ========================================  ===========  ================  ===============================  ==========
+Check                    Mutant  Kind and group                            Solver       Depth             Verdict                          Time
+=======================  ======  ========================================  ===========  ================  ===============================  ==========
+``mutant4``              4       miter, ``formal_command``                 abc pdr      unbounded         differs in step 22:              5 s
+                                                                                                          ``mem_active`` in the first
+                                                                                                          cycle of a reset
+``mutant4_after_reset``  4       as ``mutant4``, ``mem_active`` compared   smtbmc z3    4-induction       proved                           2 s
+                                 outside the first reset cycle, and
+                                 ``mem_select`` 0 and no request inside
+                                 it; register lemmas
+``mutant4_fold``         4       miter, ``formal_fold_banks``, with        abc pdr      unbounded         differs in step 3: the           8 s
+                                 further fold edges in reset for the                                      request held in the SRAM pin
+                                 mutant                                                                   registers is carried out in
+                                                                                                          the reset
+``mutant28_shadow``      28      shadow, ``formal_drain_shadow``           abc pdr      unbounded         proved                           386 s
+``mutant97``             97      shadow, ``formal_epoch``                  abc pdr,     unbounded,        undecided, bounded check         602 s, 232 s
+                                                                           smtbmc z3    then 80 steps     passes
+``mutant101``            101     miter, ``formal_command``                 abc pdr      unbounded         differs in step 23:              6 s
+                                                                                                          ``mem_write_data`` at a
+                                                                                                          ``DUMP`` start
+``mutant101_loads``      101     as ``mutant101``, ``mem_write_data``      smtbmc z3    12-induction      proved                           5 s
+                                 compared for loads only; register
+                                 lemmas and invariants
+``killed110``            110     as ``mutant101``                          abc pdr      unbounded         differs in step 23               8 s
+``killed110_induction``  110     as ``mutant4_after_reset``                smtbmc z3    4-induction,      induction fails, differs in      6 s
+                                                                                        then 40 steps     step 22
+``killed110_loads``      110     as ``mutant101_loads``                    smtbmc z3    12-induction,     induction fails, differs in      10 s
+                                                                                        then 40 steps     step 22
+``killed113_banks``      113     as ``mutant4_fold``, without the          abc pdr      unbounded         differs in step 39               93 s
+                                 further edges
+``killed107_shadow``     107     as ``mutant28_shadow``                    abc pdr      unbounded         differs in step 87               64 s
+``killed102``            102     as ``mutant97``                           abc pdr      unbounded         differs in step 0                3 s
+=======================  ======  ========================================  ===========  ================  ===============================  ==========
+
+Every caught mutant gives a counterexample in the setup of its check, so
+each setup is seen to fail. The register write data of ``formal_command``
+is compared only with ``register_write``. The fold's ``mem_read_data`` is
+compared only four edges after a read request, when the dump sequencer
+takes it. The induction of ``mutant101_loads`` also proves four
+invariants: the decoder's ``data`` agrees whenever a register write or a
+load is in its execute phase, the dump's write data agrees whenever
+``mem_write`` is set, a transfer with words left is always a load or a
+dump that the decoder waits for, and the dump sequencer never writes while
+the decoder is in its dump phase.
+
+Mutant 28 is proved equivalent to the design, and it stays among the
+survivors for that reason. Mutant 101 is proved within the command group,
+and the memories' use of ``mem_write_data`` rests on the argument of
+section 3. Mutant 4 is proved to differ in the command group only inside
+the first cycle of a reset. In the fold the solver then finds only the
+moved SRAM access that section 3 describes, which the cut SRAM model
+cannot follow further, so mutant 4 stays with that reason. Mutant 97
+stays with the reason of section 3. Its bounded check reaches 22 core
+cycles after the reset, too few for a snapshot of 512 samples, so it adds
+little.
+
+The solver gave one counterexample that was not expected. Before the
+fabric reset length was constrained, the check of mutant 101 failed with a
+``fabric_in_reset`` pulse of one core cycle that cut a dump. The memory
+port stayed open for its hold of seven cycles, so the following ``LOAD``
+waited in its execute phase, and the mutant wrote the next beat instead of
+the data word. A fabric reset of the specified length lasts longer than
+the hold, so this needs an illegal stimulus.
+
+No counterexample is a legal stimulus at the ports, so no test was added
+to the bench. The run took 14 minutes and ended with ``formal-mutants:
+FAIL`` (``mutant97: expected pass``), and the target fails for as long as
+the proof of mutant 97 is undecided. It is not part of CI.
+
+5. Known limits
 ===============
 
 - The two-port SRAM model of the kit does not model a read and a write of

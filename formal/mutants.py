@@ -17,7 +17,7 @@ FORMAL = ROOT / "formal"
 # Mutations
 # ----------------------------------------------------------------------------
 
-# Each mutation is a list of (file, text, replacement); the text must occur
+# Each mutation is a list of (file, text, replacement). The text must occur
 # exactly once, so that a change of the RTL stops the generator.
 MUTATIONS = {
     "4": [
@@ -113,12 +113,12 @@ FOLD_ENVIRONMENT = """    always @*
 """
 
 
-# A fabric reset lasts 16 fabric cycles or more, which holds fabric_in_reset
-# for about 18 core cycles; the proofs ask for 8 only.
 # The register file takes write data only with a write
 REGISTER_WRITE = {"register_write_data": "!design_register_write || "
                                          "(mutant_register_write_data == design_register_write_data)"}
 
+# A fabric reset lasts 16 fabric cycles or more, which holds fabric_in_reset
+# for about 18 core cycles. The proofs ask for 8 only.
 COMMAND_ENVIRONMENT = """    reg [3:0] fabric_edges = 4'd0;
 
     always @(posedge clk)
