@@ -22,6 +22,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 -include scripts/checks.mk
+include formal/formal.mk
 
 all: timing
 
