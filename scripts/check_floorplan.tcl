@@ -299,7 +299,8 @@ if {$stage eq "placed"} {
         set last ""
         for {set step 0} {$step < 100000} {incr step} {
             # The next element is the scan input or lockup latch that this
-            # net reaches, through any buffers that repair put in the way
+            # net reaches, through any buffers that repair put in the way and
+            # the gate that holds the scan output at 0 in function mode
             set next "NULL"
             set reached_out 0
             set queue [list $net]
@@ -322,7 +323,8 @@ if {$stage eq "placed"} {
                         break
                     }
                     set out [[$iterm getInst] findITerm X]
-                    if {$pin eq "A" && $out ne "NULL" && [llength [[$iterm getInst] getITerms]] <= 4 && [$out getNet] ne "NULL"} {
+                    set passes [expr {[llength [[$iterm getInst] getITerms]] <= 4 || [$master getName] eq $scan_out_gate}]
+                    if {$pin eq "A" && $out ne "NULL" && $passes && [$out getNet] ne "NULL"} {
                         lappend queue [$out getNet]
                     }
                 }
