@@ -21,37 +21,37 @@ top-level testbench (``tb/sqm_tb.sv``, ``+test=NAME``). Runs named
 Id    Failing case                             Severity  Fix                                   Covered by
 ====  =======================================  ========  ====================================  ===================================
 R1    The next frame's load overwrote the      high      Phases run one after another: load,   ``bench:workload`` (Welch checked
-      in-place FFT banks before the power              FFT, power (specification 6). Four    against the model frame by frame),
-      pass had read them, and window plus              multipliers serve one phase at a      RTL assertion in ``u_transform``
-      power needed five multipliers.                   time.                                 on FFT bank writes
+      in-place FFT banks before the power                FFT, power (specification 6). Four    against the model frame by frame),
+      pass had read them, and window plus                multipliers serve one phase at a      RTL assertion in ``u_transform``
+      power needed five multipliers.                     time.                                 on FFT bank writes
 R2    A 22-bit code fraction drifts 26 chips   high      48-bit code phase with a 38-bit       ``model:r2_drift``,
-      over 2,048 GPS periods.                          fraction, rate changes at a code      ``bench:fold_nco``
-                                                       wrap (specification 3.2).
+      over 2,048 GPS periods.                            fraction, rate changes at a code      ``bench:fold_nco``
+                                                         wrap (specification 3.2).
 R3    Welch sums sized for 61,000 frames       high      Power scaled by 2^-7, 40-bit sums     ``model:r3_welch_headroom``,
-      saturate in the longest epoch.                   with saturation and a sticky flag,    ``bench:saturation``
-                                                       sized for 2^17 frames
-                                                       (specification 3.9).
+      saturate in the longest epoch.                     with saturation and a sticky flag,    ``bench:saturation``
+                                                         sized for 2^17 frames
+                                                         (specification 3.9).
 R4    A core-only reset mid-packet let a data  high      Only the fabric reset clears          ``bench:reset_core``,
-      beat decode as a header, and dropped             framing. The receiver drops the rest  ``bench:reset_fabric``
-      ``m_axis_tvalid`` before its handshake.          of an open packet, the transmitter
-                                                       ends with an aborted trailer
-                                                       (interface 8).
+      beat decode as a header, and dropped               framing. The receiver drops the rest  ``bench:reset_fabric``
+      ``m_axis_tvalid`` before its handshake.            of an open packet, the transmitter
+                                                         ends with an aborted trailer
+                                                         (interface 8).
 R5    An epoch start queued after a dump       high      A dump state holds later commands in  ``bench:dump_start``
-      cleared words the dump had not read.             the command FIFO until its last read
-                                                       (interface 9).
+      cleared words the dump had not read.               the command FIFO until its last read
+                                                         (interface 9).
 R6    Accumulation started and stopped at      high      Fold and eye accumulation starts and  ``bench:fold_nco``,
-      arbitrary code phases, so bins held              stops at code wraps, Welch takes      ``bench:stop_cases``
-      unequal period counts.                           whole frames, counts are reported
-                                                       (interface 7).
+      arbitrary code phases, so bins held                stops at code wraps, Welch takes      ``bench:stop_cases``
+      unequal period counts.                             whole frames, counts are reported
+                                                         (interface 7).
 R7    SRAM input hold of 1.0 to 1.1 ns at the  high      SRAM clock pins early by the tree,    Sign-off hold in ``func`` at the slow,
-      slow corner failed at about 490 pins.            delay cells at SRAM inputs, hold      typical and fast corners (run 005,
-                                                       repaired at both corners.             passed)
+      slow corner failed at about 490 pins.              delay cells at SRAM inputs, hold      typical and fast corners (run 005,
+                                                         repaired at both corners.             passed)
 R8    SRAM read paths left 0.81 ns, less       high      Each SRAM and its pin registers on    Sign-off setup in ``func`` at the slow
-      unshared clock path and a late SRAM              one clock gate inside its wrapper     corner, SRAM read paths included (run
-      clock.                                           (specification 5.2).                  005, passed)
+      unshared clock path and a late SRAM                one clock gate inside its wrapper     corner, SRAM read paths included (run
+      clock.                                             (specification 5.2).                  005, passed)
 R9    A macro placed at fixed coordinates      medium    Macro positions computed by query     Floorplan check in CI
-      reached beyond the core.                         from the core box and LEF sizes.      (``scripts/check_floorplan.tcl``),
-                                                                                             early sign-off
+      reached beyond the core.                           from the core box and LEF sizes.      (``scripts/check_floorplan.tcl``),
+                                                                                               early sign-off
 ====  =======================================  ========  ====================================  ===================================
 
 The lesser findings are listed in the following table.
@@ -103,3 +103,42 @@ Note that S4 leaves a window of up to three ``fabric_clk`` edges after
 ``core_rst_n`` falls in which beats are still taken and then discarded,
 because the fabric side learns of the reset through a synchronizer. No
 response is sent for a command lost in that window.
+
+3. Closure review of the signed-off layout
+==========================================
+
+A reading of the layout signed off by run 006 found the items of the
+following table. Each was fixed at its cause, and the layout was signed
+off again by run 010 (``make signoff`` with ``--record`` from a clean
+checkout of commit d99c474).
+
+====  =============================================  ==========================================  ===========================
+Id    Finding                                        Fix                                         Closed by
+====  =============================================  ==========================================  ===========================
+C0    The locked limits hold a goal on the die       Limits copied from the lock (d1aa14e).      run 010, ``goals`` and
+      area, the outline fixed at RTL freeze.                                                     ``lock``
+C1    The west column held no front-end cell.        The front end is placed in a region at the  run 007 (record), run 010
+                                                     south of the column, found from the core
+                                                     box (f1b6c51).
+C2    Three commands of the router stood in the      Behind hook procedures in ``tools/``        run 010, ``drc`` and ``lvs``
+      layout scripts, and the proof target named     (554b2f1), GDS merged by KLayout, target    on the merged GDS
+      its tool.                                      renamed ``equivalence`` (158e2c1).
+C3    The four-state check ran on the synthesized    ``scan_out`` is the chain's end ANDed with  run 010, ``check-xstate`` on
+      netlist, because ``scan_out`` was unknown      ``scan_en`` (73f8f4e, f4c7b16). The check   the final netlist, and its
+      after reset on the final one.                  covers every output port (9cc819d).         failing case
+C4    An assertion in ``sqm_control`` fired from an  Every RTL check waits for its module's      run 010, ``check-ones`` (12
+      all-ones start before the reset acted.         reset (d806190).                            runs from all ones) and its
+                                                                                                 failing case
+C5    Records gave the chains as 1,450 flops, and    Chain lengths from the stitching report     runs 005, 006 and 010
+      lacked paths by group and the drop on VSS.     (a5e9ef9), paths by group and both rails
+                                                     in the record of run 010.
+C6    The reasons for four surviving mutants         SBY checks (``make formal-mutants``):       ``doc/verification.rst``,
+      rested on monitors.                            28 and 101 proved, 4 proved in part, 97     section 4. Mutant 97 open
+                                                     undecided (bounded to 80 steps).
+====  =============================================  ==========================================  ===========================
+
+The whole trial runs 008 and 009 found two more faults on the way, which
+were fixed before run 010. The core clock skew with the SRAM pins was
+0.805 ns, over its 0.6-ns limit, after the front end moved (commit
+d8b190c), and the floorplan check's chain trace stopped at the new scan
+output gate (commit d99c474).

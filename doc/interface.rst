@@ -2,9 +2,9 @@
 .. interface.rst   Ports, packets and registers of Batten-SQM
 .. ===========================================================================
 
-=====================================
+======================================
 Batten-SQM port and register interface
-=====================================
+======================================
 
 1. Overview
 ===========
@@ -23,31 +23,31 @@ are two's complement. Bit 0 is the least significant bit.
 
 The block's ports are listed in the following table.
 
-=================  =====  =====  ============  ====  ==========================================
-Port               Dir    Width  Clock         Edge  Function
-=================  =====  =====  ============  ====  ==========================================
-``core_clk``       in     1                    west  Core clock, 120 MHz
-``core_rst_n``     in     1      async         west  Core reset, active low
-``smp_valid``      in     1      core_clk      west  Sample pair valid
-``smp_i0``         in     8      core_clk      west  Lane 0 (earlier) in-phase sample
-``smp_q0``         in     8      core_clk      west  Lane 0 quadrature sample
-``smp_i1``         in     8      core_clk      west  Lane 1 (later) in-phase sample
-``smp_q1``         in     8      core_clk      west  Lane 1 quadrature sample
-``fabric_clk``     in     1                    north Fabric clock, 100 MHz
-``fabric_rst_n``   in     1      async         north Fabric reset, active low
-``s_axis_tdata``   in     32     fabric_clk    north Command beat
-``s_axis_tvalid``  in     1      fabric_clk    north Command beat valid
-``s_axis_tlast``   in     1      fabric_clk    north Last beat of a command packet
-``s_axis_tready``  out    1      fabric_clk    north Command beat accepted
-``m_axis_tdata``   out    32     fabric_clk    north Response beat
-``m_axis_tvalid``  out    1      fabric_clk    north Response beat valid
-``m_axis_tlast``   out    1      fabric_clk    north Last beat of a response packet
-``m_axis_tready``  in     1      fabric_clk    north Response beat accepted
-``test_mode``      in     1      static        east  Test mode, 0 in function
-``scan_en``        in     1      static        east  Scan shift enable, 0 in function
-``scan_in``        in     8      core_clk      east  Scan chain inputs
-``scan_out``       out    8      core_clk      east  Chain outputs, 0 while ``scan_en`` is 0
-=================  =====  =====  ============  ====  ==========================================
+=================  =====  =====  ============  =====  ==========================================
+Port               Dir    Width  Clock         Edge   Function
+=================  =====  =====  ============  =====  ==========================================
+``core_clk``       in     1                    west   Core clock, 120 MHz
+``core_rst_n``     in     1      async         west   Core reset, active low
+``smp_valid``      in     1      core_clk      west   Sample pair valid
+``smp_i0``         in     8      core_clk      west   Lane 0 (earlier) in-phase sample
+``smp_q0``         in     8      core_clk      west   Lane 0 quadrature sample
+``smp_i1``         in     8      core_clk      west   Lane 1 (later) in-phase sample
+``smp_q1``         in     8      core_clk      west   Lane 1 quadrature sample
+``fabric_clk``     in     1                    north  Fabric clock, 100 MHz
+``fabric_rst_n``   in     1      async         north  Fabric reset, active low
+``s_axis_tdata``   in     32     fabric_clk    north  Command beat
+``s_axis_tvalid``  in     1      fabric_clk    north  Command beat valid
+``s_axis_tlast``   in     1      fabric_clk    north  Last beat of a command packet
+``s_axis_tready``  out    1      fabric_clk    north  Command beat accepted
+``m_axis_tdata``   out    32     fabric_clk    north  Response beat
+``m_axis_tvalid``  out    1      fabric_clk    north  Response beat valid
+``m_axis_tlast``   out    1      fabric_clk    north  Last beat of a response packet
+``m_axis_tready``  in     1      fabric_clk    north  Response beat accepted
+``test_mode``      in     1      static        east   Test mode, 0 in function
+``scan_en``        in     1      static        east   Scan shift enable, 0 in function
+``scan_in``        in     8      core_clk      east   Scan chain inputs
+``scan_out``       out    8      core_clk      east   Chain outputs, 0 while ``scan_en`` is 0
+=================  =====  =====  ============  =====  ==========================================
 
 A beat is transferred on a rising edge of ``fabric_clk`` at which both
 ``tvalid`` and ``tready`` are 1. Once ``m_axis_tvalid`` is 1 it stays 1,
@@ -72,16 +72,16 @@ A command packet is one header beat, followed by data beats for the
 commands that have them. The header holds the opcode in bits 31:24.
 The commands are listed in the following table.
 
-======  ============  ==================================  ==========  ======================================
-Opcode  Name          Header bits 23:0                    Data beats  Action
-======  ============  ==================================  ==========  ======================================
-0x01    ``REG_WRITE`` address in bits 15:0                1           Writes one register
-0x02    ``REG_READ``  address in bits 15:0                0           Reads one register
-0x03    ``START``     bit 0 ``AT_COUNT``, bit 1 ``KEEP``  0           Starts an epoch
-0x04    ``STOP``      0                                   0           Ends the running epoch
-0x05    ``DUMP``      memory in bits 3:0                  0           Reads out one memory
-0x06    ``LOAD``      word in bits 15:4, memory in 3:0    1           Writes one word of a memory
-======  ============  ==================================  ==========  ======================================
+======  =============  ==================================  ==========  ======================================
+Opcode  Name           Header bits 23:0                    Data beats  Action
+======  =============  ==================================  ==========  ======================================
+0x01    ``REG_WRITE``  address in bits 15:0                1           Writes one register
+0x02    ``REG_READ``   address in bits 15:0                0           Reads one register
+0x03    ``START``      bit 0 ``AT_COUNT``, bit 1 ``KEEP``  0           Starts an epoch
+0x04    ``STOP``       0                                   0           Ends the running epoch
+0x05    ``DUMP``       memory in bits 3:0                  0           Reads out one memory
+0x06    ``LOAD``       word in bits 15:4, memory in 3:0    1           Writes one word of a memory
+======  =============  ==================================  ==========  ======================================
 
 For ``LOAD`` the word index counts in the dump order of section 9.
 Header bits that the table does not name must be 0, or the packet is

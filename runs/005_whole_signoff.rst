@@ -31,19 +31,19 @@ failed on its bad input.
 The failing items are given in the following table. Each is a pending
 row of an earlier run whose item now passes.
 
-=========================================  ==============================================
-Item                                       Row that no longer matched a failure
-=========================================  ==============================================
-``crossings:pending/unlisted/func``        1073 unlisted crossings (run 003)
-``crossings:pending/qualified/*``          the FIFO entry named ``storage*``
-``electrical:pending/port_buffers``        ``fabric_rst_n`` without a port buffer
-``slack:pending/hold/shift/*``             shift-mode hold, -0.297 ns in run 003
-``slack:pending/output_hold/shift/*``      ``scan_out[7]`` hold in shift mode
-``gatesim:pending/...`` (3 rows)           unwritten snapshot words in two runs
-``drc:pending/*``, ``goals:pending/*``     not reached in run 003
+============================================  ==============================================
+Item                                          Row that no longer matched a failure
+============================================  ==============================================
+``crossings:pending/unlisted/func``           1073 unlisted crossings (run 003)
+``crossings:pending/qualified/*``             the FIFO entry named ``storage*``
+``electrical:pending/port_buffers``           ``fabric_rst_n`` without a port buffer
+``slack:pending/hold/shift/*``                shift-mode hold, -0.297 ns in run 003
+``slack:pending/output_hold/shift/*``         ``scan_out[7]`` hold in shift mode
+``gatesim:pending/...`` (3 rows)              unwritten snapshot words in two runs
+``drc:pending/*``, ``goals:pending/*``        not reached in run 003
 ``levels:pending/*``, ``faults:pending/*``
 ``record:pending/*``
-=========================================  ==============================================
+============================================  ==============================================
 
 Some lines of the report::
 
