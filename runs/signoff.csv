@@ -2,17 +2,17 @@ name,figure,value
 batten_sqm,bench_frame_cycles,3758
 batten_sqm,bench_power_from_ns,41849
 batten_sqm,bench_power_to_ns,229769
-batten_sqm,cell_area_um2,655153
+batten_sqm,cell_area_um2,653990
 batten_sqm,core_area_um2,2.86121e+06
 batten_sqm,die_area_um2,3.01166e+06
 batten_sqm,die_aspect,1.4001
 batten_sqm,excepted_endpoints,198
 batten_sqm,exceptions,10
-batten_sqm,hold_slack_ns,0.043186
+batten_sqm,hold_slack_ns,0.038007
 batten_sqm,max_delays_ns,8
 batten_sqm,period_ns,8.333
-batten_sqm,power_mw,56.9923
-batten_sqm,setup_slack_ns,0.890752
+batten_sqm,power_mw,57.1353
+batten_sqm,setup_slack_ns,1.12205
 batten_sqm,synth_cells,28429
-batten_sqm,timed_endpoints,24715
-batten_sqm,wire_length_um,2.27387e+06
+batten_sqm,timed_endpoints,24707
+batten_sqm,wire_length_um,2.29907e+06
