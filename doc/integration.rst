@@ -61,9 +61,9 @@ one SDC file and the SPEF of the corner.
 
 The port budgets of section 6 count from the block's clock arrival at the
 reference pin named in its SDC. A top that times from its clock ports adds
-that arrival (``core_clk`` about 1.64 ns and ``fabric_clk`` about 1.09 ns
-at the slow corner in the views of run 006) to every input delay and takes
-it from every output delay.
+that arrival (``core_clk`` 1.59 to 1.76 ns and ``fabric_clk`` 1.03 to
+1.14 ns at the slow corner, early to late, in the views of run 010) to
+every input delay and takes it from every output delay.
 
 4. Pins
 =======
@@ -97,10 +97,10 @@ lines that run side by side for more than 50 um, one of them wider than
 too.
 
 The static drop inside the block, fed at its TopMetal1 pins, is budgeted
-at 3% of the supply on each rail, and run 006 measured 0.09% (1.1 mV). The
-drop of the chip's grid down to those pins adds to it, so the chip-level
-limit must be shared out between the two levels, and the block's share is
-3% of it.
+at 3% of the supply on each rail, and run 010 measured 0.113% (1.36 mV)
+on VDD and 0.076% (0.92 mV) on VSS. The drop of the chip's grid down to
+those pins adds to it, so the chip's own limit must be shared out between
+the two levels, with 3% of the supply left to the block.
 
 6. Clocks and resets
 ====================
@@ -155,19 +155,20 @@ where it must fail. The parts are the following:
 The timing figures must agree within the tolerances of the following table.
 
 =============================================  =========  ==================
-Comparison                                     Tolerance  Largest in run 006
+Comparison                                     Tolerance  Largest in run 010
 =============================================  =========  ==================
-Worst setup and hold slack of each mode and    0.100 ns   0.074 ns
+Worst setup and hold slack of each mode and    0.100 ns   0.049 ns
 corner, views against the sign-off report
-Setup and hold slack of each port, test top    0.250 ns   0.218 ns
+Setup and hold slack of each port, test top    0.250 ns   0.206 ns
 against the block's flat STA
 =============================================  =========  ==================
 
-The block's STA from the views reads function-mode setup 51 to 74 ps worse
-than the sign-off at every corner, and the other figures within 23 ps. The
-port differences are largest on ``scan_out`` hold (0.22 ns at the slow
-corner) and on inputs (0.15 ns), because the top clock reaches the view's
-clock pin with an ideal edge and the block's reference pin arrival spans
-its early and late derates. The figures were taken on the views of the
-layout signed off by run 006.
+The block's STA from the views reads function-mode setup up to 49 ps
+better than the sign-off at the typical and fast corners, and the other
+figures within 12 ps. The cause of the setup difference was not found.
+The port differences are largest on ``s_axis_tready`` hold (0.21 ns at
+the slow corner), because the top clock reaches the view's clock pin with
+an ideal edge and the block's reference pin arrival spans its early and
+late derates. ``scan_out`` is constant in function mode and is not
+compared. The figures were taken on the views of run 010.
 
