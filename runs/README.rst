@@ -31,6 +31,10 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 006   whole sign-off, empty list    sign-off, PASS   +0.891       0           +0.043        0          0      1,679,013 (59 %)
 007   front end in west column      detailed route   +1.141       0           +0.051        0          0      1,675,833 (59 %)
 007   the same, signed off in part  sign-off, part   +1.148       0           +0.032        0          --     1,675,833 (59 %)
+008   trial of the closure changes  sign-off, whole  +1.122       0           +0.048        0          0      not recorded
+009   branches balanced             sign-off, whole  +1.122       0           +0.038        0          0      1,677,850 (59 %)
+010   clean checkout, recorded      sign-off, PASS   +1.122       0           +0.038        0          0      1,677,850 (59 %)
+011   release bars on 010's build   release, PASS    +1.122       0           +0.038        0          0      1,677,850 (59 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
 
 The overflow of run 002 is against the adjusted capacity of the global
@@ -39,7 +43,8 @@ flow's runs is the router's own count, and that of a sign-off run is the
 kit's deck. Run 003 was cut by its time limit before the deck, run 004 was
 judged by ``--only`` on timing, crossings and the electrical checks, and
 run 005 was the first whole run to reach its verdict. Run 006 gave
-``SIGNOFF PASS``.
+``SIGNOFF PASS``, and so did run 010 after the closure review, from a clean
+checkout. Run 011 applied the release bars to the build of run 010.
 
 2. Records
 ==========
@@ -56,8 +61,10 @@ Record                              Subject
 ``005_whole_signoff.rst``           the first complete whole sign-off run
 ``006_signoff_pass.rst``            the whole sign-off run that passed
 ``007_frontend_column.rst``         front end placed in the west column
+``008_closure_trials.rst``          whole trial runs 008 and 009 after the closure changes
+``010_release_signoff.rst``         the recorded sign-off (run 010) and release 1.0 (run 011)
 ==================================  ==================================================
 
 The figures of each complete sign-off run are kept in ``signoff.csv``,
-which the sign-off command writes. The file now holds those of run 005,
-and run 006 matched them.
+which the sign-off command writes. The file now holds those of run 010,
+and the release run 011 matched them.

@@ -11,77 +11,93 @@ is one flat hard macro on IHP SG13G2 with eight SRAM macros.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: signed off.** `make signoff` on commit 0557a4a (run 006)
-rebuilt the layout to GDS, and the sign-off command gave `SIGNOFF PASS`
-in both modes at the slow, typical and fast corners (30 checks passed,
-four with nothing to judge). The project's own checks passed in the same
-run, and each failed on its bad input. `signoff/pending` is empty. The
-RTL is frozen at commit 2f5bf2c. The figures in this file come from run
-006 on commit 0557a4a unless a row says otherwise, and the commits after
-it change documents only.
+**Status: release 1.0, signed off.** `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit d99c474 (run 010) rebuilt every stage to
+GDS and the hand-off views, and the sign-off command gave `SIGNOFF PASS` in
+both modes (func, shift) at the slow, typical and fast corners: 30 checks
+passed and four had nothing to judge (frozen, levels, faults, and record,
+which wrote `runs/signoff.csv`). Every own check of the same make passed,
+the read-in check of the hand-off views included, and each failed on its
+bad input. `signoff run --release` on the same build then passed with
+nothing open (run 011). `signoff/pending` is empty. The figures in this
+file come from run 010 on commit d99c474 unless a row says otherwise, and
+the commits after it change documents only. The closure review of the
+earlier sign-off (run 006) and the items that it raised are listed in
+`doc/design_review.rst`, section 3.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results
-in the following table. Sign-off figures come from run 006 (`make
-signoff` on commit 0557a4a), whose layout is the same as that of runs 004
-and 005.
+in the following table.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), setup slack at least 0 | +0.891 ns | sign-off slack, run 006 |
-| Hold, function mode, every corner | at least 0 | +0.044 ns (fast) | sign-off slack, run 006 |
-| Setup and hold, shift mode, every corner | at least 0 | setup +6.955 ns, hold +0.043 ns (fast) | sign-off slack, run 006 |
-| Fabric clock | 100 MHz, setup slack at least 0 | met (+2.529 ns by the flow) | sign-off slack, run 006; flow, run 004 |
-| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.486 ns | `make signoff` own check, run 006 |
-| Core clock insertion delay | at most 2.7 ns | 1.737 ns | `make signoff` own check, run 006 |
-| SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.32 to 0.38 ns | flow, run 004 |
-| Sample bus input delay, west | 3.3 ns | met | sign-off sdc and slack, run 006 |
-| Packet port input and output delay, north | 5.0 ns | met | sign-off sdc and slack, run 006 |
-| Die aspect, long side east-west | 1.39 to 1.41 | 2,053.44 x 1,466.64 um, 1.400 | sign-off goals, run 006 |
-| Utilization at the floorplan | 53% | 53.13% | own floorplan check, run 006 |
-| Signal layers | Metal1 to Metal5 | passed | sign-off routing, run 006 |
-| Static IR drop on each rail | at most 3% | 0.091% (VDD) | sign-off ir, run 006 |
-| Standard-cell idle power over workload | at most 15% | 10.1% (4.111 mW over 40.528 mW) | `make signoff` own check, run 006 |
-| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 (3,663 per frame transform) | sign-off goals, run 006 |
+| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), setup slack at least 0 | +1.122 ns | sign-off slack, run 010 |
+| Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | sign-off slack, run 010 |
+| Setup and hold, shift mode, every corner | at least 0 | setup +7.267 ns, hold +0.064 ns (fast) | sign-off slack, run 010 |
+| Fabric clock | 100 MHz, setup slack at least 0 | met (+2.760 ns by the flow) | sign-off slack, run 010 |
+| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.534 ns | own check, run 010 |
+| Core clock insertion delay | at most 2.7 ns | 1.833 ns | own check, run 010 |
+| SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.31 to 0.37 ns (placement estimate) | flow, run 010 |
+| Port skew of port registers | at most 0.5 ns | 0.156 ns | sign-off clocks, run 010 |
+| Sample bus input delay, west | 3.3 ns | met | sign-off sdc and slack, run 010 |
+| Packet port input and output delay, north | 5.0 ns | met | sign-off sdc and slack, run 010 |
+| Die outline, frozen at RTL freeze | 2,053.44 x 1,466.64 um within 0.5% | 3,011,657 um2, aspect 1.400 | sign-off goals, run 010 |
+| Utilization at the floorplan | 53% | 53.13% | own floorplan check, run 010 |
+| Signal layers | Metal1 to Metal5 | passed | sign-off routing, run 010 |
+| Static IR drop on each rail | at most 3% | 0.113% on VDD (1.36 mV), 0.076% on VSS (0.92 mV) | sign-off ir, run 010 |
+| Standard-cell idle power over workload | at most 15% | 9.3% (3.797 mW over 40.766 mW) | own check, run 010 |
+| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 (3,663 per frame transform) | sign-off goals, run 010 |
 | Same-counter run | bit-exact | passed | bench same_counter |
+| Outputs after reset, final netlist | none unknown | all 43 output bits known | own four-state check, run 010 |
 | Cells | about 31,000 | 28,437 (flat synthesis) | synthesis of the frozen RTL |
 | Transform share of the cells | 25% to 40% | 35% | synthesis, units kept apart |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | sign-off coverage, run 006 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | sign-off mutants, run 006 |
-| DRC | no marker | 0 markers, 590 rules | sign-off drc, run 006 |
-| LVS | no error | passed | sign-off lvs, run 006 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | sign-off coverage, run 010 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, run 010 |
+| DRC | no marker | 0 markers, 590 rules | sign-off drc, run 010 |
+| LVS | no error | passed | sign-off lvs, run 010 |
+| Hand-off views read in at a top of two blocks | no warning, timing within tolerance | passed | own read-in check, run 010 |
+
+The worst function-mode setup paths at the slow corner are SRAM reads of
+the eye loop into its read-modify-write (`u_eye_ram1` to `read_data_q`,
++1.122 ns). Run 010's record gives the paths by group and the worst hold
+path of each mode.
 
 ## Open items
 
 Closed: the specification, model, RTL and testbench at full size, the
-layout to GDS, the whole sign-off (run 006, `SIGNOFF PASS`) and the
-project's own checks in `make signoff`.
+layout to GDS, the whole sign-off (run 010, `SIGNOFF PASS`), the release
+bars (run 011), the hand-off views with their read-in check, and the items
+of the closure review (`doc/design_review.rst`, section 3).
 
 Open, or not checked, with the reason:
 
-- The release bars (`signoff run --release`) have not been applied.
-- DRC ran the kit's main deck (590 rules). The extra rules are not run on
-  a design of over 10,000 cells, and the density rules were not checked,
-  because fill is added at the chip's top level. The SRAM macros are
-  black boxes in DRC and LVS.
-- The sign-off command's `rtl` check settled 227 of 19,679 compare points
-  (multiplier partial products) by random simulation, not by proof. The
-  project's own proof of the placed netlist against the RTL is complete.
+- DRC ran the kit's main deck (590 rules). The extra rules are left out of
+  a design of over 10,000 cells, at a release too, and the density rules
+  were not checked, because fill is added at the chip's top level. The
+  SRAM macros are black boxes in DRC and LVS.
+- The sign-off command's `rtl` check settles some multiplier compare
+  points by random simulation, not by proof. The project's own proof of
+  the placed netlist against the RTL (`make equivalence`) is complete.
   Both hold `scan_en` at 0.
-- Five mutants survive with the bars met (28 of 30, 17 of 20). None can
-  be shown at the ports by a legal stimulus, for the reasons given in
-  `doc/verification.rst`. Those reasons were checked by monitors in
-  simulation, not proved.
+- Four mutants survive with the bars met (28 of 30, 18 of 20). SBY checks
+  (`make formal-mutants`) prove mutant 28 equivalent and mutant 101 within
+  its group of units, and mutant 4 in part. The proof of mutant 97 is
+  undecided (bounded to 80 steps), so `make formal-mutants` fails and is
+  not part of `make signoff`. The reasons are given in
+  `doc/verification.rst`, sections 3 and 4.
 - The two-port SRAM model hides a same-address clash, so that hazard
   rests on RTL assertions.
-- `scan_out` is unknown after reset in function mode on the stitched
-  netlist, because the chains end on flops without a reset. The
-  four-state check runs on the synthesized netlist, where it is tied.
-- From an all-ones start, one RTL assertion fires before the internal
-  reset has acted (see `doc/verification.rst`).
+- The four-state check starts the final netlist from X with idle inputs
+  only.
+- The butterfly no longer sits between the FFT banks since the front end
+  moved into the west column (record 007). Timing and routing are met
+  there.
 - The ECO stage has run but found nothing to repair, so it has never
   edited a layout.
+- The block's static timing from the hand-off views reads function-mode
+  setup up to 0.049 ns better than the sign-off, within the 0.1-ns
+  tolerance of `doc/integration.rst`, and the cause was not found.
 - The cell count (28,437) is below the 31,000 estimate with
   `BFLY_MULTS` at its largest value, and is reported as it is.
 
@@ -95,17 +111,21 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement with its placed-timing check, the
 equivalence proof of the placed netlist against the RTL, the early
 sign-off on the placed layout and the floorplan check. `make signoff`
-rebuilds every stage from a clean checkout to GDS, runs the whole
-sign-off, then the project's own checks (`scripts/checks.mk`) and each
-of them again on a bad input, where it must fail. It takes about two
-hours on 8 cores, and `make signoff SIGNOFF_FLAGS=--record` also writes
-the run's figures to `runs/signoff.csv`. `make handoff` writes the
-hand-off views into `build/handoff/`.
+rebuilds every stage from a clean checkout to GDS and the hand-off views,
+runs the whole sign-off, then the project's own checks
+(`scripts/checks.mk`) and the read-in check of the views, and each of
+them again on a bad input, where it must fail. Run 010 took 25 minutes on
+8 cores. `make signoff SIGNOFF_FLAGS=--record` also writes the run's
+figures to `runs/signoff.csv`. `make handoff` writes the hand-off views
+into `build/handoff/`, `make release-views` copies the LEF and Liberty
+views into `views/`, and `doc/integration.rst` says how the chip reads
+them in.
 
 `build/` holds every product and is never committed. The project needs
 the IHP SG13G2 PDK (`$PDK_ROOT`), the OpenROAD flow scripts' IHP platform
-(`$FLOW_HOME`), OpenROAD, KLayout, Verilator and the sign-off command
-`signoff`, whose verdict is the project's sign-off. The synthesis,
+(`$FLOW_HOME`), OpenROAD, KLayout, Verilator, SBY with Yosys and Z3 for
+the mutant proofs, and the sign-off command `signoff`, whose verdict is
+the project's sign-off. The synthesis,
 place-and-route, simulation and equivalence tools, their versions and
 the step each one runs are described in `tools/README.rst`.
 
@@ -124,6 +144,8 @@ the step each one runs are described in `tools/README.rst`.
 | `constraints/` | constraints by mode |
 | `flow/` | one layout script per stage |
 | `scripts/` | the project's own checks |
+| `formal/` | proofs of the surviving mutants |
+| `views/` | the LEF and Liberty views of the release, written by `make release-views` |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures |
 | `tools/` | the tool layer |
