@@ -71,8 +71,9 @@ command. No exclusion is listed by the project.
 ==========
 
 The sign-off command draws 30 mutants over the whole design and 20 in the
-control logic, and needs 85% and 70% of them caught. In the whole run 006
-(commit 0557a4a) it caught 28 of 30 and 17 of 20. Mutant 22 (the core
+control logic, and needs 85% and 70% of them caught. In the whole run 010
+(commit d99c474) it caught 28 of 30 and 18 of 20, with the same survivors
+as run 006 but for mutant 94, which run 010 counted as proved equivalent. Mutant 22 (the core
 reset state's synchronizer left without reset) is caught by the check in
 ``reset_fabric`` that ``s_axis_tready`` returns on the fifth fabric edge.
 Mutants 9 and 114, which an earlier bench let through, are caught by

@@ -115,7 +115,9 @@ rebuilds every stage from a clean checkout to GDS and the hand-off views,
 runs the whole sign-off, then the project's own checks
 (`scripts/checks.mk`) and the read-in check of the views, and each of
 them again on a bad input, where it must fail. Run 010 took 25 minutes on
-8 cores. `make signoff SIGNOFF_FLAGS=--record` also writes the run's
+8 cores, and `.ci/run` took 3 minutes 17 seconds on a clean clone of
+commit c75367a with an empty `HOME` (5 passed, 0 failed).
+`make signoff SIGNOFF_FLAGS=--record` also writes the run's
 figures to `runs/signoff.csv`. `make handoff` writes the hand-off views
 into `build/handoff/`, `make release-views` copies the LEF and Liberty
 views into `views/`, and `doc/integration.rst` says how the chip reads
