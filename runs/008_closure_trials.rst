@@ -20,6 +20,12 @@ whole run took 22 minutes on 8 threads, against about two hours for runs
 005 and 006. The sign-off command's own steps account for the difference.
 DRC (590 rules, 0 markers) and LVS passed on the KLayout GDS in both.
 
+Before these runs, the layout of run 006 was rebuilt with the router's own
+commands behind the hook procedures of ``tools/`` and with the GDS merged
+by KLayout. The final timing table was the same line for line, and the
+merged GDS held the same cells, instances, top-level shapes and pin labels
+as the router's own GDS of the same DEF, compared layer by layer.
+
 2. Quick runs before them
 =========================
 

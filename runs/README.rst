@@ -37,6 +37,13 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 011   release bars on 010's build   release, PASS    +1.122       0           +0.038        0          0      1,677,850 (59 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
 
+Runs 007 to 011 close the items of the closure review of run 006
+(doc/design_review.rst, section 3). Run 007 placed the front end in the
+west column (C1), the whole trials 008 and 009 judged the changes of items
+C2 to C4 and found two more faults, run 010 signed the layout off from a
+clean checkout with the records that item C5 asks for, and run 011 applied
+the release bars.
+
 The overflow of run 002 is against the adjusted capacity of the global
 router, on gcell edges that still had free tracks. The DRC column of the
 flow's runs is the router's own count, and that of a sign-off run is the

@@ -22,8 +22,18 @@ bad input. `signoff run --release` on the same build then passed with
 nothing open (run 011). `signoff/pending` is empty. The figures in this
 file come from run 010 on commit d99c474 unless a row says otherwise, and
 the commits after it change documents only. The closure review of the
-earlier sign-off (run 006) and the items that it raised are listed in
-`doc/design_review.rst`, section 3.
+earlier sign-off (run 006) raised the items of the following table,
+which `doc/design_review.rst`, section 3, gives in full.
+
+| Item | Fix | Closed by |
+|---|---|---|
+| C0 die-area goal in the locked limits | limits copied from the lock | run 010, commit d1aa14e |
+| C1 empty front-end column | front end placed in a region at the south of the column | runs 007 and 010, commit f1b6c51 |
+| C2 router commands in the layout scripts | hook procedures in `tools/`, GDS merged by KLayout, target `equivalence` | run 010, commits 554b2f1 and 158e2c1 |
+| C3 four-state check on the synthesized netlist | `scan_out` ANDed with `scan_en`, check on the final netlist over every output | run 010, commits f4c7b16 and 9cc819d |
+| C4 assertion firing from an all-ones start | every RTL check waits for its module's reset, bench from all ones in `make signoff` | run 010, commits d806190 and 2fd1e45 |
+| C5 chain lengths, paths by group, drop on VSS | records corrected, run 010's record | commit a5e9ef9, run 010 |
+| C6 survivors argued by monitors | SBY proofs: 28 and 101 proved, 4 in part, 97 undecided | `make formal-mutants`, mutant 97 open |
 
 ## Targets and results
 
