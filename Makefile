@@ -23,6 +23,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 -include scripts/checks.mk
 include formal/formal.mk
+include eco/eco.mk
 
 all: timing
 
@@ -173,6 +174,11 @@ HANDOFF_CORNERS := slow typ fast
 RELEASE_VIEWS := views
 
 handoff: $(FLOW)/final/batten_sqm.def
+	@$(MAKE) --no-print-directory handoff-views
+
+# The views of the layout in $(FLOW), which must be built
+handoff-views:
+	@test -f $(FLOW)/final/batten_sqm.def || { echo "no layout in $(FLOW)"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@sed '/set_driving_cell/d' constraints/ports.sdc > $(HANDOFF)/ports_view.sdc
 	@{ sed '/scan_en/d' constraints/mode_func.sdc; echo 'set_false_path -from [get_ports scan_en]'; } > $(HANDOFF)/mode_view.sdc
@@ -194,7 +200,7 @@ release-views: handoff
 # Read-in of the views
 # ----------------------------------------------------------------------------
 
-.PHONY: release-views handoff-check test-handoff-check
+.PHONY: release-views handoff-views handoff-check test-handoff-check
 
 HANDOFF_VIEWS   ?= $(HANDOFF)
 HANDOFF_CHECK   ?= build/handoff_check
@@ -300,6 +306,7 @@ signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
 	timeout 18000 signoff run $(SIGNOFF) --out build/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory -k checks check-floorplan test-checks || failed=1; \
 	$(MAKE) --no-print-directory -k handoff-check test-handoff-check || failed=1; \
+	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
@@ -307,7 +314,7 @@ signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
 # ----------------------------------------------------------------------------
 
 # Each check runs even when an earlier one fails; the last line counts them
-CI_CHECKS := bench timing equivalence early check-floorplan
+CI_CHECKS := bench eco-bench timing equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

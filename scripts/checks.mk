@@ -103,7 +103,8 @@ timing-groups: $(LAYOUT_DEF) $(FINAL_SPEF)
 # Bench from an all-ones start, RTL assertions enabled
 # ----------------------------------------------------------------------------
 
-ONES_RTL   ?= $(RTL_FILES)
+ONES_RTL     ?= $(RTL_FILES)
+ONES_CONTROL ?= rtl/sqm_control.v
 ONES_TESTS ?= $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 check-ones:
@@ -238,8 +239,8 @@ test-checks: $(SCAN_NETLIST) $(SCAN_REPORT) $(XCHECK_NETLIST) $(LAYOUT_GDS) $(CH
 	    || { echo "test-checks: idle-ratio failed for another reason"; cat $(BAD)/idle-ratio/same_run.txt; exit 1; }
 	@echo "test-checks: idle-ratio fails as it must: $$(tail -n 1 $(BAD)/idle-ratio/same_run.txt)"
 	@mkdir -p $(BAD)/ones_rtl
-	@sed 's/reset_seen && //' rtl/sqm_control.v > $(BAD)/ones_rtl/sqm_control.v
-	$(call must_fail,ones,check-ones ONES_TESTS=dump_start ONES_RTL="$(patsubst rtl/sqm_control.v,$(BAD)/ones_rtl/sqm_control.v,$(RTL_FILES))",$(BAD)/ones/ones/dump_start.log,sqm_control.v:[0-9]+: (dump during an epoch|START outside idle))
+	@sed 's/reset_seen && //' $(ONES_CONTROL) > $(BAD)/ones_rtl/sqm_control.v
+	$(call must_fail,ones,check-ones ONES_TESTS=dump_start ONES_RTL="$(patsubst $(ONES_CONTROL),$(BAD)/ones_rtl/sqm_control.v,$(ONES_RTL))",$(BAD)/ones/ones/dump_start.log,sqm_control.v:[0-9]+: (dump during an epoch|START outside idle))
 	@$(PYTHON_EXE) scripts/topmetal2_fault.py $(LAYOUT_GDS) $(BAD)/topmetal2.gds
 	$(call must_fail,topmetal2,check-topmetal2 LAYOUT_GDS=$(BAD)/topmetal2.gds,$(BAD)/topmetal2/topmetal2/topmetal2.txt,^check_topmetal2: FAIL.+2 shapes on TopMetal2)
 	@echo "test-checks: every check fails on its bad input"
