@@ -156,7 +156,7 @@ core reset. The register map is given in the following table.
 =======  ====================  ====  ===========  ==========================================================
 Address  Name                  Type  Reset        Content
 =======  ====================  ====  ===========  ==========================================================
-0x0000   ``ID``                RO    0x5351_4D01  Block identifier and version
+0x0000   ``ID``                RO    see below    Block identifier and version
 0x0001   ``STATUS``            RO    0            Epoch state and flags (section 6.1)
 0x0002   ``CARR_FREQ``         RW    0            Carrier phase increment per sample, 2^-32 cycle units
 0x0003   ``CARR_PHASE``        RW    0            Carrier phase of the epoch's first sample
@@ -172,6 +172,10 @@ Address  Name                  Type  Reset        Content
 0x000C   ``EPOCH_PERIODS``     RO    0            Whole code periods accumulated by the last or running epoch
 0x000D   ``EPOCH_FRAMES``      RO    0            Frames added into the Welch sums by the last or running epoch
 =======  ====================  ====  ===========  ==========================================================
+
+``ID`` reads 0x5351_4D01 in release 1.0 (version 1) and 0x5351_4D02 in
+release 1.1 (version 2). The two versions differ only in the outcome of a
+``STOP`` that is decoded after the epoch's last sample (section 7.1).
 
 A write to an unlisted address or to a read-only register is refused with
 ``BAD_ADDRESS``. The checks are made in the order address, busy, value. A write of a value outside the legal range (``CODE_LEN``
@@ -271,10 +275,50 @@ draining                                     ``OK``, no effect
 When an epoch ends early, the partial period is left in the fold and eye
 sums, and ``EPOCH_PERIODS`` counts only the whole periods. A ``STOP`` is
 answered from the state in the cycle in which it takes effect, so the
-answer and the effect agree. Accumulation is seen to end four cycles after
-its last sample, and a ``STOP`` decoded in those cycles is treated as one
-during accumulation. It can then set ``STOP_PENDING`` or ``INCOMPLETE`` on
-an epoch that had already completed.
+answer and the effect agree.
+
+The table applies to a ``STOP`` that is decoded in time to act on
+accumulation. Let E be the rising edge of ``core_clk`` that takes the
+sample pair holding the epoch's last accumulated sample, in lane 0 or in
+lane 1. This is the last pair of the ``PERIODS``-th period, or the last
+pair before the code wrap at which a pending ``STOP`` ends the epoch. The
+outcome of a ``STOP`` decoded near E is given in the following table.
+
+===================  ==========================================  ==========================================
+``STOP`` decoded at  Version 2 (``ID`` 0x5351_4D02)              Version 1 (``ID`` 0x5351_4D01)
+===================  ==========================================  ==========================================
+E or earlier         Outcome of the table above                  Outcome of the table above
+E + 1 to E + 4       ``OK``, no effect                           Treated as during accumulation: sets
+                                                                 ``STOP_PENDING``, or ``INCOMPLETE`` when a
+                                                                 stop was pending
+E + 5 or later       ``OK``, no effect                           ``OK``, no effect
+===================  ==========================================  ==========================================
+
+A ``STOP`` without effect sets neither ``STOP_PENDING`` nor
+``INCOMPLETE``, and leaves ``EPOCH_PERIODS``, ``EPOCH_FRAMES``, the sums
+and the snapshots as they would be without it. Note that a ``STOP``
+decoded at E itself still acts: a pending ``STOP`` then ends accumulation
+before the pair taken at E, so that pair is not accumulated and
+``INCOMPLETE`` is set. Without a pending ``STOP``, one decoded in the last
+period sets ``STOP_PENDING``, and accumulation ends at the same code wrap
+as it would without it, with whole periods and ``INCOMPLETE`` at 0.
+An epoch of one period can end while ``STATE`` still reads aligning. A
+``STOP`` decoded there at E or earlier ends the epoch at once with
+``INCOMPLETE``, as the first table gives for aligning, and in version 2 one
+decoded after E has no effect.
+
+When the last accumulated sample is in lane 1 and no valid cycle follows
+it, draining ends only after one more valid cycle. This holds in both
+versions.
+
+A ``STOP`` is decoded at the 8th rising edge of ``core_clk`` after the
+rising edge of ``fabric_clk`` that transfers its beat, or at the 9th, as
+the command FIFO's synchronizer resolves. This holds when the command FIFO
+holds no other beat and the previous command has been answered. The host
+can therefore place a ``STOP`` against E at the ports. A ``STOP`` whose
+beat is transferred so that E is the 9th ``core_clk`` edge after it, or a
+later one, always acts. One for which E is the 7th edge or an earlier one
+never does. Where E is the 8th edge, either outcome can occur.
 
 7.2 Snapshots and frames
 ------------------------
