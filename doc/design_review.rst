@@ -142,3 +142,52 @@ were fixed before run 010. The core clock skew with the SRAM pins was
 0.805 ns, over its 0.6-ns limit, after the front end moved (commit
 d8b190c), and the floorplan check's chain trace stopped at the new scan
 output gate (commit d99c474).
+
+4. ECO 1
+========
+
+ECO 1 changes the outcome of a ``STOP`` decoded after the epoch's last
+sample (doc/interface.rst, section 7.1) and keeps the architecture. The
+cases of the following table were worked through the plan of the change
+and the RTL. The bench cases named are in the ``stop_cases`` run of the
+patched bench.
+
+====  =============================================  ==========================================  ===========================
+Id    Case that can fail                             Fix or reason                               Test or run
+====  =============================================  ==========================================  ===========================
+E1    A ``STOP`` decoded at E + 1, the cycle in      The boundary is the NCO's decision:         ``stop_cases``, decode from
+      which the NCO takes the last pair, reaches     ``accum_closing`` gates the stop flags.     E - 3 to E + 7 in four
+      the NCO a cycle late. Counted as during        A ``STOP`` decoded at E still acts.         groups, sums compared
+      accumulation it marks a complete epoch                                                     with a reference epoch
+      ``INCOMPLETE``.
+E2    Without a stated decode delay the boundary     The delay is stated: the 8th or 9th         ``stop_cases`` places each
+      cannot be placed at the ports.                 ``core_clk`` edge after the beat.           ``STOP`` by port edges and
+                                                                                                 accepts either outcome only
+                                                                                                 at the 8th
+E3    The router moves neighbouring wires, so a      The goals allow 400 rerouted nets for       run 013, ``frozen`` and
+      size from the netlist difference alone         158 nets whose pins change (record 012).    ``goals``
+      would be missed.
+E4    1.1's views in views/ would break the 1.0      1.1's LEF and Liberty stand in views/1.1    runs 013 and 014,
+      ``[[rebuilt]]`` check.                         under the ECO configuration's own           ``rebuilt`` of both
+                                                     ``[[rebuilt]]``.                            configurations
+E5    A ``make signoff`` without the ECO, or a CI    ``make signoff`` runs ``eco-signoff``       run 013, CI ``eco-bench``
+      without its coverage and mutants, leaves the   after 1.0. CI runs ``eco-bench``.
+      ECO unjudged.
+E6    The last sample in lane 1.                     Same boundary for either lane.              ``stop_cases``, two lane 1
+                                                                                                 groups
+E7    A ``STOP`` with ``STOP_PENDING`` set.          A late second ``STOP`` sets no              ``stop_cases``, two groups
+                                                     ``INCOMPLETE``.                             ended by a pending ``STOP``
+E8    A ``STOP`` beside a ``DUMP`` request.          The ``DUMP`` is refused with ``BUSY`` at    ``stop_cases``, E on the
+                                                     once and the ``STOP`` is served.            40th and 6th edge
+E9    A ``STOP`` in the first cycle after a core     Answered ``NOT_RUNNING``, ``STATUS`` 0.     ``stop_cases``, ``STOP``
+      reset.                                                                                     held on the closed port
+E10   An epoch of one period ends while ``STATE``    The aligning outcome is also gated by       ``stop_cases``, one-period
+      still reads aligning.                          ``accum_closing``. The specification now    epoch with E on the 9th
+                                                     gives both sides of E.                      and 7th edge
+E11   The stop flags gained a path from the NCO's    The aligning state's transition is kept     ``make eco-layout``: setup
+      period compare into the state machine, with    as in 1.0, and only the flags are gated.    0.072 ns before, 0.815 ns
+      0.072 ns of setup slack on the ECO layout.                                                 after
+E12   When the last sample is in lane 1 and no       Not changed by ECO 1. Stated in section     Listed open. The bench
+      valid cycle follows, draining waits for one    7.1 of the interface for both versions.     streams 16 pairs after E
+      more valid cycle.
+====  =============================================  ==========================================  ===========================

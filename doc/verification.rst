@@ -271,7 +271,76 @@ to the bench. The run took 14 minutes and ended with ``formal-mutants:
 FAIL`` (``mutant97: expected pass``), and the target fails for as long as
 the proof of mutant 97 is undecided. It is not part of CI.
 
-5. Known limits
+5. Version 2 (ECO 1)
+====================
+
+The bench of version 2 is the 1.0 bench with the patch
+eco/patches/02_stop_window_bench.patch. It expects ``ID`` 0x5351_4D02 and
+adds the cases of the ``STOP`` boundary to the ``stop_cases`` run, which
+stays one of the twelve. The cases are given in the following table.
+
+==========================  ==================================================  ===========================
+Group                       Epoch                                               ``STOP`` cases
+==========================  ==================================================  ===========================
+``PERIODS`` end, lane 0     ``CODE_LEN`` 3, ``PERIODS`` 2, last sample lane 0   E on the 11th to 2nd edge
+``PERIODS`` end, lane 1     ``CODE_LEN`` 3, ``PERIODS`` 3, last sample lane 1   E on the 11th to 2nd edge
+pending, lane 1             first ``STOP`` held at pair 26, ends at pair 29     E on the 11th to 2nd edge
+pending, lane 0             first ``STOP`` held at pair 18, ends at pair 22     E on the 11th to 2nd edge
+beside a ``DUMP``           pending, lane 0                                     E on the 40th and 6th edge
+one period                  ``CODE_LEN`` 1, highest rate, ``PERIODS`` 1         E on the 9th and 7th edge
+after a core reset          reset during an epoch with a ``STOP`` pending       first open port edge
+==========================  ==================================================  ===========================
+
+The edge numbers count ``core_clk`` edges after the ``fabric_clk`` edge
+that transfers the ``STOP``. The bench computes E from the code NCO of
+section 3.2 of the specification, holds the stream before the last pair
+and releases it so that the pair is taken on the chosen edge, and checks
+that edge at the ports. Each case is compared with a reference epoch of
+the same setting without the second ``STOP``: ``STATUS``,
+``EPOCH_PERIODS``, ``EPOCH_FRAMES`` and the fold sums (a dump of memory 0)
+must equal the reference where the ``STOP`` has no effect, and must show
+the acted outcome where it acts. Either outcome is accepted only with E on
+the 8th edge, and in the one-period epoch with E on the 9th, where
+``STATE`` at the decode edge cannot be placed at the ports.
+
+The patched bench was run once on the 1.0 RTL. It failed the ``ID`` reads
+of the runs ``idle``, ``packets``, ``reset_core`` and ``resets_together``
+and 17 checks of the new cases in ``stop_cases``, for example
+``STATUS 00001000, expected 00000000 as without the STOP`` and
+``EPOCH_PERIODS 3, expected 2``. Every other case passed.
+
+On the patched RTL, in the CI run of ``make eco-bench`` on commit 10a0818,
+all twelve runs pass in 5.2 s of simulation, coverage is 99.7% of lines
+and 98.7% of branches, and the mutants are caught 28 of 30 and 17 of 20.
+The survivors are given in the following table.
+
+=======  ==========================================================  ==========================================
+Mutant   Change                                                      Status
+=======  ==========================================================  ==========================================
+5        ``u_packet.u_dump.mem_active`` never reset                  New in this draw. After a reset
+                                                                     ``words_left`` is 0, so the stale flag
+                                                                     issues no access and clears on the first
+                                                                     edge. Argued, not proved or tested
+28       ``u_fold.hold1_valid`` stuck at 0 in ``u_fold.busy``        As in 1.0, proved equivalent (section 4)
+94       ``u_control.drain_count`` never reset                       Replaced as equivalent in 1.0's run, left
+                                                                     undecided by this run's proof
+97       ``~epoch_active`` stuck at 0 in the transform's clear       As in 1.0, undecided (section 4)
+101      ``data_taken`` stuck at 1 in the command decoder            As in 1.0, proved in part (section 4)
+=======  ==========================================================  ==========================================
+
+The known weaknesses of the new cases are these. In a ``PERIODS`` epoch a
+``STOP`` that acts at E looks at the ports like version 1's
+``STOP_PENDING`` at E + 1, so with E on the 8th edge version 1 would pass
+there as acted. The decode edge depends only on the clock phase in
+simulation, so the spread shows only where the outcome changes between
+cases (it acted at the 8th edge in both lane 0 groups and had no effect in
+both lane 1 groups). The epochs are too short for a snapshot, so
+``EPOCH_FRAMES`` is always 0 and the eye, Welch and snapshot memories are
+not compared. The cases beside a ``DUMP`` rest on margin (the 40th and 6th
+edges), and the case after a core reset checks the port edge, not the core
+cycle. All cases run with one seed and one clock phase.
+
+6. Known limits
 ===============
 
 - The two-port SRAM model of the kit does not model a read and a write of

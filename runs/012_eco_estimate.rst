@@ -1,0 +1,85 @@
+.. ===========================================================================
+.. 012_eco_estimate.rst   Size of ECO 1 and its trial layouts
+.. ===========================================================================
+
+=================================
+Run 012: size of ECO 1 and trials
+=================================
+
+1. Netlist difference
+=====================
+
+ECO 1 gives version 2 of the ``STOP`` outcome (doc/interface.rst, section
+7.1). The patched RTL was synthesized with the 1.0 script, and
+``make eco-diff`` compared it with the final 1.0 layout netlist on 6,144
+random patterns (three blocks of 2,048 with leaves mostly 0, even and
+mostly 1). Every changed input was then proved equal to the patched
+netlist by an SMT solver. The result of the last trial, with the patch of
+commit 10a0818, is given in the following lines of build/eco1/diff/report.txt.
+
+::
+
+    inputs with new logic   5
+        u_packet.u_decoder.read_value[0]$_DFFE_PP_/D: proved, 19 new cells
+        u_packet.u_decoder.read_value[1]$_DFFE_PP_/D: proved, 24 new cells
+        u_control.incomplete$_DFFE_PP0P_/D: proved, 15 new cells
+        u_control.stop_pending$_DFFE_PP0P_/D: proved, 1 new cells
+        u_control.stop_now$_DFF_PP0_/D: proved, 1 new cells
+    equal nets reused       44 (11 candidates refuted)
+    cells added             60
+    cells removed           29
+    nets to route again     158
+
+The two ``read_value`` bits carry the new ``ID``, and the three control
+flags the gated ``STOP``. No register is added or removed, so the chains
+and the clock tree keep every sink.
+
+2. Targets
+==========
+
+The goals of signoff/batten_sqm_eco1.toml were set from this difference
+before any figure of the ``frozen`` check had been read. The method and the
+allowances are given in the following table.
+
+=================  =============  ===========================================  ======
+Figure             Difference     Allowance                                    Goal
+=================  =============  ===========================================  ======
+``cells_added``    60             20 buffers or cells of the repair stage      80
+``cells_removed``  29             6 for a repair that removes buffers          35
+``cells_resized``  0              10 for a repair that sizes cells             10
+``cells_moved``    0              none, every 1.0 cell is locked               0
+``nets_rerouted``  158            about 1.5 more nets for each touched one,    400
+                                  for the neighbours that the router moves
+=================  =============  ===========================================  ======
+
+3. Trials
+=========
+
+Three trial layouts were made with ``make eco-layout`` on the final
+database of the 1.0 build (run 010's). Their slack at the slow corner in
+function mode is given in the following table.
+
+======================================  ======  =======  ========  ==========================
+Trial                                   Added   Removed  WNS (ns)  Note
+======================================  ======  =======  ========  ==========================
+gated aligning transition, any net      105     38       -0.199    5 fanout misses; repair
+reused                                                             padded hold on 1.0 cells
+the same, repair on ECO cells only      105     38       +0.072    2 fanout misses left
+aligning transition as in 1.0, fanout   60      29       +0.815    no miss, no repair
+bound on reused nets
+======================================  ======  =======  ========  ==========================
+
+The first trial gated the aligning state's transition with
+``accum_closing``, which put the NCO's period compare ahead of the state
+register and the drain counter. Its worst path ran from
+``u_code_nco.nco_valid`` through 15 cells of the NCO and 9 new cells into
+``u_control.drain_count[2]``. The flow's own repair stage then also padded
+152 hold endpoints elsewhere, because it repairs the whole design. The
+ECO now has its own repair stage, which holds every 1.0 cell and untouched
+net, and the aligning state's transition is kept as in 1.0, so that only
+the flags see ``accum_closing``. Reused layout nets now stay one load
+under the fanout limit of 8.
+
+The final trial passed its flow checks with no repair: setup +0.815 ns and
+hold +0.054 ns in function mode, and +7.297 ns and +0.079 ns in shift mode.
+Its sign-off and the own checks on it are in run 013.
