@@ -110,7 +110,8 @@ eco-diff: $(ECO)/diff/edits.tcl
 # Layout stages on the 1.0 database
 # ----------------------------------------------------------------------------
 
-ECO_ENV = ECO_START=$(ECO_START) ECO_EDITS=$(ECO)/diff/edits.tcl ECO_NETS=$(ECO)/diff/nets.tcl ECO_PREFIX=$(ECO_PREFIX)
+ECO_ENV = ECO_START=$(ECO_START) ECO_EDITS=$(ECO)/diff/edits.tcl ECO_NETS=$(ECO)/diff/nets.tcl ECO_PREFIX=$(ECO_PREFIX) \
+	ECO_NEW_CELLS=$(ECO_FLOW)/eco_place/new_cells.txt
 
 # $(call eco_stage,NAME,SCRIPT,CHECKPOINT,INPUTS,ENVIRONMENT)
 define eco_stage
@@ -125,7 +126,15 @@ $(3): $(ECO)/stamps/$(1)
 endef
 
 $(eval $(call eco_stage,eco_place,eco/eco_place.tcl,$(ECO_FLOW)/eco_place/eco_place.odb,$(ECO_START) $(ECO)/diff/edits.tcl,$(ECO_ENV)))
-$(eval $(call eco_stage,eco_route,eco/eco_route.tcl,$(ECO_FLOW)/route/route.odb,$(ECO_FLOW)/eco_place/eco_place.odb,$(ECO_ENV)))
+$(eval $(call eco_stage,eco_hold,eco/eco_hold.tcl,$(ECO_FLOW)/eco_hold/routed.def,$(ECO_FLOW)/eco_place/eco_place.odb,$(ECO_ENV) \
+    ECO_PATCHED_DEF=$(ECO_FLOW)/eco_place/eco_place.def ECO_HOLD_DIR=$(ECO_FLOW)/eco_hold))
+
+$(ECO_FLOW)/eco_hold/spliced.def: $(ECO_FLOW)/eco_hold/routed.def eco/splice_def.py
+	python3 eco/splice_def.py $(ECO_FLOW)/eco_place/eco_place.def $< $@.new
+	@mv $@.new $@
+
+$(eval $(call eco_stage,eco_route,eco/eco_route.tcl,$(ECO_FLOW)/route/route.odb,$(ECO_FLOW)/eco_hold/spliced.def,$(ECO_ENV) \
+    ECO_SPLICED_DEF=$(ECO_FLOW)/eco_hold/spliced.def))
 $(eval $(call eco_stage,eco_func,eco/eco_repair.tcl,$(ECO_FLOW)/eco_func/eco_func.odb,$(ECO_FLOW)/route/route.odb,ECO_MODE=func $(ECO_ENV)))
 $(eval $(call eco_stage,eco_shift,eco/eco_repair.tcl,$(ECO_FLOW)/eco_shift/eco_shift.odb,$(ECO_FLOW)/eco_func/eco_func.odb,ECO_MODE=shift $(ECO_ENV)))
 $(eval $(call eco_stage,eco_finish,flow/finish.tcl,$(ECO_FLOW)/final/batten_sqm.def,$(ECO_FLOW)/eco_shift/eco_shift.odb $(FINISH),))

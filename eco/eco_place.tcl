@@ -157,10 +157,61 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Sizing of the new logic on placement estimates
+# ----------------------------------------------------------------------------
+
+# The new cells drive wires from the code NCO across to the control unit.
+# They are sized and buffered ahead of routing, with every 1.0 cell and
+# every net that the edits left alone held, for the setup margin below.
+set eco_setup_margin 1.0
+set held_cells {}
+foreach inst $locked {
+    lappend held_cells [$inst getName]
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "FIXED"} {
+        lappend held_cells [$inst getName]
+    }
+}
+set free_nets {}
+foreach name $eco_touched_nets {
+    dict set free_nets $name 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $free_nets $name] && ![string match $::env(ECO_PREFIX)_* $name] && [$net getSigType] eq "SIGNAL"} {
+        lappend held_nets $name
+    }
+}
+set_dont_touch [get_cells $held_cells]
+set_dont_touch [get_nets $held_nets]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_touch [get_cells $held_cells]
+unset_dont_touch [get_nets $held_nets]
+detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Cells that the 1.0 database did not have, for the route and the repair
+set known {}
+foreach inst $locked {
+    dict set known [$inst getName] 1
+}
+set handle [open $out/new_cells.txt w]
+foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status eq "PLACED" && ![dict exists $known [$inst getName]] && ![string match FILLER* [$inst getName]]} {
+        puts $handle [$inst getName]
+    }
+}
+close $handle
 
 filler_placement $filler_cells
 global_connect
@@ -185,4 +236,5 @@ foreach name $eco_touched_nets {
 puts "eco_place: wires of $rerouted nets removed"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-write_db $out/eco_place.odb
+write_db  $out/eco_place.odb
+write_def $out/eco_place.def

@@ -60,22 +60,33 @@ puts [format "eco_repair: %s mode, setup %.3f ns, hold %.3f ns, %d limit misses"
 # is zero because padding hold elsewhere is not part of this change.
 if {$setup_slack < 0 || $hold_slack < 0 || $misses > 0} {
     set block [ord::get_db_block]
-    set held_cells {}
-    foreach inst [$block getInsts] {
-        if {![string match $::env(ECO_PREFIX)_* [$inst getName]]} {
-            lappend held_cells [$inst getName]
-        }
+    set handle [open $::env(ECO_NEW_CELLS)]
+    set new_cells {}
+    foreach name [split [string trim [read $handle]] "\n"] {
+        dict set new_cells $name 1
     }
+    close $handle
     source $::env(ECO_NETS)
     set free_nets {}
     foreach name $eco_touched_nets {
         dict set free_nets $name 1
     }
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $new_cells [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    dict set free_nets [[$iterm getNet] getName] 1
+                }
+            }
+        } elseif {![string match FILLER* [$inst getName]]} {
+            lappend held_cells [$inst getName]
+        }
+    }
     set held_nets {}
     foreach net [$block getNets] {
-        set name [$net getName]
-        if {![dict exists $free_nets $name] && ![string match $::env(ECO_PREFIX)_* $name] && [$net getSigType] eq "SIGNAL"} {
-            lappend held_nets $name
+        if {![dict exists $free_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+            lappend held_nets [$net getName]
         }
     }
     set_dont_touch [get_cells $held_cells]
