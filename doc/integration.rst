@@ -172,3 +172,34 @@ an ideal edge and the block's reference pin arrival spans its early and
 late derates. ``scan_out`` is constant in function mode and is not
 compared. The figures were taken on the views of run 010.
 
+
+9. Release 1.1
+==============
+
+Release 1.1 is release 1.0 with ECO 1 (doc/specification.rst, section
+13). For the chip's top level the views change as the following table
+gives. ``make eco-handoff`` builds them into ``build/eco1/handoff/``, and
+the LEF and Liberty views of 1.1 are committed in ``views/1.1/``, while
+``views/`` keeps those of 1.0.
+
+==============================  ==============================================
+View                            Change from 1.0
+==============================  ==============================================
+``batten_sqm.lef``              None in pins, pin shapes, obstructions or
+                                outline. The supply pins come first in the
+                                file.
+``batten_sqm_CORNER.lib``       Arc values within a few picoseconds, and the
+                                area of the added cells
+``batten_sqm.v``                72 cells added and 29 removed, in the control
+                                unit and the command decoder
+``batten_sqm_CORNER.spef``      The rewired nets and their neighbours
+``batten_sqm.gds``              The new cells and wires
+``batten_sqm_func.sdc``,        The same budgets, written against another
+``batten_sqm_shift.sdc``        reference register of the same clock, as the
+                                order of the database changed
+==============================  ==============================================
+
+A top built on the 1.0 LEF needs no change of its floorplan or routing. It
+must take the 1.1 netlist, timing views and SPEF, and time again. The
+function of the block differs only in the ``STOP`` outcome of
+doc/interface.rst, section 7.1, and in the ``ID`` value.

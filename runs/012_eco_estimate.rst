@@ -55,19 +55,23 @@ Figure             Difference     Allowance                                    G
 3. Trials
 =========
 
-Three trial layouts were made with ``make eco-layout`` on the final
+Five trial layouts were made with ``make eco-layout`` on the final
 database of the 1.0 build (run 010's). Their slack at the slow corner in
-function mode is given in the following table.
+function mode, from the flow's final stage, is given in the following
+table. The neighbours are nets that the edits did not touch and whose
+wires changed, counted from the two DEFs.
 
-======================================  ======  =======  ========  ==========================
-Trial                                   Added   Removed  WNS (ns)  Note
-======================================  ======  =======  ========  ==========================
-gated aligning transition, any net      105     38       -0.199    5 fanout misses; repair
-reused                                                             padded hold on 1.0 cells
-the same, repair on ECO cells only      105     38       +0.072    2 fanout misses left
-aligning transition as in 1.0, fanout   60      29       +0.815    no miss, no repair
-bound on reused nets
-======================================  ======  =======  ========  ==========================
+=========================================  =====  =======  ========  ==========  ==========================
+Trial                                      Added  Removed  WNS (ns)  Neighbours  Note
+=========================================  =====  =======  ========  ==========  ==========================
+aligning transition gated, any net reused  105    38       -0.199    not read    5 fanout misses, repair
+                                                                                 padded hold on 1.0 cells
+the same, repair on ECO cells only         105    38       +0.072    not read    2 fanout misses left
+aligning transition as in 1.0, fanout      60     29       +0.815    23          no miss, no repair
+bound on reused nets, plain route
+the same, route with 1.0 wires held        60     29       +0.547    23          longer new wires
+the same, new logic sized before routing   72     29       +1.114    23          the 1.0 worst path limits
+=========================================  =====  =======  ========  ==========  ==========================
 
 The first trial gated the aligning state's transition with
 ``accum_closing``, which put the NCO's period compare ahead of the state
@@ -80,6 +84,30 @@ net, and the aligning state's transition is kept as in 1.0, so that only
 the flags see ``accum_closing``. Reused layout nets now stay one load
 under the fanout limit of 8.
 
-The final trial passed its flow checks with no repair: setup +0.815 ns and
-hold +0.054 ns in function mode, and +7.297 ns and +0.079 ns in shift mode.
-Its sign-off and the own checks on it are in run 013.
+With the plain incremental route, the router moved 23 untouched nets,
+none of them a clock net. The route with every other net made special
+(``eco/eco_hold.tcl``) first failed for want of pin access on 25 pins of
+new cells, so the nets with a wire on Metal1 or Metal2 within 1 um of a new
+cell are left free (124 to 147 nets). The router then moved the same 23
+nets, all of them beside new cells. The held route made the new wires
+longer: an ``a21oi_1`` drove 37 fF across from the NCO to the control
+unit, and the ECO paths fell to +0.547 ns. Sizing and buffering the new
+logic on placement estimates before routing, with the 1.0 logic held,
+added 12 buffers and gave the ECO paths more slack than the 1.0 worst path
+(+1.114 ns).
+
+A partial sign-off of the last trial (``--only frozen,goals,slack,...``)
+gave the figures of the following table against the goals.
+
+=================  =======  ======
+Figure             Trial    Goal
+=================  =======  ======
+``cells_added``    72       80
+``cells_removed``  29       35
+``cells_resized``  0        10
+``cells_moved``    0        0
+``nets_rerouted``  222      400
+=================  =======  ======
+
+Its setup slack was +1.094 ns and its hold slack +0.038 ns. The whole
+sign-off of the ECO layout and the own checks on it are in run 013.
