@@ -317,10 +317,9 @@ The survivors are given in the following table.
 =======  ==========================================================  ==========================================
 Mutant   Change                                                      Status
 =======  ==========================================================  ==========================================
-5        ``u_packet.u_dump.mem_active`` never reset                  New in this draw. After a reset
-                                                                     ``words_left`` is 0, so the stale flag
-                                                                     issues no access and clears on the first
-                                                                     edge. Argued, not proved or tested
+5        ``u_packet.u_dump.mem_active`` never reset                  The mutation of 1.0's mutant 4, which
+                                                                     the draw numbers 5 here. Proved in part
+                                                                     (section 4)
 28       ``u_fold.hold1_valid`` stuck at 0 in ``u_fold.busy``        As in 1.0, proved equivalent (section 4)
 94       ``u_control.drain_count`` never reset                       Replaced as equivalent in 1.0's run, left
                                                                      undecided by this run's proof

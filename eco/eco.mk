@@ -185,6 +185,20 @@ eco-check-floorplan: $(ECO_FLOW)/final/batten_sqm.def
 	    $(call layout_check,scripts/check_floorplan.tcl,$(ECO)/check/placed.log) \
 	    || { grep -E 'FAIL|Error' $(ECO)/check/placed.log; exit 1; }
 	@tail -1 $(ECO)/check/placed.log
+	@echo "the same check on a copy with u_welch_ram turned, which must fail"
+	@sed -e '/u_welch_ram[^ ]* RM_IHPSG13/ s/ ) N / ) S /' \
+	    $(ECO_FLOW)/final/batten_sqm.def > $(ECO)/check/turned.def
+	@if FLOW_BUILD=$(FLOW) CHECK_STAGE=placed CHECK_DEF=$(ECO)/check/turned.def \
+	    $(call layout_check,scripts/check_floorplan.tcl,$(ECO)/check/turned.log); then \
+	    echo "the check passed a turned macro"; exit 1; fi
+	@grep 'FAIL' $(ECO)/check/turned.log
+	@tail -1 $(ECO)/check/turned.log
+	@echo "the same check with one inverter of a pair on scan_in[1] bypassed, which must fail"
+	@python3 scripts/drop_inverter.py $(ECO_FLOW)/final/batten_sqm.def $(ECO)/check/inverted.def 1
+	@if FLOW_BUILD=$(FLOW) CHECK_STAGE=placed CHECK_DEF=$(ECO)/check/inverted.def \
+	    $(call layout_check,scripts/check_floorplan.tcl,$(ECO)/check/inverted.log); then \
+	    echo "the check passed an inverted scan link"; exit 1; fi
+	@grep 'FAIL chain/1 .* 1 inverted links' $(ECO)/check/inverted.log
 
 eco-bench: $(ECO_SRC)/design.json
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_bench -j $(THREADS)

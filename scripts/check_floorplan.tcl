@@ -296,6 +296,7 @@ if {$stage eq "placed"} {
         set domain ""
         set crossings 0
         set latches 0
+        set inverted 0
         set last ""
         for {set step 0} {$step < 100000} {incr step} {
             # The next element is the scan input or lockup latch that this
@@ -303,12 +304,17 @@ if {$stage eq "placed"} {
             # the gate that holds the scan output at 0 in function mode
             set next "NULL"
             set reached_out 0
-            set queue [list $net]
+            # Inverter pairs that the routed repair puts on a long net are
+            # followed too, and an element reached through an odd number
+            # of inverters counts as an inverted link.
+            set queue [list [list $net 0]]
             while {[llength $queue] && $next eq "NULL" && !$reached_out} {
-                set queue [lassign $queue here]
+                set queue [lassign $queue entry]
+                lassign $entry here parity
                 foreach bterm [$here getBTerms] {
                     if {[$bterm getName] eq "$scan_out_port\[$chain\]"} {
                         set reached_out 1
+                        set link_parity $parity
                     }
                 }
                 foreach iterm [$here getITerms] {
@@ -320,14 +326,23 @@ if {$stage eq "placed"} {
                     if {([$master getName] in $scan_masters && $pin eq "SCD") ||
                         ([$master getName] eq $lockup_cell && $pin eq "D")} {
                         set next $iterm
+                        set link_parity $parity
                         break
                     }
                     set out [[$iterm getInst] findITerm X]
+                    set inverts 0
+                    if {$out eq "NULL" && [string match sg13g2_inv_* [$master getName]]} {
+                        set out [[$iterm getInst] findITerm Y]
+                        set inverts 1
+                    }
                     set passes [expr {[llength [[$iterm getInst] getITerms]] <= 4 || [$master getName] eq $scan_out_gate}]
                     if {$pin eq "A" && $out ne "NULL" && $passes && [$out getNet] ne "NULL"} {
-                        lappend queue [$out getNet]
+                        lappend queue [list [$out getNet] [expr {$parity ^ $inverts}]]
                     }
                 }
+            }
+            if {($next ne "NULL" || $reached_out) && $link_parity} {
+                incr inverted
             }
             if {$reached_out} {
                 set ends "$scan_out_port\[$chain\]"
@@ -357,8 +372,8 @@ if {$stage eq "placed"} {
         }
         incr visited $length
         lappend lengths $length
-        verdict chain/$chain [expr {$ends ne "" && $crossings == $latches}] \
-            "$length flops to [expr {$ends eq "" ? "no scan output" : $ends}], $crossings domain crossings, $latches lockup latches"
+        verdict chain/$chain [expr {$ends ne "" && $crossings == $latches && $inverted == 0}] \
+            "$length flops to [expr {$ends eq "" ? "no scan output" : $ends}], $crossings domain crossings, $latches lockup latches, $inverted inverted links"
         if {$last ne ""} {
             verdict chain_end/$chain [expr {![is_first_stage $first_stages [$last getName]]}] [plain_name [$last getName]]
         }
