@@ -125,6 +125,10 @@ $(3): $(ECO)/stamps/$(1)
 	@grep -E '^eco' $(ECO_FLOW)/logs/$(1).log || true
 endef
 
+# The views of the ECO layout are written by a sub-make whose FLOW is the
+# ECO's, where the Makefile's stage rules stand for these files
+ifneq ($(FLOW),$(ECO_FLOW))
+
 $(eval $(call eco_stage,eco_place,eco/eco_place.tcl,$(ECO_FLOW)/eco_place/eco_place.odb,$(ECO_START) $(ECO)/diff/edits.tcl,$(ECO_ENV)))
 $(eval $(call eco_stage,eco_hold,eco/eco_hold.tcl,$(ECO_FLOW)/eco_hold/routed.def,$(ECO_FLOW)/eco_place/eco_place.odb,$(ECO_ENV) \
     ECO_PATCHED_DEF=$(ECO_FLOW)/eco_place/eco_place.def ECO_HOLD_DIR=$(ECO_FLOW)/eco_hold))
@@ -142,6 +146,8 @@ $(eval $(call eco_stage,eco_finish,flow/finish.tcl,$(ECO_FLOW)/final/batten_sqm.
 $(ECO_FLOW)/final/batten_sqm.png: $(ECO_FLOW)/final/batten_sqm.def
 	FLOW_BUILD=$(ECO_FLOW) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_SMALL=$(ECO_FLOW)/final/batten_sqm_small.png \
 	    $(call picture,flow/picture.tcl,$(ECO_FLOW)/logs/picture_final.log)
+
+endif
 
 eco-layout: $(ECO_FLOW)/final/batten_sqm.def $(ECO_FLOW)/final/batten_sqm.png
 	@cat $(ECO_FLOW)/final/timing.txt
