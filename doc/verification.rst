@@ -309,10 +309,14 @@ and 17 checks of the new cases in ``stop_cases``, for example
 ``STATUS 00001000, expected 00000000 as without the STOP`` and
 ``EPOCH_PERIODS 3, expected 2``. Every other case passed.
 
-On the patched RTL, in the CI run of ``make eco-bench`` on commit 10a0818,
-all twelve runs pass in 5.2 s of simulation, coverage is 99.7% of lines
-and 98.7% of branches, and the mutants are caught 28 of 30 and 17 of 20.
-The survivors are given in the following table.
+On the patched RTL, in the sign-off of the ECO configuration in run 013,
+all twelve runs pass, also on the synthesized and final netlists,
+coverage is 99.7% of lines and 98.7% of branches, and the mutants are
+caught 29 of 30 and 17 of 20.
+The survivors of run 013, and mutant 28, which survived the runs of
+``make eco-bench`` in run 012, are given in the following table. The
+command's proof of an equivalent mutant stops after about a minute, so
+mutants 28 and 94 are decided in some runs and not in others.
 
 =======  ==========================================================  ==========================================
 Mutant   Change                                                      Status
@@ -320,9 +324,10 @@ Mutant   Change                                                      Status
 5        ``u_packet.u_dump.mem_active`` never reset                  The mutation of 1.0's mutant 4, which
                                                                      the draw numbers 5 here. Proved in part
                                                                      (section 4)
-28       ``u_fold.hold1_valid`` stuck at 0 in ``u_fold.busy``        As in 1.0, proved equivalent (section 4)
-94       ``u_control.drain_count`` never reset                       Replaced as equivalent in 1.0's run, left
-                                                                     undecided by this run's proof
+28       ``u_fold.hold1_valid`` stuck at 0 in ``u_fold.busy``        As in 1.0, proved equivalent (section 4).
+                                                                     Replaced as equivalent in run 013
+94       ``u_control.drain_count`` never reset                       Replaced as equivalent in run 010, left
+                                                                     undecided in run 013
 97       ``~epoch_active`` stuck at 0 in the transform's clear       As in 1.0, undecided (section 4)
 101      ``data_taken`` stuck at 1 in the command decoder            As in 1.0, proved in part (section 4)
 =======  ==========================================================  ==========================================

@@ -35,7 +35,17 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 009   branches balanced             sign-off, whole  +1.122       0           +0.038        0          0      1,677,850 (59 %)
 010   clean checkout, recorded      sign-off, PASS   +1.122       0           +0.038        0          0      1,677,850 (59 %)
 011   release bars on 010's build   release, PASS    +1.122       0           +0.038        0          0      1,677,850 (59 %)
+012   ECO trials on 010's build     detailed route   +1.114       0           +0.054        0          0      not recorded
+013   1.0 again, clean checkout     sign-off, PASS   +1.122       0           +0.038        0          0      1,677,850 (59 %)
+013   ECO 1 on 013's 1.0 database   sign-off, PASS   +1.094       0           +0.038        0          0      1,678,217 (59 %)
+014   release bars on 013's ECO     release, PASS    +1.094       0           +0.038        0          0      1,678,217 (59 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
+
+Runs 012 to 014 make and sign off ECO 1 (release 1.1). Run 012 is the set
+of trial layouts from which the ECO's method and targets were fixed, run
+013 is one ``make signoff`` from a clean checkout that signs off 1.0 again
+and then the ECO layout, and run 014 applies the release bars to the ECO
+configuration on the build of run 013.
 
 Runs 007 to 011 close the items of the closure review of run 006
 (doc/design_review.rst, section 3). Run 007 placed the front end in the
@@ -70,8 +80,11 @@ Record                              Subject
 ``007_frontend_column.rst``         front end placed in the west column
 ``008_closure_trials.rst``          whole trial runs 008 and 009 after the closure changes
 ``010_release_signoff.rst``         the recorded sign-off (run 010) and release 1.0 (run 011)
+``012_eco_estimate.rst``            size and targets of ECO 1, and its trial layouts
+``013_eco_signoff.rst``             the recorded sign-off of 1.0 and 1.1 (run 013) and release 1.1 (run 014)
 ==================================  ==================================================
 
 The figures of each complete sign-off run are kept in ``signoff.csv``,
-which the sign-off command writes. The file now holds those of run 010,
-and the release run 011 matched them.
+which the sign-off command writes. The file now holds those of run 013
+for both configurations. The 1.0 rows are equal to those of run 010, and
+the release run 014 matched the rows of the ECO configuration.

@@ -16,3 +16,20 @@ batten_sqm,setup_slack_ns,1.12205
 batten_sqm,synth_cells,28429
 batten_sqm,timed_endpoints,24707
 batten_sqm,wire_length_um,2.29907e+06
+batten_sqm-eco1,bench_frame_cycles,3758
+batten_sqm-eco1,bench_power_from_ns,41849
+batten_sqm-eco1,bench_power_to_ns,229769
+batten_sqm-eco1,cell_area_um2,654356
+batten_sqm-eco1,core_area_um2,2.86121e+06
+batten_sqm-eco1,die_area_um2,3.01166e+06
+batten_sqm-eco1,die_aspect,1.4001
+batten_sqm-eco1,excepted_endpoints,198
+batten_sqm-eco1,exceptions,10
+batten_sqm-eco1,hold_slack_ns,0.038007
+batten_sqm-eco1,max_delays_ns,8
+batten_sqm-eco1,period_ns,8.333
+batten_sqm-eco1,power_mw,57.1443
+batten_sqm-eco1,setup_slack_ns,1.09396
+batten_sqm-eco1,synth_cells,28502
+batten_sqm-eco1,timed_endpoints,24707
+batten_sqm-eco1,wire_length_um,2.30507e+06

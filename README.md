@@ -9,76 +9,90 @@ samples by Welch averaging of Hann-windowed 512-point FFT frames. A host
 controls it and reads its results through an AXI4-Stream packet port. It
 is one flat hard macro on IHP SG13G2 with eight SRAM macros.
 
-![Routed layout](doc/images/layout.png)
+![Routed layout of release 1.1, run 013](doc/images/layout.png)
 
-**Status: release 1.0, signed off.** `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit d99c474 (run 010) rebuilt every stage to
-GDS and the hand-off views, and the sign-off command gave `SIGNOFF PASS` in
-both modes (func, shift) at the slow, typical and fast corners: 30 checks
-passed and four had nothing to judge (frozen, levels, faults, and record,
-which wrote `runs/signoff.csv`). Every own check of the same make passed,
-the read-in check of the hand-off views included, and each failed on its
-bad input. `signoff run --release` on the same build then passed with
-nothing open (run 011). `signoff/pending` is empty. The figures in this
-file come from run 010 on commit d99c474 unless a row says otherwise, and
-the commits after it change documents only. The closure review of the
-earlier sign-off (run 006) raised the items of the following table,
-which `doc/design_review.rst`, section 3, gives in full.
+**Status: release 1.1, signed off.** Release 1.1 is release 1.0 with
+ECO 1, made as an ECO on the routed 1.0 database. It changes one thing for
+a user: a `STOP` decoded after the epoch's last sample has no effect
+(answered `OK`, no `STOP_PENDING` or `INCOMPLETE`, sums and counters as
+without it), where 1.0 set `STOP_PENDING` or `INCOMPLETE` on an epoch that
+had already completed, and `ID` reads 0x5351_4D02. `doc/interface.rst`,
+section 7.1, gives the outcome of both versions, with the decode delay of
+a `STOP` that lets a host place it at the ports. The pins and the LEF are
+those of 1.0, and the netlist and timing views change
+(`doc/integration.rst`, section 9).
 
-| Item | Fix | Closed by |
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+d3e32d6 (run 013) rebuilt release 1.0 to GDS and signed it off again
+(`SIGNOFF PASS`, its figures equal to those of run 010), then applied
+ECO 1 to its final database and signed the ECO layout off with its own
+configuration, `signoff/batten_sqm_eco1.toml` (`SIGNOFF PASS`, 31 checks
+passed, frozen included). Every own check passed on both layouts, the
+read-in check of both sets of hand-off views included, and each failed on
+its bad input. `signoff run --release` of the ECO configuration on the
+same build then passed with nothing open (run 014). `signoff/pending` is
+empty. The figures in this file come from runs 010 (1.0) and 013 (1.1)
+unless a row says otherwise, and the commits after d3e32d6 change
+documents and records only.
+
+ECO 1 stays within the targets that record 012 set from the netlist
+difference before the frozen check was first read, as the following table
+gives.
+
+| Figure of the frozen check | Goal | Run 013 |
 |---|---|---|
-| C0 die-area goal in the locked limits | limits copied from the lock | run 010, commit d1aa14e |
-| C1 empty front-end column | front end placed in a region at the south of the column | runs 007 and 010, commit f1b6c51 |
-| C2 router commands in the layout scripts | hook procedures in `tools/`, GDS merged by KLayout, target `equivalence` | run 010, commits 554b2f1 and 158e2c1 |
-| C3 four-state check on the synthesized netlist | `scan_out` ANDed with `scan_en`, check on the final netlist over every output | run 010, commits f4c7b16 and 9cc819d |
-| C4 assertion firing from an all-ones start | every RTL check waits for its module's reset, bench from all ones in `make signoff` | run 010, commits d806190 and 2fd1e45 |
-| C5 chain lengths, paths by group, drop on VSS | records corrected, run 010's record | commit a5e9ef9, run 010 |
-| C6 survivors argued by monitors | SBY proofs: 28 and 101 proved, 4 in part, 97 undecided | `make formal-mutants`, mutant 97 open |
+| Cells added | at most 80 | 72 |
+| Cells removed | at most 35 | 29 |
+| Cells resized | at most 10 | 0 |
+| Cells moved | 0 | 0 |
+| Nets rerouted | at most 400 | 222 |
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results
-in the following table.
+of both releases in the following table. Release 1.0 is run 010 on commit
+d99c474, and release 1.1 is run 013 on commit d3e32d6.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), setup slack at least 0 | +1.122 ns | sign-off slack, run 010 |
-| Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | sign-off slack, run 010 |
-| Setup and hold, shift mode, every corner | at least 0 | setup +7.267 ns, hold +0.064 ns (fast) | sign-off slack, run 010 |
-| Fabric clock | 100 MHz, setup slack at least 0 | met (+2.760 ns by the flow) | sign-off slack, run 010 |
-| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.534 ns | own check, run 010 |
-| Core clock insertion delay | at most 2.7 ns | 1.833 ns | own check, run 010 |
-| SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.31 to 0.37 ns (placement estimate) | flow, run 010 |
-| Port skew of port registers | at most 0.5 ns | 0.156 ns | sign-off clocks, run 010 |
-| Sample bus input delay, west | 3.3 ns | met | sign-off sdc and slack, run 010 |
-| Packet port input and output delay, north | 5.0 ns | met | sign-off sdc and slack, run 010 |
-| Die outline, frozen at RTL freeze | 2,053.44 x 1,466.64 um within 0.5% | 3,011,657 um2, aspect 1.400 | sign-off goals, run 010 |
-| Utilization at the floorplan | 53% | 53.13% | own floorplan check, run 010 |
-| Signal layers | Metal1 to Metal5 | passed | sign-off routing, run 010 |
-| Static IR drop on each rail | at most 3% | 0.113% on VDD (1.36 mV), 0.076% on VSS (0.92 mV) | sign-off ir, run 010 |
-| Standard-cell idle power over workload | at most 15% | 9.3% (3.797 mW over 40.766 mW) | own check, run 010 |
-| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 (3,663 per frame transform) | sign-off goals, run 010 |
-| Same-counter run | bit-exact | passed | bench same_counter |
-| Outputs after reset, final netlist | none unknown | all 43 output bits known | own four-state check, run 010 |
-| Cells | about 31,000 | 28,437 (flat synthesis) | synthesis of the frozen RTL |
-| Transform share of the cells | 25% to 40% | 35% | synthesis, units kept apart |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | sign-off coverage, run 010 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, run 010 |
-| DRC | no marker | 0 markers, 590 rules | sign-off drc, run 010 |
-| LVS | no error | passed | sign-off lvs, run 010 |
-| Hand-off views read in at a top of two blocks | no warning, timing within tolerance | passed | own read-in check, run 010 |
+| Target | Limit | 1.0 (run 010) | 1.1 (run 013) | Source |
+|---|---|---|---|---|
+| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), setup slack at least 0 | +1.122 ns | +1.094 ns | sign-off slack |
+| Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | +0.038 ns (fast) | sign-off slack |
+| Setup and hold, shift mode, every corner | at least 0 | setup +7.267 ns, hold +0.064 ns (fast) | setup +7.263 ns, hold +0.064 ns (fast) | sign-off slack |
+| Fabric clock | 100 MHz, setup slack at least 0 | met (+2.760 ns by the flow) | met (+2.760 ns by the flow) | sign-off slack |
+| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.534 ns | 0.534 ns | own check |
+| Core clock insertion delay | at most 2.7 ns | 1.833 ns | 1.833 ns | own check |
+| SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.31 to 0.37 ns (placement estimate) | unchanged, the ECO keeps the tree | flow |
+| Port skew of port registers | at most 0.5 ns | 0.156 ns | 0.156 ns | sign-off clocks |
+| Sample bus input delay, west | 3.3 ns | met | met | sign-off sdc and slack |
+| Packet port input and output delay, north | 5.0 ns | met | met | sign-off sdc and slack |
+| Die outline, frozen at RTL freeze | 2,053.44 x 1,466.64 um within 0.5% | 3,011,657 um2, aspect 1.400 | the same | sign-off goals |
+| Utilization at the floorplan | 53% | 53.13% | the same floorplan | own floorplan check |
+| Signal layers | Metal1 to Metal5 | passed | passed | sign-off routing |
+| Static IR drop on each rail | at most 3% | 0.113% on VDD (1.36 mV), 0.076% on VSS (0.92 mV) | 0.113% on VDD (1.36 mV), 0.076% on VSS (0.92 mV) | sign-off ir |
+| Standard-cell idle power over workload | at most 15% | 9.3% (3.797 mW over 40.766 mW) | 9.3% (3.809 mW over 40.775 mW) | own check |
+| Power, workload | none | 57.1 mW | 57.1 mW | sign-off power |
+| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 | 3,758 | sign-off goals |
+| Same-counter run | bit-exact | passed | passed | bench same_counter |
+| Outputs after reset, final netlist | none unknown | all 43 output bits known | all 43 output bits known | own four-state check |
+| Cells | about 31,000 | 28,437 (flat synthesis) | 28,546 in the synthesis of the patched RTL, which is not laid out; the ECO adds 72 cells to the 1.0 layout and removes 29 | synthesis and frozen check |
+| Transform share of the cells | 25% to 40% | 35% | unchanged | synthesis, units kept apart |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 (28 of 30 in run 014) | sign-off mutants |
+| DRC | no marker | 0 markers, 590 rules | 0 markers, 590 rules | sign-off drc |
+| LVS | no error | passed | passed | sign-off lvs |
+| Hand-off views read in at a top of two blocks | no warning, timing within tolerance | passed | passed | own read-in check |
 
-The worst function-mode setup paths at the slow corner are SRAM reads of
-the eye loop into its read-modify-write (`u_eye_ram1` to `read_data_q`,
-+1.122 ns). Run 010's record gives the paths by group and the worst hold
-path of each mode.
+In 1.0 the worst function-mode setup paths at the slow corner are SRAM
+reads of the eye loop into its read-modify-write (`u_eye_ram1` to
+`read_data_q`, +1.122 ns). Record 013 gives the worst paths of 1.1.
 
 ## Open items
 
 Closed: the specification, model, RTL and testbench at full size, the
-layout to GDS, the whole sign-off (run 010, `SIGNOFF PASS`), the release
-bars (run 011), the hand-off views with their read-in check, and the items
-of the closure review (`doc/design_review.rst`, section 3).
+layout to GDS, the whole sign-off of 1.0 (runs 010 and 013), its release
+bars (run 011), the hand-off views with their read-in check, the items of
+the closure review (`doc/design_review.rst`, section 3), and ECO 1 with its
+review (section 4), sign-off (run 013) and release bars (run 014).
 
 Open, or not checked, with the reason:
 
@@ -87,15 +101,30 @@ Open, or not checked, with the reason:
   were not checked, because fill is added at the chip's top level. The
   SRAM macros are black boxes in DRC and LVS.
 - The sign-off command's `rtl` check settles some multiplier compare
-  points by random simulation, not by proof. The project's own proof of
-  the placed netlist against the RTL (`make equivalence`) is complete.
-  Both hold `scan_en` at 0.
-- Four mutants survive with the bars met (28 of 30, 18 of 20). SBY checks
-  (`make formal-mutants`) prove mutant 28 equivalent and mutant 101 within
-  its group of units, and mutant 4 in part. The proof of mutant 97 is
-  undecided (bounded to 80 steps), so `make formal-mutants` fails and is
-  not part of `make signoff`. The reasons are given in
-  `doc/verification.rst`, sections 3 and 4.
+  points by random simulation, not by proof, in both releases. The
+  project's own proof of the placed 1.0 netlist against the RTL
+  (`make equivalence`) is complete. Each changed input of ECO 1 was proved
+  equal to the patched netlist by an SMT solver, and the sign-off's
+  `equiv` check proves the ECO netlist against that synthesis. All hold
+  `scan_en` at 0.
+- Mutants survive with the bars met: 28 of 30 and 18 of 20 in 1.0, 29 of
+  30 and 17 of 20 in 1.1 (run 013). The survivors are mutations of the
+  same set in both (1.0's mutant 4 is numbered 5 in the draw of 1.1). The
+  command's proof decides mutants 28 and 94 in some runs and not in
+  others, because it stops after about a minute. SBY
+  checks (`make formal-mutants`) prove mutant 28 equivalent and mutant 101
+  within its group of units, and mutant 4 in part. The proof of mutant 97
+  is undecided, so `make formal-mutants` fails and is not part of
+  `make signoff`. See `doc/verification.rst`, sections 3 to 5.
+- In the version 2 bench, a `STOP` that acts at E in an epoch that reaches
+  `PERIODS` looks at the ports like version 1's late `STOP_PENDING`, so the
+  bench would pass version 1 there where either outcome is allowed. The
+  bench's other known weaknesses are listed in `doc/verification.rst`,
+  section 5.
+- When the last accumulated sample is in lane 1 and no valid cycle
+  follows, draining waits for one more valid cycle, in both releases. The
+  interface now says so, and ECO 1 does not change it
+  (`doc/design_review.rst`, E12).
 - The two-port SRAM model hides a same-address clash, so that hazard
   rests on RTL assertions.
 - The four-state check starts the final netlist from X with idle inputs
@@ -103,8 +132,13 @@ Open, or not checked, with the reason:
 - The butterfly no longer sits between the FFT banks since the front end
   moved into the west column (record 007). Timing and routing are met
   there.
-- The ECO stage has run but found nothing to repair, so it has never
-  edited a layout.
+- The 1.0 flow's repair stage on the routed layout found nothing to
+  repair, so it has never edited a layout. ECO 1 has its own repair stage,
+  which found nothing to repair either, since the new logic is sized
+  before routing.
+- ECO 1's route holds every untouched 1.0 wire, except the wires on
+  Metal1 and Metal2 beside the new cells, whose pins must be reached. The
+  router moved 23 of those nets, and no clock net.
 - The block's static timing from the hand-off views reads function-mode
   setup up to 0.049 ns better than the sign-off, within the 0.1-ns
   tolerance of `doc/integration.rst`, and the cause was not found.
@@ -118,25 +152,33 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through placement with its placed-timing check, the
-equivalence proof of the placed netlist against the RTL, the early
-sign-off on the placed layout and the floorplan check. `make signoff`
-rebuilds every stage from a clean checkout to GDS and the hand-off views,
-runs the whole sign-off, then the project's own checks
-(`scripts/checks.mk`) and the read-in check of the views, and each of
-them again on a bad input, where it must fail. Run 010 took 25 minutes on
-8 cores, and `.ci/run` took 3 minutes 17 seconds on a clean clone of
-commit c75367a with an empty `HOME` (5 passed, 0 failed).
-`make signoff SIGNOFF_FLAGS=--record` also writes the run's
-figures to `runs/signoff.csv`. `make handoff` writes the hand-off views
-into `build/handoff/`, `make release-views` copies the LEF and Liberty
-views into `views/`, and `doc/integration.rst` says how the chip reads
-them in.
+checks for 1.0 and, on the patched sources, for the ECO configuration
+(`make eco-bench`), the flow through placement with its placed-timing
+check, the equivalence proof of the placed netlist against the RTL, the
+early sign-off on the placed layout and the floorplan check. `.ci/run` took
+5 minutes 48 seconds on a clean clone of commit d3e32d6 with an empty
+`HOME` (6 passed, 0 failed), while the release run 014 shared the machine.
+
+`make signoff` rebuilds every stage of 1.0 from a clean checkout to GDS
+and the hand-off views, runs the whole sign-off, the project's own checks
+(`scripts/checks.mk`) and the read-in check of the views, and each of them
+again on a bad input, where it must fail. It then runs `make eco-signoff`,
+which applies the patches in `eco/patches` to a copy of the sources,
+synthesizes the patched RTL, finds the netlist difference, makes the ECO
+on the final 1.0 database (`eco/`), writes the ECO's views into
+`build/eco1/handoff/`, and runs the ECO configuration's whole sign-off and
+the same own checks on the ECO layout. It passes only when both parts
+pass. Run 013 took 55 minutes on 8 cores, a whole trial run sharing the
+machine for the first 25. `make signoff SIGNOFF_FLAGS=--record`
+also writes both runs' figures to `runs/signoff.csv`. `make handoff` and
+`make eco-handoff` write the views, and `make release-views` and
+`make eco-release-views` copy the LEF and Liberty views into `views/` and
+`views/1.1/`. `doc/integration.rst` says how the chip reads them in.
 
 `build/` holds every product and is never committed. The project needs
 the IHP SG13G2 PDK (`$PDK_ROOT`), the OpenROAD flow scripts' IHP platform
 (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, SBY with Yosys and Z3 for
-the mutant proofs, and the sign-off command `signoff`, whose verdict is
+the mutant proofs and the ECO's proofs, GNU patch, and the sign-off command `signoff`, whose verdict is
 the project's sign-off. The synthesis,
 place-and-route, simulation and equivalence tools, their versions and
 the step each one runs are described in `tools/README.rst`.
@@ -157,7 +199,8 @@ the step each one runs are described in `tools/README.rst`.
 | `flow/` | one layout script per stage |
 | `scripts/` | the project's own checks |
 | `formal/` | proofs of the surviving mutants |
-| `views/` | the LEF and Liberty views of the release, written by `make release-views` |
+| `views/`, `views/1.1/` | the LEF and Liberty views of releases 1.0 and 1.1, written by `make release-views` and `make eco-release-views` |
+| `eco/` | ECO 1: the patches, the netlist difference and the ECO's layout scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures |
 | `tools/` | the tool layer |
