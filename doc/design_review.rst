@@ -184,9 +184,9 @@ E9    A ``STOP`` in the first cycle after a core     Answered ``NOT_RUNNING``, `
 E10   An epoch of one period ends while ``STATE``    The aligning outcome is also gated by       ``stop_cases``, one-period
       still reads aligning.                          ``accum_closing``. The specification now    epoch with E on the 9th
                                                      gives both sides of E.                      and 7th edge
-E11   The stop flags gained a path from the NCO's    The aligning state's transition is kept     ``make eco-layout``: setup
-      period compare into the state machine, with    as in 1.0, and only the flags are gated.    0.072 ns before, 0.815 ns
-      0.072 ns of setup slack on the ECO layout.                                                 after
+E11   The stop flags gained a path from the NCO's    The aligning state's transition is kept     record 012: setup 0.072 ns
+      period compare into the state machine, with    as in 1.0, only the flags are gated, and    before; run 013: +1.094 ns
+      0.072 ns of setup slack on the ECO layout.     the new logic is sized before routing.      on that path
 E12   When the last sample is in lane 1 and no       Not changed by ECO 1. Stated in section     Listed open. The bench
       valid cycle follows, draining waits for one    7.1 of the interface for both versions.     streams 16 pairs after E
       more valid cycle.

@@ -430,6 +430,7 @@ Case                                                  Outcome
 ``START`` queued behind ``DUMP``                      The dump's reads finish before the sweep begins
 ``DUMP`` or ``START`` during an epoch                 Refused with ``BUSY``, at once; later commands are served
 ``STOP`` during the clearing sweep                    The sweep finishes, the epoch ends, ``INCOMPLETE``
+``STOP`` decoded after the epoch's last sample        Section 7.1, by version
 Rate write during an epoch                            Section 6.2
 Two lanes of one cycle in one fold bin                Summed before the fold update
 Eye count hit in consecutive cycles                   Every update counts; the newest value is taken from the
