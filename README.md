@@ -139,9 +139,11 @@ Open, or not checked, with the reason:
 - ECO 1's route holds every untouched 1.0 wire, except the wires on
   Metal1 and Metal2 beside the new cells, whose pins must be reached. The
   router moved 23 of those nets, and no clock net.
-- The ECO's route checks antennas and stops on a fault, but has no
-  antenna repair of its own. Run 013 found no fault, so the missing repair
-  was never needed.
+- Antennas of the ECO's nets are repaired only by the router's own layer
+  jumps during the held route, and the route stage then stops on any fault
+  left. A trial of record 012 needed one jump, and run 013 none. No diode
+  is added, because a diode would be a new cell that the held route can't
+  place.
 - The block's static timing from the hand-off views reads function-mode
   setup up to 0.049 ns better than the sign-off, within the 0.1-ns
   tolerance of `doc/integration.rst`, and the cause was not found.
