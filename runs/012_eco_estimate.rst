@@ -86,7 +86,7 @@ under the fanout limit of 8.
 
 With the plain incremental route, the router moved 23 untouched nets,
 none of them a clock net, and mended one antenna fault of a new net with a
-layer jump (``GRT-0302 Inserted 1 jumpers for 1 nets``). The route with every other net made special
+layer jump. The route with every other net made special
 (``eco/eco_hold.tcl``) first failed for want of pin access on 25 pins of
 new cells, so the nets with a wire on Metal1 or Metal2 within 1 um of a new
 cell are left free (124 to 147 nets). The router then moved the same 23
