@@ -60,7 +60,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
      endtask
  
      // Epochs started with KEEP on one constant pair and ended at once by
-@@ -1245,6 +1251,457 @@
+@@ -1245,6 +1251,461 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -368,7 +368,12 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
 +        else if (edge_after == 8 && !beside_dump)
 +            $display("  %s: the STOP had no effect", what);
 +
-+        if (aligning && edge_after >= 9 && status === FLAG_INCOMPLETE) begin
++        if (aligning && edge_after >= 9) begin
++            if (status !== FLAG_INCOMPLETE) begin
++                fail($sformatf("%s: STATUS %h, expected %h as for a STOP while aligning",
++                               what, status, FLAG_INCOMPLETE));
++                return;
++            end
 +            for (index = 0; index < 2048; index = index + 1)
 +                end_image[index] = prior_words[D_FOLD + index];
 +            dump_check(MEM_FOLD, 3);
@@ -418,10 +423,9 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
 +    // With CODE_LEN 1 at the highest rate the only period lasts four
 +    // samples, so E comes two cycles after the first code wrap. The first
 +    // case reads STATUS where the STOP of the second would be decoded.
-+    // A STOP decoded in that period while STATE reads aligning may set
-+    // STOP_PENDING and keep the whole period, or end the epoch at once as
-+    // in aligning, without the pairs from its decode edge on. The rule for
-+    // this case can be read either way, so both are accepted.
++    // STATE still reads aligning at E, so a STOP decoded at E or earlier
++    // ends the epoch at once with INCOMPLETE and without the pairs from its
++    // decode edge on. With E on the 9th edge both decode edges act.
 +    task automatic end_one_period();
 +        reg [31:0] read_value;
 +        reg [31:0] status;
@@ -518,7 +522,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
      // reset_core
      // ------------------------------------------------------------------------
  
-@@ -2161,7 +2618,7 @@
+@@ -2161,7 +2622,7 @@
              "same_counter":    run_limit_us = 800;
              "idle":            run_limit_us = 600;
              "fold_nco":        run_limit_us = 1000;
