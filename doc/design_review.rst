@@ -164,14 +164,14 @@ E2    Without a stated decode delay the boundary     The delay is stated: the 8t
       cannot be placed at the ports.                 ``core_clk`` edge after the beat.           ``STOP`` by port edges and
                                                                                                  accepts either outcome only
                                                                                                  at the 8th
-E3    The router moves neighbouring wires, so a      The goals allow 400 rerouted nets for       run 013, ``frozen`` and
-      size from the netlist difference alone         158 nets whose pins change (record 012).    ``goals``
+E3    The router moves neighbouring wires, so a      The goals allow 400 rerouted nets for       runs 013 and 015, ``frozen``
+      size from the netlist difference alone         158 nets whose pins change (record 012).    and ``goals``
       would be missed.
-E4    1.1's views in views/ would break the 1.0      1.1's LEF and Liberty stand in views/1.1    runs 013 and 014,
+E4    1.1's views in views/ would break the 1.0      1.1's LEF and Liberty stand in views/1.1    runs 013 to 016,
       ``[[rebuilt]]`` check.                         under the ECO configuration's own           ``rebuilt`` of both
                                                      ``[[rebuilt]]``.                            configurations
-E5    A ``make signoff`` without the ECO, or a CI    ``make signoff`` runs ``eco-signoff``       run 013, CI ``eco-bench``
-      without its coverage and mutants, leaves the   after 1.0. CI runs ``eco-bench``.
+E5    A ``make signoff`` without the ECO, or a CI    ``make signoff`` runs ``eco-signoff``       runs 013 and 015, CI
+      without its coverage and mutants, leaves the   after 1.0. CI runs ``eco-bench``.           ``eco-bench``
       ECO unjudged.
 E6    The last sample in lane 1.                     Same boundary for either lane.              ``stop_cases``, two lane 1
                                                                                                  groups

@@ -300,8 +300,10 @@ the same setting without the second ``STOP``: ``STATUS``,
 ``EPOCH_PERIODS``, ``EPOCH_FRAMES`` and the fold sums (a dump of memory 0)
 must equal the reference where the ``STOP`` has no effect, and must show
 the acted outcome where it acts. Either outcome is accepted only with E on
-the 8th edge, and in the one-period epoch with E on the 9th, where
-``STATE`` at the decode edge cannot be placed at the ports.
+the 8th edge. In the one-period epoch, ``STATE`` reads aligning at both
+decode edges that E on the 9th edge allows, so the bench requires the
+epoch to end at once with ``INCOMPLETE`` there. An earlier form of the
+bench also accepted ``STOP_PENDING`` there, and ran in runs 013 and 014.
 
 The patched bench was run once on the 1.0 RTL. It failed the ``ID`` reads
 of the runs ``idle``, ``packets``, ``reset_core`` and ``resets_together``

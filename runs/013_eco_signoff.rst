@@ -9,6 +9,9 @@ Runs 013 and 014: sign-off and release of 1.1
 1. Result
 =========
 
+Runs 015 and 016 repeated these two runs on commit 0880a0b, after one case
+of the version 2 bench was made exact, with equal figures (record 015).
+
 Run 013 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
 commit d3e32d6 with an empty build folder. It rebuilt release 1.0 to GDS
 and its hand-off views, signed it off, and ran the own checks on it. It

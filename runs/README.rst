@@ -39,13 +39,18 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 013   1.0 again, clean checkout     sign-off, PASS   +1.122       0           +0.038        0          0      1,677,850 (59 %)
 013   ECO 1 on 013's 1.0 database   sign-off, PASS   +1.094       0           +0.038        0          0      1,678,217 (59 %)
 014   release bars on 013's ECO     release, PASS    +1.094       0           +0.038        0          0      1,678,217 (59 %)
+015   1.0 and ECO 1, exact bench    sign-off, PASS   +1.094       0           +0.038        0          0      1,678,217 (59 %)
+016   release bars on 015's ECO     release, PASS    +1.094       0           +0.038        0          0      1,678,217 (59 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
 
 Runs 012 to 014 make and sign off ECO 1 (release 1.1). Run 012 is the set
 of trial layouts from which the ECO's method and targets were fixed, run
 013 is one ``make signoff`` from a clean checkout that signs off 1.0 again
 and then the ECO layout, and run 014 applies the release bars to the ECO
-configuration on the build of run 013.
+configuration on the build of run 013. Runs 015 and 016 repeat them on
+commit 0880a0b, after the version 2 bench was made exact in one case.
+The 1.0 figures of runs 013 and 015 equal those of run 010, and the ECO
+figures of run 015 equal those of run 013.
 
 Runs 007 to 011 close the items of the closure review of run 006
 (doc/design_review.rst, section 3). Run 007 placed the front end in the
@@ -82,9 +87,11 @@ Record                              Subject
 ``010_release_signoff.rst``         the recorded sign-off (run 010) and release 1.0 (run 011)
 ``012_eco_estimate.rst``            size and targets of ECO 1, and its trial layouts
 ``013_eco_signoff.rst``             the recorded sign-off of 1.0 and 1.1 (run 013) and release 1.1 (run 014)
+``015_eco_signoff_bench.rst``       runs 015 and 016, after the bench change
 ==================================  ==================================================
 
 The figures of each complete sign-off run are kept in ``signoff.csv``,
-which the sign-off command writes. The file now holds those of run 013
-for both configurations. The 1.0 rows are equal to those of run 010, and
-the release run 014 matched the rows of the ECO configuration.
+which the sign-off command writes. The file now holds those of runs 013
+and 015, which are equal for both configurations. The 1.0 rows are equal
+to those of run 010, and the release runs 014 and 016 matched the rows of
+the ECO configuration.

@@ -9,7 +9,7 @@ samples by Welch averaging of Hann-windowed 512-point FFT frames. A host
 controls it and reads its results through an AXI4-Stream packet port. It
 is one flat hard macro on IHP SG13G2 with eight SRAM macros.
 
-![Routed layout of release 1.1, run 013](doc/images/layout.png)
+![Routed layout of release 1.1, runs 013 and 015](doc/images/layout.png)
 
 **Status: release 1.1, signed off.** Release 1.1 is release 1.0 with
 ECO 1, made as an ECO on the routed 1.0 database. It changes one thing for
@@ -23,23 +23,25 @@ those of 1.0, and the netlist and timing views change
 (`doc/integration.rst`, section 9).
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-d3e32d6 (run 013) rebuilt release 1.0 to GDS and signed it off again
+0880a0b (run 015) rebuilt release 1.0 to GDS and signed it off again
 (`SIGNOFF PASS`, its figures equal to those of run 010), then applied
 ECO 1 to its final database and signed the ECO layout off with its own
 configuration, `signoff/batten_sqm_eco1.toml` (`SIGNOFF PASS`, 31 checks
 passed, frozen included). Every own check passed on both layouts, the
 read-in check of both sets of hand-off views included, and each failed on
 its bad input. `signoff run --release` of the ECO configuration on the
-same build then passed with nothing open (run 014). `signoff/pending` is
-empty. The figures in this file come from runs 010 (1.0) and 013 (1.1)
-unless a row says otherwise, and the commits after d3e32d6 change
-documents and records only.
+same build then passed with nothing open (run 016). `signoff/pending` is
+empty. Runs 013 and 014 had given the same verdicts and figures on commit
+d3e32d6, whose bench was looser in one case (record 015). The figures in
+this file come from runs 010 (1.0) and 015 (1.1) unless a row says
+otherwise, and the commits after 0880a0b change documents and records
+only.
 
 ECO 1 stays within the targets that record 012 set from the netlist
 difference before the frozen check was first read, as the following table
 gives.
 
-| Figure of the frozen check | Goal | Run 013 |
+| Figure of the frozen check | Goal | Run 015 |
 |---|---|---|
 | Cells added | at most 80 | 72 |
 | Cells removed | at most 35 | 29 |
@@ -51,9 +53,9 @@ gives.
 
 The targets of the specification are compared with the measured results
 of both releases in the following table. Release 1.0 is run 010 on commit
-d99c474, and release 1.1 is run 013 on commit d3e32d6.
+d99c474, and release 1.1 is run 015 on commit 0880a0b.
 
-| Target | Limit | 1.0 (run 010) | 1.1 (run 013) | Source |
+| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | Source |
 |---|---|---|---|---|
 | Core clock at the slow corner, function mode | 120 MHz (8.333 ns), setup slack at least 0 | +1.122 ns | +1.094 ns | sign-off slack |
 | Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | +0.038 ns (fast) | sign-off slack |
@@ -77,22 +79,23 @@ d99c474, and release 1.1 is run 013 on commit d3e32d6.
 | Cells | about 31,000 | 28,437 (flat synthesis) | 28,546 in the synthesis of the patched RTL, which is not laid out; the ECO adds 72 cells to the 1.0 layout and removes 29 | synthesis and frozen check |
 | Transform share of the cells | 25% to 40% | 35% | unchanged | synthesis, units kept apart |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 (28 of 30 in run 014) | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 (also in run 016) | sign-off mutants |
 | DRC | no marker | 0 markers, 590 rules | 0 markers, 590 rules | sign-off drc |
 | LVS | no error | passed | passed | sign-off lvs |
 | Hand-off views read in at a top of two blocks | no warning, timing within tolerance | passed | passed | own read-in check |
 
 In 1.0 the worst function-mode setup paths at the slow corner are SRAM
 reads of the eye loop into its read-modify-write (`u_eye_ram1` to
-`read_data_q`, +1.122 ns). Record 013 gives the worst paths of 1.1.
+`read_data_q`, +1.122 ns). In 1.1 the worst is the new logic from the code
+NCO to `u_control.incomplete` (+1.094 ns). Record 013 gives the paths.
 
 ## Open items
 
 Closed: the specification, model, RTL and testbench at full size, the
-layout to GDS, the whole sign-off of 1.0 (runs 010 and 013), its release
+layout to GDS, the whole sign-off of 1.0 (runs 010 and 015), its release
 bars (run 011), the hand-off views with their read-in check, the items of
 the closure review (`doc/design_review.rst`, section 3), and ECO 1 with its
-review (section 4), sign-off (run 013) and release bars (run 014).
+review (section 4), sign-off (run 015) and release bars (run 016).
 
 Open, or not checked, with the reason:
 
@@ -108,7 +111,7 @@ Open, or not checked, with the reason:
   `equiv` check proves the ECO netlist against that synthesis. All hold
   `scan_en` at 0.
 - Mutants survive with the bars met: 28 of 30 and 18 of 20 in 1.0, 29 of
-  30 and 17 of 20 in 1.1 (run 013). The survivors are mutations of the
+  30 and 17 of 20 in 1.1 (runs 013 and 015). The survivors are mutations of the
   same set in both (1.0's mutant 4 is numbered 5 in the draw of 1.1). The
   command's proof decides mutants 28 and 94 in some runs and not in
   others, because it stops after about a minute. SBY
@@ -141,7 +144,7 @@ Open, or not checked, with the reason:
   router moved 23 of those nets, and no clock net.
 - Antennas of the ECO's nets are repaired only by the router's own layer
   jumps during the held route, and the route stage then stops on any fault
-  left. A trial of record 012 needed one jump, and run 013 none. No diode
+  left. A trial of record 012 needed one jump, and runs 013 and 015 none. No diode
   is added, because a diode would be a new cell that the held route can't
   place.
 - The block's static timing from the hand-off views reads function-mode
@@ -161,8 +164,8 @@ checks for 1.0 and, on the patched sources, for the ECO configuration
 (`make eco-bench`), the flow through placement with its placed-timing
 check, the equivalence proof of the placed netlist against the RTL, the
 early sign-off on the placed layout and the floorplan check. `.ci/run` took
-5 minutes 48 seconds on a clean clone of commit d3e32d6 with an empty
-`HOME` (6 passed, 0 failed), while the release run 014 shared the machine.
+4 minutes 54 seconds on a clean clone of commit 0880a0b with an empty
+`HOME` (6 passed, 0 failed), while the release run 016 shared the machine.
 
 `make signoff` rebuilds every stage of 1.0 from a clean checkout to GDS
 and the hand-off views, runs the whole sign-off, the project's own checks
@@ -173,8 +176,7 @@ synthesizes the patched RTL, finds the netlist difference, makes the ECO
 on the final 1.0 database (`eco/`), writes the ECO's views into
 `build/eco1/handoff/`, and runs the ECO configuration's whole sign-off and
 the same own checks on the ECO layout. It passes only when both parts
-pass. Run 013 took 55 minutes on 8 cores, a whole trial run sharing the
-machine for the first 25. `make signoff SIGNOFF_FLAGS=--record`
+pass. Run 015 took 45 minutes on 8 cores. `make signoff SIGNOFF_FLAGS=--record`
 also writes both runs' figures to `runs/signoff.csv`. `make handoff` and
 `make eco-handoff` write the views, and `make release-views` and
 `make eco-release-views` copy the LEF and Liberty views into `views/` and
