@@ -30,7 +30,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+# Spare cells, made after global placement, count into the core size
+set planned_area [spare_area]
+set core_target [expr {($cell_area + $planned_area + $macro_area) / $core_utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $site_name]] ne "NULL"} {
@@ -59,6 +61,10 @@ set die_w  [expr {$core_w + 2.0 * $margin_x}]
 
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
     $cell_area $macro_area $core_w $core_h $die_w $die_h [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
+if {$planned_area > 0.0} {
+    puts [format "floorplan: with %.0f um2 of planned cells, utilization %.2f%%" $planned_area \
+        [expr {100.0 * ($cell_area + $planned_area + $macro_area) / ($core_w * $core_h)}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]] \
@@ -124,8 +130,9 @@ proc tallest {names} {
     return $most
 }
 
-# The middle band is centred so that the transform channel (north of it)
-# and the chip-domain channel (south of it) are equally high
+# The middle band divides the free height as band_split says: at a half,
+# the transform channel (north of it) and the chip-domain channel (south
+# of it) are equally high
 set north_h [tallest $rows(north)]
 set south_h [tallest $rows(south)]
 set lower_h [tallest $rows(lower)]
@@ -135,7 +142,7 @@ set free_h  [expr {($core_ury - $macro_halo - $north_h) - ($core_lly + $macro_ha
 if {$free_h <= 0} {
     error "floorplan: the core is [format %.1f $free_h] um too low for the macro rows"
 }
-set band_lly [snap [expr {$core_lly + $macro_halo + $south_h + $free_h / 2.0}] $core_lly $row_h up]
+set band_lly [snap [expr {$core_lly + $macro_halo + $south_h + $free_h * $band_split}] $core_lly $row_h up]
 set band_ury [expr {$band_lly + $band_h}]
 
 foreach {name row orient rule neighbour} $macro_plan {
@@ -147,6 +154,7 @@ foreach {name row orient rule neighbour} $macro_plan {
     }
     switch $rule {
         west  { set x [expr {$core_llx + $west_column}] ; set side up }
+        edge  { set x [expr {$core_llx + $macro_halo}] ; set side up }
         east  { set x [expr {$core_urx - $macro_halo - $width($name)}] ; set side down }
         after { set x [expr {$x_at($neighbour) + $width($neighbour) + 2.0 * $macro_halo}] ; set side up }
         align { set x $x_at($neighbour) ; set side up }

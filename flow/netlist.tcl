@@ -256,3 +256,27 @@ proc clock_spread {file} {
     }
     close $handle
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Area of the spare groups that the settings plan, from the library's cell
+# sizes: each group's cells, its scan flop and its three tie cells
+proc spare_area {} {
+    global spare_groups spare_cells spare_flop spare_tie_low spare_tie_high
+    if {$spare_groups <= 0} {
+        return 0.0
+    }
+    set db  [ord::get_db]
+    set dbu [[$db getTech] getDbUnitsPerMicron]
+    set group 0.0
+    foreach {cell count} [concat $spare_cells [list $spare_flop 1 $spare_tie_low 2 $spare_tie_high 1]] {
+        set master [$db findMaster $cell]
+        if {$master eq "NULL"} {
+            error "spare_area: no cell $cell"
+        }
+        set group [expr {$group + $count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return [expr {$spare_groups * $group}]
+}

@@ -80,20 +80,29 @@ foreach inst [$block getInsts] {
 }
 
 # The column runs from the core's west edge to the keep-out of the first
-# macro. The region rises from the core's south edge, past the sample pins,
-# as far as the front end needs.
+# macro, or of the first of the macros that the settings name. The region
+# rises from the core's south edge, or from the keep-out of the macros that
+# the settings name, past the sample pins, as far as the front end needs.
 set core  [$block getCoreArea]
 set east  [$core xMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set east [expr {min($east, [[$inst getBBox] xMin] - round($macro_halo * $dbu))}]
-    }
-}
 set west  [$core xMin]
 set south [$core yMin]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [lindex [split [$inst getName] .] 0]
+    if {![llength $front_east_macros] || $macro in $front_east_macros} {
+        set east [expr {min($east, [[$inst getBBox] xMin] - round($macro_halo * $dbu))}]
+    }
+    if {$macro in $front_south_macros} {
+        set south [expr {max($south, [[$inst getBBox] yMax] + round($macro_halo * $dbu))}]
+    }
+}
 
 set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 set column_rows [expr {int(ceil($front_area / $front_density / (double($east - $west) / $dbu) / (double($row_height) / $dbu)))}]
+set south       [expr {[$core yMin] + int(ceil(double($south - [$core yMin]) / $row_height)) * $row_height}]
 set north       [expr {$south + $column_rows * $row_height}]
 if {![llength $members] || $north > [$core yMax]} {
     error "place: [llength $members] front-end cells of [format %.0f $front_area] um2 do not fit the column"
@@ -123,6 +132,11 @@ foreach inst [$group getInsts] {
 }
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+
+# Spare cells, where the settings ask for them, join the placed design
+if {$spare_groups > 0} {
+    source flow/spares.tcl
+}
 
 estimate_parasitics -placement
 report_design_area

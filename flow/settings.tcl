@@ -64,9 +64,14 @@ set macro_halo       20.0
 set west_column      240.0
 set band_gap         10.0
 
+# Share of the free height between the macro rows that lies south of the
+# middle band: a half makes both channels equally high
+set band_split       0.5
+
 # Macro rows: instance, row, orientation, and how its x is found (the west
 # column, flush east, after a neighbour with two halos between, or in line
-# with a macro of another row)
+# with a macro of another row); "edge" puts a macro one keep-out from the
+# core's west edge
 set macro_plan {
     u_fft_ram1     north R0 west  -
     u_welch_ram    north R0 east  -
@@ -118,6 +123,16 @@ set port_buffer      sg13g2_buf_4
 # global placement, in a region that they fill to this density
 set front_end_units  {u_input u_wipeoff u_code_nco}
 set front_density    0.50
+
+# Macros whose keep-outs bound the front-end column on the east (every
+# macro when the list is empty) and on the south (none: the core's south
+# edge)
+set front_east_macros  {}
+set front_south_macros {}
+
+# Spare cells made after global placement: groups of cells, and where they
+# go (none here)
+set spare_groups 0
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -203,4 +218,14 @@ set handoff_views {
     slow {slow_1p08V_125C slow_1p08V_125C}
     typ  {typ_1p20V_25C   typ_1p20V_25C}
     fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# ----------------------------------------------------------------------------
+# Settings of a derivative
+# ----------------------------------------------------------------------------
+
+# A derivative's settings file, named by FLOW_SETTINGS, sets its own values
+# in place of these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
 }

@@ -119,6 +119,29 @@ foreach name [lsort [array names xs]] {
 }
 
 # ----------------------------------------------------------------------------
+# Butterfly to the FFT banks
+# ----------------------------------------------------------------------------
+
+# Manhattan distance from the butterfly's median cell (u_transform, the
+# multipliers among it) to the middle of each FFT bank's pin edge
+puts $report ""
+if {[info exists xs(u_transform)]} {
+    set count [llength $xs(u_transform)]
+    set bx [lindex [lsort -real $xs(u_transform)] [expr {$count / 2}]]
+    set by [lindex [lsort -real $ys(u_transform)] [expr {$count / 2}]]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![regexp {^(u_fft_ram[01])\.} [$inst getName] -> bank]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set py [expr {([$inst getOrient] in {R0 MY} ? [$box yMin] : [$box yMax]) / double($dbu)}]
+        puts $report [format "butterfly %s: median (%.0f, %.0f) to pin edge (%.0f, %.0f), %.0f um" \
+            $bank $bx $by $px $py [expr {abs($bx - $px) + abs($by - $py)}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Channels from the macro rows
 # ----------------------------------------------------------------------------
 
@@ -164,14 +187,51 @@ proc row_edge {row index pick} {
 }
 
 lassign $rows south lower upper north
-set column_east [expr {min([row_edge $south 0 min], [row_edge $lower 0 min], [row_edge $upper 0 min], [row_edge $north 0 min]) - $macro_halo}]
-set band_east   [expr {max([row_edge $lower 2 max], [row_edge $upper 2 max]) + $macro_halo}]
+
+# The column runs east to the first macro that does not stand at the core's
+# west edge, and between the edge macros of the south and north rows
+set column_east $core_urx
+set column_south $core_lly
+set column_north $core_ury
+foreach box $macros {
+    if {[lindex $box 0] > $core_llx + $macro_halo + 1.0} {
+        set column_east [expr {min($column_east, [lindex $box 0] - $macro_halo)}]
+    }
+}
+foreach box $macros {
+    if {[lindex $box 0] <= $core_llx + $macro_halo + 1.0} {
+        if {$box in $south} {
+            set column_south [expr {max($column_south, [lindex $box 3] + $macro_halo)}]
+        } elseif {$box in $north} {
+            set column_north [expr {min($column_north, [lindex $box 1] - $macro_halo)}]
+        }
+    }
+}
+
+# The passage is the widest stretch of the middle band, east of the column,
+# that no macro of the band or its keep-out covers
+set covered {}
+foreach box [concat $lower $upper] {
+    lappend covered [list [expr {[lindex $box 0] - $macro_halo}] [expr {[lindex $box 2] + $macro_halo}]]
+}
+set covered [lsort -real -index 0 $covered]
+set passage_west $column_east
+set passage_east $column_east
+set reach $column_east
+foreach span [concat $covered [list [list $core_urx $core_urx]]] {
+    lassign $span from to
+    if {$from - $reach > $passage_east - $passage_west} {
+        set passage_west $reach
+        set passage_east $from
+    }
+    set reach [expr {max($reach, $to)}]
+}
 
 set channels [list \
-    column    [list $core_llx $core_lly $column_east $core_ury] \
+    column    [list $core_llx $column_south $column_east $column_north] \
     transform [list $column_east [expr {[row_edge $upper 3 max] + $macro_halo}] $core_urx [expr {[row_edge $north 1 min] - $macro_halo}]] \
     chip      [list $column_east [expr {[row_edge $south 3 max] + $macro_halo}] $core_urx [expr {[row_edge $lower 1 min] - $macro_halo}]] \
-    passage   [list $band_east [expr {[row_edge $lower 1 min] - $macro_halo}] $core_urx [expr {[row_edge $upper 3 max] + $macro_halo}]] \
+    passage   [list $passage_west [expr {[row_edge $lower 1 min] - $macro_halo}] $passage_east [expr {[row_edge $upper 3 max] + $macro_halo}]] \
     core      [list $core_llx $core_lly $core_urx $core_ury]]
 
 # ----------------------------------------------------------------------------
