@@ -65,9 +65,12 @@ if {$stage eq "floorplan"} {
         set master [$inst getMaster]
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
-    set utilization [expr {$area / (($core_urx - $core_llx) * ($core_ury - $core_lly))}]
+    # Spare cells are made after global placement and count as planned
+    set planned [spare_area]
+    set utilization [expr {($area + $planned) / (($core_urx - $core_llx) * ($core_ury - $core_lly))}]
     verdict utilization [expr {abs($utilization - $core_utilization) <= 0.005}] \
-        [format "%.2f%% against %.0f%%" [expr {100.0 * $utilization}] [expr {100.0 * $core_utilization}]]
+        [format "%.2f%% against %.0f%%, with %.0f um2 of planned spare cells" [expr {100.0 * $utilization}] \
+            [expr {100.0 * $core_utilization}] $planned]
 }
 
 # ----------------------------------------------------------------------------
@@ -76,6 +79,7 @@ if {$stage eq "floorplan"} {
 
 set halo [expr {round($macro_halo * $dbu)}]
 set boxes {}
+set macro_inst {}
 foreach {name row orient rule neighbour} $macro_plan {
     set found {}
     foreach inst [$block getInsts] {
@@ -90,6 +94,7 @@ foreach {name row orient rule neighbour} $macro_plan {
     set inst [lindex $found 0]
     set box [$inst getBBox]
     lappend boxes $name $box
+    dict set macro_inst $name $inst
 
     verdict orientation/$name [expr {[$inst getOrient] eq $orient}] "[$inst getOrient] against $orient"
     verdict fixed/$name [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
@@ -106,8 +111,8 @@ foreach {name row orient rule neighbour} $macro_plan {
                       [um [$box xMax]] + $macro_halo <= $core_urx + 1e-6 && [um [$box yMax]] + $macro_halo <= $core_ury + 1e-6}]
     verdict inside_core/$name $inside [format "(%.2f %.2f) (%.2f %.2f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 
-    # The pin edge of an SRAM is its bottom in R0 and its top in MX
-    set pin_edge [expr {$orient eq "R0" ? "south" : "north"}]
+    # The pin edge of an SRAM is its bottom in R0 and MY, its top in MX and R180
+    set pin_edge [expr {$orient in {R0 MY} ? "south" : "north"}]
     set pins_ok 1
     foreach mterm [[$inst getMaster] getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -167,6 +172,103 @@ foreach blockage [$block getBlockages] {
     incr blocked
 }
 verdict band_blockage [expr {$blocked >= [llength [lsearch -all -index 1 [lmap {n r o x y} $macro_plan {list $n $r}] upper]]}] "$blocked placement blockages"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every planned group is there, clear of the keep-outs and of the strips on
+# the macros' pin sides, with its gate inputs and the flop's D and reset on
+# tie cells, its gate outputs open, and its flop on the clock of the design
+if {$stage eq "placed" && $spare_groups > 0} {
+    set keep_out {}
+    foreach {name box} $boxes {
+        set inst [dict get $macro_inst $name]
+        set x0 [expr {[$box xMin] - $halo}]
+        set y0 [expr {[$box yMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        set y1 [expr {[$box yMax] + $halo}]
+        set strip [expr {round($spare_strip * $dbu)}]
+        lappend keep_out [list $name $x0 $y0 $x1 $y1]
+        if {[$inst getOrient] in {R0 MY}} {
+            lappend keep_out [list "$name pin side" $x0 [expr {$y0 - $strip}] $x1 $y0]
+        } else {
+            lappend keep_out [list "$name pin side" $x0 $y1 $x1 [expr {$y1 + $strip}]]
+        }
+    }
+    set spare_masters [concat [dict keys $spare_cells] [list $spare_flop $spare_tie_low $spare_tie_high]]
+    # A group's gates, its scan flop and its three tie cells
+    set per_group 4
+    foreach count [dict values $spare_cells] {
+        incr per_group $count
+    }
+    set found 0
+    set flops 0
+    set inside {}
+    set loose {}
+    set bad_flops {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_([0-9]+)_} [$inst getName]]} {
+            continue
+        }
+        incr found
+        set master [[$inst getMaster] getName]
+        if {$master ni $spare_masters} {
+            lappend loose "[$inst getName] is $master"
+            continue
+        }
+        set cell [$inst getBBox]
+        foreach item $keep_out {
+            lassign $item name x0 y0 x1 y1
+            if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+                lappend inside "[$inst getName] in $name"
+                break
+            }
+        }
+        if {$master in [list $spare_tie_low $spare_tie_high]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [$mterm getName]
+            set net [$iterm getNet]
+            if {$master eq $spare_flop} {
+                if {$pin in {D RESET_B}} {
+                    set want [expr {$pin eq "D" ? $spare_tie_low : $spare_tie_high}]
+                    set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+                    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $want} {
+                        lappend bad_flops "[$inst getName]/$pin not on $want"
+                    }
+                } elseif {$pin eq "CLK" && ($net eq "NULL" || [clock_port $net] ne $spare_clock)} {
+                    lappend bad_flops "[$inst getName]/CLK not on $spare_clock"
+                }
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                if {$net ne "NULL"} {
+                    lappend loose "[$inst getName]/$pin drives [$net getName]"
+                }
+            } else {
+                set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+                if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [list $spare_tie_low $spare_tie_high]} {
+                    lappend loose "[$inst getName]/$pin not tied"
+                }
+            }
+        }
+        if {$master eq $spare_flop} {
+            incr flops
+        }
+    }
+    verdict spares/count [expr {$found == $spare_groups * $per_group && $flops == $spare_groups}] \
+        "$found spare cells and $flops scan flops against $spare_groups groups of $per_group"
+    verdict spares/clear [expr {[llength $inside] == 0}] \
+        "[llength $inside] spare cells in a keep-out or a pin-side strip of $spare_strip um [lrange $inside 0 2]"
+    verdict spares/tied [expr {[llength $loose] == 0}] "[llength $loose] gate pins not tied or not open [lrange $loose 0 2]"
+    verdict spares/flops [expr {[llength $bad_flops] == 0}] "[llength $bad_flops] flop pins amiss [lrange $bad_flops 0 2]"
+}
 
 # ----------------------------------------------------------------------------
 # Pins
