@@ -8,13 +8,18 @@ SHELL := /bin/bash
         picture-final congestion handoff signoff ci FORCE
 
 FLOW    ?= build/flow
-SIGNOFF := signoff/batten_sqm.toml
-CONFIG  := flow/settings.tcl flow/libraries.tcl flow/corners.tcl flow/netlist.tcl tools/tools.mk
+SIGNOFF ?= signoff/batten_sqm.toml
+CONFIG  := flow/settings.tcl flow/libraries.tcl flow/corners.tcl flow/netlist.tcl tools/tools.mk $(FLOW_SETTINGS)
 SDC     := constraints/clocks_func.sdc constraints/ports.sdc constraints/clocks_shift.sdc constraints/mode_shift.sdc
 FINISH  := flow/gds_merge.py
 
 # Python with the klayout module, for the GDS
 export PYTHON_EXE ?= python3
+
+# A derivative's own settings file, which every layout stage reads after
+# flow/settings.tcl (none for 1.0)
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
 
 # RTL sources as the design description lists them
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
@@ -24,6 +29,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 include formal/formal.mk
 include eco/eco.mk
+include compact/compact.mk
 
 all: timing
 
@@ -81,7 +87,7 @@ endef
 $(eval $(call stage,floorplan,$(FLOW)/floorplan/floorplan.odb,$(FLOW)/synth/batten_sqm.v))
 $(eval $(call stage,scan_swap,$(FLOW)/scan_swap/scan_swap.odb,$(FLOW)/floorplan/floorplan.odb))
 $(eval $(call stage,pdn,$(FLOW)/pdn/pdn.odb,$(FLOW)/scan_swap/scan_swap.odb))
-$(eval $(call stage,place,$(FLOW)/place/place.odb,$(FLOW)/pdn/pdn.odb))
+$(eval $(call stage,place,$(FLOW)/place/place.odb,$(FLOW)/pdn/pdn.odb flow/spares.tcl))
 $(eval $(call stage,scan_stitch,$(FLOW)/scan_stitch/scan_stitch.odb,$(FLOW)/place/place.odb $(FLOW)/synth/sources.f))
 $(eval $(call stage,detail_place,$(FLOW)/detail_place/detail_place.odb,$(FLOW)/scan_stitch/scan_stitch.odb))
 $(eval $(call stage,timing,$(FLOW)/timing/summary.txt,$(FLOW)/detail_place/detail_place.odb))
@@ -111,8 +117,10 @@ equivalence: $(FLOW)/detail_place/detail_place.odb $(FLOW)/synth/batten_sqm.v
 	@echo "equivalence of the placed netlist with the RTL"
 	$(call prove,$(EQ_DIR),$(abspath $(FLOW)/synth/sources.f),$(FLOW)/detail_place/batten_sqm_function.v,$(FLOW)/synth/stages)
 
+EARLY_OUT ?= build/signoff/early
+
 early: $(FLOW)/detail_place/detail_place.odb
-	signoff run $(SIGNOFF) --early $(FLOW)/detail_place/detail_place.def --out build/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF) --early $(FLOW)/detail_place/detail_place.def --out $(EARLY_OUT) -j $(THREADS)
 
 # The floorplan is held to its targets at the floorplan checkpoint, the rest
 # on the placed design, and a copy with one macro turned must fail.
@@ -167,7 +175,7 @@ units: $(FLOW)/detail_place/detail_place.odb
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF         := build/handoff
+HANDOFF         ?= build/handoff
 HANDOFF_CORNERS := slow typ fast
 
 # The LEF and the Liberty views are also committed as release views
@@ -200,7 +208,7 @@ release-views: handoff
 # Read-in of the views
 # ----------------------------------------------------------------------------
 
-.PHONY: release-views handoff-views handoff-check test-handoff-check
+.PHONY: release-views handoff-views handoff-check test-handoff-check test-signoff-verdict
 
 HANDOFF_VIEWS   ?= $(HANDOFF)
 HANDOFF_CHECK   ?= build/handoff_check
@@ -300,21 +308,46 @@ test-handoff-check:
 # the floorplan's utilization, the read-in of the views, and each check
 # again on a bad input, where it must fail. All of them run even when one
 # fails.
+# A sign-off run counts only when its verdict line is SIGNOFF PASS: an OPEN
+# verdict exits 0 too. $(call signoff_pass,CONFIGURATION,FOLDER) keeps the
+# run's output in FOLDER.log, beside the folder that the run empties.
+signoff_pass = timeout 18000 signoff run $(1) --out $(2) -j $(THREADS) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
+	status=$$?; cat $(2).log; python3 scripts/signoff_verdict.py $(2).log $$status
+
+# Releases 1.0, 1.1 and 2.0 in turn; each must end in SIGNOFF PASS
 signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
 	$(MAKE) --no-print-directory handoff
+	@mkdir -p build/signoff
 	@failed=0; \
-	timeout 18000 signoff run $(SIGNOFF) --out build/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory test-signoff-verdict || failed=1; \
+	$(call signoff_pass,$(SIGNOFF),build/signoff/full) || failed=1; \
 	$(MAKE) --no-print-directory -k checks check-floorplan test-checks || failed=1; \
 	$(MAKE) --no-print-directory -k handoff-check test-handoff-check || failed=1; \
 	$(MAKE) --no-print-directory eco-signoff || failed=1; \
+	$(MAKE) --no-print-directory compact-signoff || failed=1; \
 	test $$failed -eq 0
+
+# The verdict reader on stand-in runs: an OPEN and a PARTIAL verdict with
+# exit 0 and a PASS verdict with exit 1 must fail, a PASS with exit 0 pass
+VERDICT_TEST := build/signoff/verdict_test
+
+test-signoff-verdict:
+	@mkdir -p $(VERDICT_TEST)
+	@for case in "OPEN 0" "PARTIAL 0" "PASS 1" "PASS 0"; do \
+	    set -- $$case; \
+	    printf '%s\n' "PASS  lock         3 of 3 items passed" "SIGNOFF $$1 batten_sqm (stand-in)" > $(VERDICT_TEST)/$$1_$$2.log; \
+	    if python3 scripts/signoff_verdict.py $(VERDICT_TEST)/$$1_$$2.log $$2 > $(VERDICT_TEST)/$$1_$$2.txt; then result=passed; else result=failed; fi; \
+	    expected=$$( [ "$$1 $$2" = "PASS 0" ] && echo passed || echo failed ); \
+	    echo "test-signoff-verdict: SIGNOFF $$1 with exit $$2 $$result: $$(cat $(VERDICT_TEST)/$$1_$$2.txt)"; \
+	    test $$result = $$expected || { echo "test-signoff-verdict: expected it to be $$expected"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Each check runs even when an earlier one fails; the last line counts them
-CI_CHECKS := bench eco-bench timing equivalence early check-floorplan
+CI_CHECKS := bench eco-bench timing equivalence early check-floorplan compact-ci
 
 ci:
 	@passed=0; failed=0; \

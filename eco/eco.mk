@@ -212,7 +212,8 @@ eco-bench: $(ECO_SRC)/design.json
 eco-signoff: $(ECO_FLOW)/final/batten_sqm.def $(ECO_FLOW)/final/batten_sqm.png $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory eco-handoff
 	@failed=0; \
-	timeout 18000 signoff run $(ECO_SIGNOFF) --out build/signoff/eco1 -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	mkdir -p build/signoff; \
+	$(call signoff_pass,$(ECO_SIGNOFF),build/signoff/eco1) || failed=1; \
 	$(MAKE) --no-print-directory -k eco-checks || failed=1; \
 	$(MAKE) --no-print-directory -k handoff-check test-handoff-check HANDOFF_VIEWS=$(ECO_HANDOFF) \
 	    HANDOFF_CHECK=$(ECO)/handoff_check SIGNOFF_REPORT=build/signoff/eco1/report.json || failed=1; \
