@@ -9,8 +9,17 @@
 # configuration and views are the derivative's, so that the 1.0 and 1.1
 # builds are never touched.
 
-.PHONY: compact-flow compact-place compact-ci compact-early compact-equivalence compact-check-floorplan compact-handoff \
+.PHONY: compact-flow compact-place compact-probe compact-ci compact-early compact-equivalence compact-check-floorplan compact-handoff \
         compact-release-views compact-checks compact-check-final compact-signoff compact-plan
+
+# A derivative's flow takes its sources from the command line; without
+# them a target of the Makefile would rebuild the derivative from the 1.0
+# sources
+ifneq ($(FLOW_SETTINGS),)
+ifneq ($(origin RTL_FILES),command line)
+$(error the flow of $(FLOW_SETTINGS) needs its sources in RTL_FILES: use the compact- targets)
+endif
+endif
 
 COMPACT          := build/compact
 COMPACT_FLOW     := $(COMPACT)/flow
@@ -38,6 +47,21 @@ compact-place: $(ECO_SRC)/design.json
 # The whole layout, its picture and its views
 compact-flow: $(ECO_SRC)/design.json
 	$(call compact_make,finish picture-final)
+
+# Comparison of floorplans before any detailed route: global route of the
+# placed layout, its routing-demand map, and the units' places and channel
+# densities. A trial arrangement runs as
+# make compact-place compact-probe COMPACT_FLOW=build/trial/flow COMPACT_SETTINGS=compact/arrangement_b.tcl
+compact-probe: $(ECO_SRC)/design.json
+	@mkdir -p $(COMPACT_FLOW)/probe
+	@FLOW_BUILD=$(COMPACT_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+	    $(call layout_check,compact/probe.tcl,$(COMPACT_FLOW)/probe/probe.log) \
+	    || { grep -E 'Error' $(COMPACT_FLOW)/probe/probe.log; exit 1; }
+	@grep -E '^probe|worst slack|^Total ' $(COMPACT_FLOW)/probe/probe.log
+	@FLOW_BUILD=$(COMPACT_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+	    $(call picture,compact/congestion.tcl,$(COMPACT_FLOW)/probe/congestion.log)
+	@echo "wrote $(COMPACT_FLOW)/probe/congestion.png"
+	$(call compact_make,units)
 
 compact-early: $(ECO_SRC)/design.json
 	$(call compact_make,early)
