@@ -10,7 +10,7 @@
 # builds are never touched.
 
 .PHONY: compact-flow compact-place compact-probe compact-ci compact-early compact-equivalence compact-check-floorplan compact-handoff \
-        compact-release-views compact-checks compact-check-final compact-signoff compact-plan
+        compact-release-views compact-checks compact-check-final compact-signoff compact-plan compact-root-power
 
 # A derivative's flow takes its sources from the command line; without
 # them a target of the Makefile would rebuild the derivative from the 1.0
@@ -98,10 +98,14 @@ compact-handoff: $(ECO_SRC)/design.json
 	python3 scripts/spare_table.py $(COMPACT_FLOW)/final/batten_sqm.def > $(COMPACT_HANDOFF)/spares.txt
 	@sed -n 3p $(COMPACT_HANDOFF)/spares.txt
 
+# The committed views, and the README's picture of the compact layout
 compact-release-views: compact-handoff
 	@mkdir -p $(COMPACT_VIEWS)
 	cp $(COMPACT_HANDOFF)/batten_sqm.lef $(foreach corner,$(HANDOFF_CORNERS),$(COMPACT_HANDOFF)/batten_sqm_$(corner).lib) \
 	    $(COMPACT_HANDOFF)/spares.txt $(COMPACT_VIEWS)/
+	FLOW_BUILD=$(COMPACT_FLOW) PICTURE_DEF=$(COMPACT_FLOW)/final/batten_sqm.def PICTURE_OUT=$(COMPACT)/layout.png \
+	    PICTURE_SMALL=doc/images/layout_2_0.png PICTURE_SMALL_WIDTH=800 \
+	    $(call picture,flow/picture.tcl,$(COMPACT)/picture_release.log)
 
 # ----------------------------------------------------------------------------
 # Sign-off of the compact layout
@@ -134,6 +138,18 @@ compact-check-final: $(ECO_SRC)/design.json
 	    || { grep -E 'FAIL|Error' $(COMPACT_CHECK)/final.log; exit 1; }
 	@grep -E 'spares/|chain_count|chain_balance' $(COMPACT_CHECK)/final.log
 	@tail -1 $(COMPACT_CHECK)/final.log
+
+# The ungated core_clk tree of the 1.1 and the compact layout, which
+# toggles in the idle run, with its power and the part that feeds the spare
+# flops alone
+compact-root-power:
+	@mkdir -p $(COMPACT)/root_power
+	@for layout in $(ECO_FLOW)/final/batten_sqm $(COMPACT_FLOW)/final/batten_sqm; do \
+	    echo "ungated core_clk tree of $$layout"; \
+	    CHECK_LAYOUT=$$layout $(call layout_check,scripts/root_tree_power.tcl,$(COMPACT)/root_power/$$(echo $$layout | tr / _).log) \
+	        || { tail -n 5 $(COMPACT)/root_power/$$(echo $$layout | tr / _).log; exit 1; }; \
+	    grep '^root_tree_power' $(COMPACT)/root_power/$$(echo $$layout | tr / _).log; \
+	done
 
 # The layout, its views, the whole sign-off run, which must end in
 # SIGNOFF PASS, and every own check

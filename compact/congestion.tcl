@@ -27,7 +27,7 @@ proc draw_congestion {} {
     set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set die   [$block getDieArea]
     save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-        -width 1000 $build_dir/probe/congestion.png
+        -width 640 $build_dir/probe/congestion.png
 }
 
 gui::show {draw_congestion; exit}

@@ -105,3 +105,30 @@ puts $result [format "standard_cell_w  %.6e" $standard]
 close $result
 puts [format "idle_ratio_power: standard cells %.3f mW, macros %.3f mW, window %d to %d ns" \
     [expr {$standard * 1e3}] [expr {$macro * 1e3}] $window(power_from_ns) $window(power_to_ns)]
+
+# The groups of the standard cells, and the spare cells among them, for
+# the records
+set groups {}
+foreach group {Sequential Combinational Clock} {
+    if {[info exists power($group)]} {
+        lappend groups [format "%s %.3f mW" [string tolower $group] [expr {$power($group) * 1e3}]]
+    }
+}
+puts "idle_ratio_power: by group [join $groups {, }]"
+set spares [get_cells -quiet spare_*]
+if {[llength $spares]} {
+    with_output_to_variable lines { report_power -instances $spares -digits 6 }
+    set spare_power 0.0
+    set counted 0
+    foreach line [split $lines "\n"] {
+        if {[regexp {^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+spare_\S+$} $line \
+                whole internal switching leakage instance_total]} {
+            set spare_power [expr {$spare_power + $instance_total}]
+            incr counted
+        }
+    }
+    if {$counted != [llength $spares]} {
+        error "power of $counted of [llength $spares] spare cells read"
+    }
+    puts [format "idle_ratio_power: %d spare cells %.3f mW" $counted [expr {$spare_power * 1e3}]]
+}
