@@ -191,3 +191,62 @@ E12   When the last sample is in lane 1 and no       Not changed by ECO 1. State
       valid cycle follows, draining waits for one    7.1 of the interface for both versions.     streams 16 pairs after E
       more valid cycle.
 ====  =============================================  ==========================================  ===========================
+
+5. Compact derivative
+=====================
+
+The compact derivative (doc/specification.rst, section 14) lays the 1.1
+function out anew at 65% starting utilization, with spare cells. The cases
+of the following table were found by reading the plan of the derivative
+against the 1.0 scripts (D1 to D5) and while building it (D6 to D12).
+Runs 017 and 018 are in runs/.
+
+====  =============================================  ==========================================  ===========================
+Id    Case that can fail                             Fix or reason                               Test or run
+====  =============================================  ==========================================  ===========================
+D1    A listed miss gives ``SIGNOFF OPEN`` with      ``make signoff`` passes a sign-off run      ``make test-signoff-verdict``
+      exit 0, so a ``make signoff`` that tests       only on its last line ``SIGNOFF PASS``      (stand-in OPEN and PARTIAL
+      exit codes would pass it.                      with exit 0 (scripts/signoff_verdict.py),   verdicts with exit 0 fail),
+                                                     for each of 1.0, 1.1 and 2.0.               run 018
+D2    Spare flops with tied clocks leave endpoints   The spare flops are clocked by              sign-off ``constrained`` and
+      unconstrained and stop the scan stitcher.      ``core_clk``, with D tied low and reset     ``clocks``, floorplan check
+      Spares made before placement or held against   inactive, made at the end of global         ``spares/flops`` and
+      change stop the clock-tree builder.            placement and left free: only the gates     ``chain_count``, scan shift
+                                                     and tie cells are dont_touch.               check, runs 017 and 018
+D3    At 65% the transform channel cannot hold the   The Welch and snapshot memories face each   compact/plan.py (every zone
+      butterfly, the packet unit, the Welch loop     other in the channel's west and the FFT     at most 65.5%), ``make
+      and the snapshot, and forcing the butterfly    banks in its east. The butterfly is not     units`` channel densities
+      between the banks failed in 1.0.               forced: it lands between its banks by       and butterfly distances,
+                                                     itself.                                     run 017
+D4    The floorplan check would hold the             The check reads the derivative's settings   ``make compact-check-
+      derivative to 1.0's 53%.                       file, and counts the planned spare area     floorplan``: the compact
+                                                     into the utilization.                       floorplan checked with
+                                                                                                 1.0's settings fails on
+                                                                                                 its utilization
+D5    With four macro rows the dump and control      A passage of 100 um is kept between the     ``make units`` passage
+      wiring has no north-south path unless a        two macros of each half of the middle       density, global route
+      passage is kept.                               band, besides the front-end column.         without overflow, run 017
+D6    A setting added to a shared script moves the   Each new setting's 1.0 value keeps the      scripts/compare_builds.py on
+      1.0 or 1.1 layout.                             old behaviour.                              builds before and after the
+                                                                                                 change (run 017), and the
+                                                                                                 1.0 and 1.1 ``record``
+                                                                                                 checks (run 018)
+D7    With the north and south rows starting at      The settings name the macros that bound     place log: the region spans
+      the core's west edge, the front-end region,    the column on the east and on the south.    20-274 x 257-926 um
+      bounded by every macro's west keep-out,
+      would be empty.
+D8    Legalization moves spare cells by a row into   Groups keep 8 um clear of every keep-out    floorplan check
+      a macro's pin-side strip (115 cells in the     and strip.                                  ``spares/clear``, and its
+      first layout).                                                                             failing copy with a spare
+                                                                                                 cell moved into a strip
+D9    One tie cell for a whole group would drive     Each group has two low and one high tie     sign-off ``electrical``
+      18 inputs, over the fanout limit of 8.         cell, with at most eight loads each.
+D10   Spares of over 7,000 um2 would push the die    The groups take 5,167 um2, and the die      sign-off ``goals``
+      over the locked 2,490,000 um2.                 is 2,478,674 um2.                           (``die_area_um2``)
+D11   The 1.0 hand-off, early sign-off and views     The sub-make passes the derivative's own    ``rebuilt`` of all three
+      targets write fixed folders, which the         hand-off, sign-off and early folders, and   configurations, run 018
+      derivative would overwrite.                    its views stand in views/2.0.
+D12   A metal-only change needs to find the          A table of every spare cell, its place      views/2.0/spares.txt,
+      spares.                                        and its nets ships with the views.          written by ``make
+                                                                                                 compact-handoff``
+====  =============================================  ==========================================  ===========================

@@ -203,3 +203,47 @@ A top built on the 1.0 LEF needs no change of its floorplan or routing. It
 must take the 1.1 netlist, timing views and SPEF, and time again. The
 function of the block differs only in the ``STOP`` outcome of
 doc/interface.rst, section 7.1, and in the ``ID`` value.
+
+
+10. Release 2.0, the compact derivative
+=======================================
+
+Release 2.0 is the compact derivative ``batten_sqm_compact``
+(doc/specification.rst, section 14): the function of release 1.1 in a
+smaller outline, with spare cells. The cell and module name stays
+``batten_sqm``, and the pin names, directions, layers, clocks, modes and
+port budgets of sections 4 to 7 stay as they are. ``make compact-handoff``
+builds the views into ``build/compact/handoff/``, and the LEF, the Liberty
+views and the table of spare cells are committed in ``views/2.0/``. For
+the chip's top level the views change as the following table gives.
+
+==============================  ==============================================
+View                            Change from 1.1
+==============================  ==============================================
+``batten_sqm.lef``              Outline 1,862.88 x 1,330.56 um in place of
+                                2,053.44 x 1,466.64 um (17.7% less area).
+                                Pins on the same edges and layers at new
+                                places: the 72 north pins between x = 845.3
+                                and 1,031.5 um (1,026.7 to 1,208.2 um in
+                                1.1), the 35 west pins between y = 491.8 and
+                                875.7 um (391.9 to 1,100.0 um), the 18 east
+                                pins along the whole edge. Supply pins: 25
+                                ``VDD`` and 25 ``VSS`` TopMetal1 straps of
+                                2.2 um at a pitch of 75.6 um (27 and 28 in
+                                1.1), 1,285.64 um long. Obstructions: the new
+                                outline on Metal1 to TopMetal1.
+``batten_sqm_CORNER.lib``       New arc values and area; the same pins
+``batten_sqm.v``                A new netlist, with 32 spare groups
+                                (``spare_*``)
+``batten_sqm_CORNER.spef``      New parasitics
+``batten_sqm.gds``              A new layout
+``batten_sqm_func.sdc``,        The same budgets, written against reference
+``batten_sqm_shift.sdc``        registers of the new tree
+``spares.txt``                  New: every spare cell, its place and its
+                                nets, for a metal-only change
+==============================  ==============================================
+
+The chip's TopMetal2 grid must be redrawn over the new straps, and the
+rules of section 5 hold for it. The block's clock arrival at its reference
+pins, which a top that times from its clock ports adds to the budgets
+(section 3), is given for the 2.0 views in runs/018.
