@@ -355,3 +355,18 @@ cycle. All cases run with one seed and one clock phase.
 - The project's four-state check runs on the final netlist from X, with
   idle inputs, and requires every output bit to be known after reset. It
   shows no unknown output in that state only, not under traffic.
+
+7. Compact derivative (release 2.0)
+===================================
+
+The compact derivative is judged by the version 2 bench unchanged: its
+configuration names the design description of the patched sources
+(build/eco1/src/design.json), as the ECO configuration does, so the
+sign-off command's bench, coverage and mutant checks run on the same
+sources and bench as for 1.1. Its own checks on the compact layout (scan
+shift through every chain, the bench from an all-ones start, the
+four-state run, the clock tree, the idle ratio, clock slew and TopMetal2)
+use the patched bench and RTL, and the scan shift covers the 32 spare
+flops, which stand on the chains. The gate-level runs of the sign-off
+(``gatesim``) and of the idle-ratio check run the final compact netlist,
+spares included. Record 018 gives the figures.

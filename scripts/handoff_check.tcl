@@ -111,7 +111,8 @@ if {$part eq "block"} {
     }
     read_spef $views/${design_top}_$corner.spef
 
-    # Drivers that load nothing (unused SRAM outputs) carry no parasitics
+    # Drivers that load nothing (unused SRAM outputs, open spare gates)
+    # carry no parasitics
     with_output_to_variable report {
         report_parasitic_annotation -report_unannotated
     }
@@ -125,8 +126,12 @@ if {$part eq "block"} {
         if {![llength $pin]} {
             set pin [get_ports -quiet $name]
         }
+        # An open output, such as a spare gate's, has no net at all
         set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        if {![llength $net] || $net eq "NULL"} {
+            continue
+        }
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             lappend bare $name
         }
     }
