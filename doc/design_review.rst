@@ -198,7 +198,7 @@ E12   When the last sample is in lane 1 and no       Not changed by ECO 1. State
 The compact derivative (doc/specification.rst, section 14) lays the 1.1
 function out anew at 65% starting utilization, with spare cells. The cases
 of the following table were found by reading the plan of the derivative
-against the 1.0 scripts (D1 to D5) and while building it (D6 to D12).
+against the 1.0 scripts (D1 to D5) and while building it (D6 to D13).
 Runs 017 and 018 are in runs/.
 
 ====  =============================================  ==========================================  ===========================
@@ -249,4 +249,8 @@ D11   The 1.0 hand-off, early sign-off and views     The sub-make passes the der
 D12   A metal-only change needs to find the          A table of every spare cell, its place      views/2.0/spares.txt,
       spares.                                        and its nets ships with the views.          written by ``make
                                                                                                  compact-handoff``
+D13   The spare gates' open outputs have no net,     The query skips a pin without a net. An     ``make compact-checks``
+      and the read-in check's query for unannotated  open output drives no load, so it needs     (``handoff-check`` of the
+      drivers warned once for each (288), which      no parasitics.                              2.0 views with no warning)
+      fails a read that must not warn.
 ====  =============================================  ==========================================  ===========================

@@ -246,4 +246,9 @@ View                            Change from 1.1
 The chip's TopMetal2 grid must be redrawn over the new straps, and the
 rules of section 5 hold for it. The block's clock arrival at its reference
 pins, which a top that times from its clock ports adds to the budgets
-(section 3), is given for the 2.0 views in runs/018.
+(section 3), is ``core_clk`` 1.58 to 1.75 ns and ``fabric_clk`` 1.05 to
+1.16 ns at the slow corner, early to late, in the 2.0 views (read-in check
+of record 018), against 1.59 to 1.76 ns and 1.03 to 1.14 ns in 1.0.
+
+The read-in check (section 8) runs on the 2.0 views with the same parts,
+tolerances and failing cases (``make compact-checks``).
