@@ -159,7 +159,7 @@ flow's final report gave setup +1.128 ns at the slow corner and hold
 +0.070 ns at the fast corner, no router violation, no antenna violation
 after the route stage's diodes, no slew, capacitance or fanout violation,
 a core_clk skew of 0.487 ns and an insertion delay of 1.687 ns
-(``make compact-checks``), and 1,684,339 um2 of design area (72% of the
+(``make compact-checks``), and 1,684,117 um2 of design area (72% of the
 core). A second build in another folder (build/compact2) gave the same
 final DEF, netlist and SPEF byte for byte and the same GDS content
 (scripts/compare_builds.py).

@@ -41,7 +41,25 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 014   release bars on 013's ECO     release, PASS    +1.094       0           +0.038        0          0      1,678,217 (59 %)
 015   1.0 and ECO 1, exact bench    sign-off, PASS   +1.094       0           +0.038        0          0      1,678,217 (59 %)
 016   release bars on 015's ECO     release, PASS    +1.094       0           +0.038        0          0      1,678,217 (59 %)
+017   compact, arrangement B        global route     -0.116       -0.116      not timed     0          --     1,644,179 (70 %)
+017   compact, arrangement D        global route     +0.427       0           not timed     0          --     1,642,996 (70 %)
+017   compact D, whole flow         detailed route   +1.128       0           +0.070        0          0      1,684,117 (72 %)
+018   compact, working build        sign-off, PASS   +1.138       0           +0.057        0          0      1,684,117 (72 %)
+018   release bars on 018's build   release, PASS    +1.138       0           +0.057        0          0      1,684,117 (72 %)
+019   1.0 again, clean checkout     sign-off, PASS   +1.122       0           +0.038        0          0      1,677,850 (59 %)
+019   ECO 1 on 019's 1.0 database   sign-off, PASS   +1.094       0           +0.038        0          0      1,678,217 (59 %)
+019   compact, clean checkout       sign-off, PASS   +1.138       0           +0.057        0          0      1,684,117 (72 %)
+020   release bars, compact 019     release, PASS    +1.138       0           +0.057        0          0      1,684,117 (72 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
+
+Runs 017 to 020 lay out and sign off the compact derivative (release
+2.0). Run 017 compared two macro arrangements at placement and global
+route (placed slack, with ideal clocks; the overflow of the probe's global
+route) and took the chosen one through the whole flow, run 018 signed it
+off on the working build, run 019 is one ``make signoff`` from a clean
+checkout that signs off 1.0, ECO 1 and the compact layout, and run 020
+applies the release bars to the compact configuration on its build. The
+1.0 and 1.1 layouts of run 019 equal those of run 015 file for file.
 
 Runs 012 to 014 make and sign off ECO 1 (release 1.1). Run 012 is the set
 of trial layouts from which the ECO's method and targets were fixed, run
@@ -88,10 +106,13 @@ Record                              Subject
 ``012_eco_estimate.rst``            size and targets of ECO 1, and its trial layouts
 ``013_eco_signoff.rst``             the recorded sign-off of 1.0 and 1.1 (run 013) and release 1.1 (run 014)
 ``015_eco_signoff_bench.rst``       runs 015 and 016, after the bench change
+``017_compact_floorplan.rst``       the compact floorplan: plan, two arrangements compared, first layout
+``018_compact_signoff.rst``         closure of the compact layout, runs 018 to 020, figures against 1.1
 ==================================  ==================================================
 
 The figures of each complete sign-off run are kept in ``signoff.csv``,
-which the sign-off command writes. The file now holds those of runs 013
-and 015, which are equal for both configurations. The 1.0 rows are equal
-to those of run 010, and the release runs 014 and 016 matched the rows of
-the ECO configuration.
+which the sign-off command writes. The file now holds those of run 019 for
+all three configurations. The 1.0 rows are equal to those of runs 010, 013
+and 015, the ECO rows to those of runs 013 and 015, and the compact rows to
+those of run 018. The release runs 016 and 020 matched the rows of their
+configurations.

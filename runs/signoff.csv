@@ -33,3 +33,20 @@ batten_sqm-eco1,setup_slack_ns,1.09396
 batten_sqm-eco1,synth_cells,28502
 batten_sqm-eco1,timed_endpoints,24707
 batten_sqm-eco1,wire_length_um,2.30507e+06
+batten_sqm_compact,bench_frame_cycles,3758
+batten_sqm_compact,bench_power_from_ns,41849
+batten_sqm_compact,bench_power_to_ns,229769
+batten_sqm_compact,cell_area_um2,660257
+batten_sqm_compact,core_area_um2,2.34235e+06
+batten_sqm_compact,die_area_um2,2.47867e+06
+batten_sqm_compact,die_aspect,1.40007
+batten_sqm_compact,excepted_endpoints,198
+batten_sqm_compact,exceptions,10
+batten_sqm_compact,hold_slack_ns,0.057129
+batten_sqm_compact,max_delays_ns,8
+batten_sqm_compact,period_ns,8.333
+batten_sqm_compact,power_mw,57.6752
+batten_sqm_compact,setup_slack_ns,1.13759
+batten_sqm_compact,synth_cells,28502
+batten_sqm_compact,timed_endpoints,24771
+batten_sqm_compact,wire_length_um,2.18085e+06
