@@ -166,6 +166,6 @@ compact-signoff: $(ECO_SRC)/design.json
 # check with the failing cases, and the early sign-off of its constraints
 compact-ci: $(ECO_SRC)/design.json
 	@failed=0; \
-	$(call compact_make,check-floorplan) || failed=1; \
+	$(MAKE) --no-print-directory compact-check-floorplan || failed=1; \
 	$(call compact_make,early) || failed=1; \
 	test $$failed -eq 0
