@@ -42,7 +42,9 @@ build then passed with nothing open (run 020). The 1.0 and 1.1 layouts of
 run 019 equal those of run 015 file for file, and their figures those of
 runs 010 and 015. `signoff/pending` is empty. The figures in this file come
 from runs 010 (1.0), 015 (1.1) and 019 (2.0) unless a row says otherwise,
-and the commits after ebca159 change documents and records only. Records
+and the commits after ebca159 change documents, records and the CI target
+`compact-ci` only (which now runs all three failing cases of the compact
+floorplan check). Records
 017 (floorplan) and 018 (closure, sign-off, figures against 1.1) give the
 derivative's runs.
 
@@ -176,9 +178,8 @@ check, the equivalence proof of the placed netlist against the RTL, the
 early sign-off on the placed layout, the floorplan check, and
 `make compact-ci`: the compact derivative's flow through placement with
 its floorplan check, that check's failing cases, and its early sign-off.
-`.ci/run` took 6 minutes 2 seconds on a clean clone of commit ca79bee with
-an empty `HOME` (7 passed, 0 failed), while the release run 020 shared the
-machine.
+`.ci/run` took 5 minutes 3 seconds on a clean clone of commit 047b9e7 with
+an empty `HOME` (7 passed, 0 failed).
 
 `make signoff` rebuilds every stage of 1.0 from a clean checkout to GDS
 and the hand-off views, runs the whole sign-off, the project's own checks
