@@ -30,6 +30,7 @@ include tools/tools.mk
 include formal/formal.mk
 include eco/eco.mk
 include compact/compact.mk
+include eco/eco2.mk
 
 all: timing
 

@@ -173,9 +173,12 @@ Address  Name                  Type  Reset        Content
 0x000D   ``EPOCH_FRAMES``      RO    0            Frames added into the Welch sums by the last or running epoch
 =======  ====================  ====  ===========  ==========================================================
 
-``ID`` reads 0x5351_4D01 in release 1.0 (version 1) and 0x5351_4D02 in
-release 1.1 (version 2). The two versions differ only in the outcome of a
-``STOP`` that is decoded after the epoch's last sample (section 7.1).
+``ID`` reads 0x5351_4D01 in release 1.0 (version 1), 0x5351_4D02 in
+releases 1.1 and 2.0 (version 2) and 0x5351_4D03 in release 2.1
+(version 3). Versions 1 and 2 differ only in the outcome of a ``STOP``
+that is decoded after the epoch's last sample, and versions 2 and 3 only
+in how draining ends when no valid cycle follows that sample
+(section 7.1).
 
 A write to an unlisted address or to a read-only register is refused with
 ``BAD_ADDRESS``. The checks are made in the order address, busy, value. A write of a value outside the legal range (``CODE_LEN``
@@ -307,9 +310,36 @@ An epoch of one period can end while ``STATE`` still reads aligning. A
 ``INCOMPLETE``, as the first table gives for aligning, and in version 2 one
 decoded after E has no effect.
 
-When the last accumulated sample is in lane 1 and no valid cycle follows
-it, draining ends only after one more valid cycle. This holds in both
-versions.
+In versions 1 and 2, when the last accumulated sample is in lane 1 and
+no valid cycle follows it, draining ends only after one more valid cycle.
+
+Version 3 (``ID`` 0x5351_4D03) replaces the previous sentence. Draining
+needs no valid cycle: when accumulation ends with the fold's visit of the
+last chip still open, the visit is closed in the draining state by the end
+of accumulation itself. With E as above, and whatever ``smp_valid`` does
+after E:
+
+- ``STATE`` reads draining from the 5th rising edge of ``core_clk`` after
+  E, and idle no later than the 29th, when the transform has no frame to
+  finish by the 21st;
+- otherwise ``STATE`` reads idle no later than the 8th edge after the
+  transform's last frame ends, which is at most 10,998 cycles after the
+  last snapshot's ready pulse (doc/specification.rst, section 6);
+- the final ``STATUS``, ``EPOCH_PERIODS``, ``EPOCH_FRAMES`` and every
+  fold, eye and Welch sum are those of version 2 with valid cycles
+  streaming after E.
+
+Versions 2 and 3 behave the same in every cycle when ``smp_valid`` is 1
+at the rising edge E + 1, or when the last accumulated sample is in lane
+0. They can differ only when the last accumulated sample is in lane 1 and
+``smp_valid`` is 0 at E + 1. Version 3 then ends draining as the list
+above gives, and version 2 after the first valid cycle that follows E. In
+the cycles between the two ends, ``STATE`` reads idle in version 3 and
+draining in version 2. A ``START``, a ``DUMP``, a ``LOAD`` or a write
+that is refused while an epoch runs is then served in version 3 and
+refused with ``BUSY`` in version 2, and a ``STOP`` is answered
+``NOT_RUNNING`` in version 3 and ``OK`` in version 2. Sums, flags and
+counters do not differ.
 
 A ``STOP`` is decoded at the 8th rising edge of ``core_clk`` after the
 rising edge of ``fabric_clk`` that transfers its beat, or at the 9th, as

@@ -12,7 +12,9 @@ ECO_SRC      := $(ECO)/src
 ECO_FLOW     := $(ECO)/flow
 ECO_HANDOFF  := $(ECO)/handoff
 ECO_SIGNOFF  := signoff/batten_sqm_eco1.toml
-ECO_PATCHES  := $(sort $(wildcard eco/patches/*.patch))
+# ECO 1 applies its own two patches by name: a later ECO's patches in the
+# same folder must not reach 1.1 or the compact layout built from its copy
+ECO_PATCHES  := eco/patches/01_stop_window.patch eco/patches/02_stop_window_bench.patch
 ECO_VIEWS    := views/1.1
 
 # The ECO starts from the final database of the 1.0 flow
@@ -30,14 +32,15 @@ eco_layout = $(subst FLOW_BUILD=$(FLOW) ,FLOW_BUILD=$(ECO_FLOW) ,$(layout))
 $(ECO)/stamps/src: FORCE
 	$(call stamp,$@,$(ECO_PATCHES) eco/eco.mk $(shell find $(ECO_FROZEN) -type f | sort))
 
-# $(call apply_patches,FOLDER): every patch in order on a copy in FOLDER
+# $(call apply_patches,FOLDER[,PATCHES]): the patches in order on a copy in
+# FOLDER, ECO 1's unless others are given
 define apply_patches
-	@for patch in $(ECO_PATCHES); do \
+	@for patch in $(or $(2),$(ECO_PATCHES)); do \
 	    echo "applying $$patch"; \
 	    patch -p1 -F0 --forward --no-backup-if-mismatch -d $(1) < $$patch > $(1).patch.log 2>&1; \
 	    status=$$?; cat $(1).patch.log; \
 	    if [ $$status -ne 0 ] || grep -q -E 'Hunk|offset|fuzz|FAILED|reversed' $(1).patch.log; then \
-	        echo "$$patch does not apply cleanly to the 1.0 sources"; rm -rf $(1); exit 1; \
+	        echo "$$patch does not apply cleanly to the sources"; rm -rf $(1); exit 1; \
 	    fi; \
 	done
 endef
