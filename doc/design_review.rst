@@ -254,3 +254,44 @@ D13   The spare gates' open outputs have no net,     The query skips a pin witho
       drivers warned once for each (288), which      no parasitics.                              2.0 views with no warning)
       fails a read that must not warn.
 ====  =============================================  ==========================================  ===========================
+
+6. ECO 2
+========
+
+ECO 2 (doc/specification.rst, section 15) makes version 3 of the function
+on the routed 2.0 database in spare cells and metal alone. The cases of
+the following table were found by reading the plan of the change (M1 to
+M5) and while making it (M6 and M7). Records 021 and 022 are in runs/.
+
+==  ===============================================  ===========================================  ================================
+Id  Case that can fail                               Fix or reason                                Test or run
+==  ===============================================  ===========================================  ================================
+M1  ECO 1's make include applied every patch in      ECO 1 applies patches 01 and 02 by name.     1.0, 1.1 and 2.0 final layouts
+    eco/patches, and 2.0 is built from its copy,     ECO 2 applies all four to a copy of its own  compared with run 019's
+    so a third patch there would turn 1.1 and 2.0    (build/eco2/src).                            (scripts/compare_builds.py);
+    into version 3 and move ECO 2's base.                                                         ``rebuilt`` of views 1.1 and 2.0
+M2  ``[frozen]`` ``layers`` names the layers whose   ``layers`` are TopVia1, TopMetal1, TopVia2   sign-off ``frozen``;
+    wires must match the start. Listing the signal   and TopMetal2. ``base_layers`` and           ``make test-masks`` (a copy
+    layers fails on the first new wire, and the      ``placement`` hold the cells, and a layer-   with an Activ shape added
+    grid that must not move goes unchecked.          by-layer GDS comparison lists the changed    fails)
+                                                     masks.
+M3  A spare gate's output had no net in 2.0, so the  The nets with Metal1 or Metal2 wire within   sign-off ``frozen`` goals;
+    held route finds no access to it, and a          1 um of a cell whose pins changed are freed  held route with no access
+    ``nets_rerouted`` goal set from the change list  and counted before the first route (31 of    error (record 021)
+    alone would be missed.                           them, 23 change-list nets, 6 for the
+                                                     router).
+M4  Synthesis folds the ``ID`` constant into the     The change list is written by hand in the    sign-off ``equiv`` and
+    read multiplexer, and a netlist difference asks  spare cell types, and proved equal to the    ``rtl``; the version 3 bench
+    for cells that the spares lack (ECO 1's ``ID``   patched RTL.                                 on the final netlist
+    change took 19).                                                                              (``gatesim``)
+M5  No buffer can be added, so a reused driver       ``field[1]`` (8 loads) is not reused; its    edit stage's fanout stop,
+    at the fanout limit of 8 would break it, and     inverter is. A spare buffer takes the        sign-off ``electrical``;
+    the floorplan check's spare rules fail on the    740-um wire of ``accum_ended``. The          ``make eco2-check-floorplan``
+    used spares.                                     floorplan check reads the change list.       with three failing copies
+M6  A closing cycle without a valid cycle could      The closing cycle acts as a valid cycle      version 3 bench runs with
+    add the last visit twice or lose it, or end      with no accumulating sample, in the first    valid stopped after lane 1
+    draining before the update is written.           cycle of ``accum_ended``, when the control   and after lane 0 (sums
+                                                     has just reloaded its 16 drain cycles.       against the model)
+M7  The change's cells are dont_touch spares,        The edit lifts dont_touch for each move      edit stage, record 021
+    which also guards their pins against the edit.   and sets it again.
+==  ===============================================  ===========================================  ================================

@@ -319,10 +319,12 @@ last chip still open, the visit is closed in the draining state by the end
 of accumulation itself. With E as above, and whatever ``smp_valid`` does
 after E:
 
-- ``STATE`` reads draining from the 5th rising edge of ``core_clk`` after
-  E, and idle no later than the 29th, when the transform has no frame to
-  finish by the 21st;
-- otherwise ``STATE`` reads idle no later than the 8th edge after the
+- when the transform has no frame to finish by the 22nd rising edge of
+  ``core_clk`` after E, a command decoded at the 6th to the 29th edge
+  after E meets the draining state, and one decoded at the 30th edge or
+  later meets idle (a ``STOP`` is answered ``OK`` and then
+  ``NOT_RUNNING``);
+- otherwise the epoch meets idle no later than the 9th edge after the
   transform's last frame ends, which is at most 10,998 cycles after the
   last snapshot's ready pulse (doc/specification.rst, section 6);
 - the final ``STATUS``, ``EPOCH_PERIODS``, ``EPOCH_FRAMES`` and every
@@ -333,8 +335,8 @@ Versions 2 and 3 behave the same in every cycle when ``smp_valid`` is 1
 at the rising edge E + 1, or when the last accumulated sample is in lane
 0. They can differ only when the last accumulated sample is in lane 1 and
 ``smp_valid`` is 0 at E + 1. Version 3 then ends draining as the list
-above gives, and version 2 after the first valid cycle that follows E. In
-the cycles between the two ends, ``STATE`` reads idle in version 3 and
+above gives, and version 2 after the first valid cycle that follows E. A
+command decoded between the two ends meets idle in version 3 and
 draining in version 2. A ``START``, a ``DUMP``, a ``LOAD`` or a write
 that is refused while an epoch runs is then served in version 3 and
 refused with ``BUSY`` in version 2, and a ``STOP`` is answered

@@ -121,3 +121,98 @@ eco2-edit: $(ECO2_FLOW)/eco_edit/eco_edit.def
 
 eco2-layout: $(ECO2_FLOW)/final/batten_sqm.def $(ECO2_FLOW)/final/batten_sqm.png
 	@cat $(ECO2_FLOW)/final/timing.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, spare and scan targets on the ECO layout
+# ----------------------------------------------------------------------------
+
+# The spare rules read the change list, so the used spares pass and every
+# other spare pin must still be tied or open. Three copies must fail: one
+# unused spare input taken off its tie net, one used pin moved to another
+# net, and the layout checked without the change list.
+ECO2_CHECK := $(ECO2)/check
+eco2_floorplan = FLOW_BUILD=$(COMPACT_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) CHECK_STAGE=placed
+
+eco2-check-floorplan: $(ECO2_FLOW)/final/batten_sqm.def
+	@mkdir -p $(ECO2_CHECK)
+	@echo "floorplan, spare and scan targets on the ECO 2 layout"
+	@$(eco2_floorplan) CHECK_DEF=$(ECO2_FLOW)/final/batten_sqm.def CHECK_CHANGES=$(ECO2_CHANGES) \
+	    $(call layout_check,scripts/check_floorplan.tcl,$(ECO2_CHECK)/final.log) \
+	    || { grep -E 'FAIL|Error' $(ECO2_CHECK)/final.log; exit 1; }
+	@grep -E 'spares/|chain_count|chain_balance' $(ECO2_CHECK)/final.log
+	@tail -1 $(ECO2_CHECK)/final.log
+	@echo "the same check with spare_7_nand2_1_0 A off its tie net, which must fail"
+	@python3 scripts/untie_spare.py $(ECO2_FLOW)/final/batten_sqm.def $(ECO2_CHECK)/untied.def spare_7_nand2_1_0 A
+	@if $(eco2_floorplan) CHECK_DEF=$(ECO2_CHECK)/untied.def CHECK_CHANGES=$(ECO2_CHANGES) \
+	    $(call layout_check,scripts/check_floorplan.tcl,$(ECO2_CHECK)/untied.log); then \
+	    echo "the check passed an unused spare that is not tied"; exit 1; fi
+	@grep 'FAIL spares/tied (1 gate pins .*spare_7_nand2_1_0/A not tied' $(ECO2_CHECK)/untied.log
+	@echo "the same check with spare_13_mux2_1_0 S moved to its tie net, which must fail"
+	@python3 scripts/untie_spare.py $(ECO2_FLOW)/final/batten_sqm.def $(ECO2_CHECK)/moved.def spare_13_mux2_1_0 S \
+	    --to spare_13_tie_net_2
+	@if $(eco2_floorplan) CHECK_DEF=$(ECO2_CHECK)/moved.def CHECK_CHANGES=$(ECO2_CHANGES) \
+	    $(call layout_check,scripts/check_floorplan.tcl,$(ECO2_CHECK)/moved.log); then \
+	    echo "the check passed a used spare pin on another net"; exit 1; fi
+	@grep 'FAIL spares/changes (26 of 27 pins .*spare_13_mux2_1_0/S not on eco2_address_zero' $(ECO2_CHECK)/moved.log
+	@echo "the same check without the change list, which must fail on the used spares"
+	@if $(eco2_floorplan) CHECK_DEF=$(ECO2_FLOW)/final/batten_sqm.def \
+	    $(call layout_check,scripts/check_floorplan.tcl,$(ECO2_CHECK)/no_changes.log); then \
+	    echo "the check passed the used spares as unused ones"; exit 1; fi
+	@grep 'FAIL spares/tied' $(ECO2_CHECK)/no_changes.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO layout
+# ----------------------------------------------------------------------------
+
+ECO2_MASKS := $(ECO2_HANDOFF)/masks.txt
+
+eco2-handoff: $(ECO2_FLOW)/final/batten_sqm.def $(ECO_SRC)/design.json
+	@$(MAKE) --no-print-directory handoff-views FLOW=$(ECO2_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+	    RTL_FILES="$(COMPACT_RTL)" HANDOFF=$(ECO2_HANDOFF)
+	python3 scripts/spare_table.py $(ECO2_FLOW)/final/batten_sqm.def $(ECO2_CHANGES) > $(ECO2_HANDOFF)/spares.txt
+	@sed -n 5p $(ECO2_HANDOFF)/spares.txt
+	@$(MAKE) --no-print-directory masks MASKS_OLD=$(COMPACT_FLOW)/final/batten_sqm.gds \
+	    MASKS_NEW=$(ECO2_FLOW)/final/batten_sqm.gds MASKS_REPORT=$(ECO2_MASKS)
+
+# The committed views, and the README's picture of the ECO layout
+eco2-release-views: eco2-handoff
+	@mkdir -p $(ECO2_VIEWS)
+	cp $(ECO2_HANDOFF)/batten_sqm.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO2_HANDOFF)/batten_sqm_$(corner).lib) \
+	    $(ECO2_HANDOFF)/spares.txt $(ECO2_MASKS) $(ECO2_VIEWS)/
+	FLOW_BUILD=$(ECO2_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) PICTURE_DEF=$(ECO2_FLOW)/final/batten_sqm.def \
+	    PICTURE_OUT=$(ECO2)/layout.png PICTURE_SMALL=doc/images/layout_2_1.png PICTURE_SMALL_WIDTH=800 \
+	    $(call picture,flow/picture.tcl,$(ECO2)/picture_release.log)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO layout
+# ----------------------------------------------------------------------------
+
+# The project's own checks on the ECO layout, with the version 3 bench and
+# RTL where a check simulates, and the compact chain report, since the ECO
+# keeps every chain as it was
+ECO2_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_SRC)/design.json 2>/dev/null)
+
+ECO2_CHECKS_ARGS = FINAL=$(ECO2_FLOW)/final/batten_sqm CHECKS=$(ECO2)/checks \
+	BENCH_FILES="$(ECO2_SRC)/tb/sqm_axis_check.sv $(ECO2_SRC)/tb/sqm_tb.sv" \
+	ONES_RTL="$(ECO2_RTL)" ONES_CONTROL=$(ECO2_SRC)/rtl/sqm_control.v
+
+eco2-checks: $(ECO2_FLOW)/final/batten_sqm.def $(ECO2_SRC)/design.json
+	@failed=0; \
+	$(call compact_make,-k checks test-checks $(ECO2_CHECKS_ARGS)) || failed=1; \
+	$(MAKE) --no-print-directory eco2-check-floorplan || failed=1; \
+	$(MAKE) --no-print-directory test-masks MASKS_OLD=$(COMPACT_FLOW)/final/batten_sqm.gds \
+	    MASKS_NEW=$(ECO2_FLOW)/final/batten_sqm.gds MASKS_REPORT=$(ECO2)/masks_test.txt || failed=1; \
+	$(call compact_make,-k handoff-check test-handoff-check HANDOFF_VIEWS=$(ECO2_HANDOFF) \
+	    HANDOFF_CHECK=$(ECO2)/handoff_check SIGNOFF_REPORT=build/signoff/eco2/report.json) || failed=1; \
+	$(MAKE) --no-print-directory test-eco-patches || failed=1; \
+	test $$failed -eq 0
+
+# The layout, its views, the whole sign-off run, which must end in
+# SIGNOFF PASS, and every own check
+eco2-signoff: $(ECO2_FLOW)/final/batten_sqm.def $(ECO2_FLOW)/final/batten_sqm.png $(ECO2)/synth/batten_sqm.v
+	$(MAKE) --no-print-directory eco2-handoff
+	@mkdir -p build/signoff
+	@failed=0; \
+	$(call signoff_pass,$(ECO2_SIGNOFF),build/signoff/eco2) || failed=1; \
+	$(MAKE) --no-print-directory -k eco2-checks || failed=1; \
+	test $$failed -eq 0

@@ -7,12 +7,19 @@ source flow/corners.tcl
 source flow/netlist.tcl
 
 # Run once on the 2.0 database and once on the edited one, both with
-# placement estimates of every wire, so that the difference is the change's
+# placement estimates of every wire, so that the difference is the change's.
+# With ESTIMATE_SPEF the same table comes from a routed layout's extraction.
 read_db $::env(ESTIMATE_DB)
 set ::clock_tree_built 1
 read_constraints $constraints
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ESTIMATE_SPEF)]} {
+    foreach corner [dict keys $corner_views] {
+        read_spef -corner $corner $::env(ESTIMATE_SPEF)
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set handle [open $::env(ESTIMATE_OUT) w]

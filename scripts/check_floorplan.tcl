@@ -196,6 +196,29 @@ if {$stage eq "placed" && $spare_groups > 0} {
             lappend keep_out [list "$name pin side" $x0 $y1 $x1 [expr {$y1 + $strip}]]
         }
     }
+    # After a metal-only change the pins of its change list carry the nets
+    # that the list gives them, and every other spare pin stays tied or open
+    set changed {}
+    if {[info exists ::env(CHECK_CHANGES)] && $::env(CHECK_CHANGES) ne ""} {
+        proc eco_net {name} {}
+        proc eco_move {inst pin net} {
+            dict set ::changed $inst/$pin $net
+        }
+        proc eco_drive {inst pin net} {
+            dict set ::changed $inst/$pin $net
+        }
+        source $::env(CHECK_CHANGES)
+    }
+    set moved {}
+    dict for {key net_name} $changed {
+        lassign [split $key /] inst_name pin
+        set inst [$block findInst $inst_name]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+            lappend moved "$key not on $net_name"
+        }
+    }
+
     set spare_masters [concat [dict keys $spare_cells] [list $spare_flop $spare_tie_low $spare_tie_high]]
     # A group's gates, its scan flop and its three tie cells
     set per_group 4
@@ -235,6 +258,9 @@ if {$stage eq "placed" && $spare_groups > 0} {
             }
             set pin [$mterm getName]
             set net [$iterm getNet]
+            if {[dict exists $changed [$inst getName]/$pin]} {
+                continue
+            }
             if {$master eq $spare_flop} {
                 if {$pin in {D RESET_B}} {
                     set want [expr {$pin eq "D" ? $spare_tie_low : $spare_tie_high}]
@@ -268,6 +294,10 @@ if {$stage eq "placed" && $spare_groups > 0} {
         "[llength $inside] spare cells in a keep-out or a pin-side strip of $spare_strip um [lrange $inside 0 2]"
     verdict spares/tied [expr {[llength $loose] == 0}] "[llength $loose] gate pins not tied or not open [lrange $loose 0 2]"
     verdict spares/flops [expr {[llength $bad_flops] == 0}] "[llength $bad_flops] flop pins amiss [lrange $bad_flops 0 2]"
+    if {[dict size $changed] > 0} {
+        verdict spares/changes [expr {[llength $moved] == 0}] \
+            "[expr {[dict size $changed] - [llength $moved]}] of [dict size $changed] pins of the change list on their nets [lrange $moved 0 2]"
+    }
 }
 
 # ----------------------------------------------------------------------------
