@@ -370,3 +370,64 @@ use the patched bench and RTL, and the scan shift covers the 32 spare
 flops, which stand on the chains. The gate-level runs of the sign-off
 (``gatesim``) and of the idle-ratio check run the final compact netlist,
 spares included. Record 018 gives the figures.
+
+8. Version 3 (ECO 2, release 2.1)
+=================================
+
+The bench of version 3 is the version 2 bench with the patch
+eco/patches/04_drain_without_valid_bench.patch. It expects ``ID``
+0x5351_4D03, and its ``stop_cases`` run, still one of the twelve, adds the
+runs of the following table after those of version 2. Each uses
+``CODE_LEN`` 3 at the rate 0xC_CCCC_CCCD, so that ``PERIODS`` 2 puts the
+last accumulated sample in lane 0 and ``PERIODS`` 3 puts it in lane 1.
+
+======================  ============================================================
+Run                     Checks
+======================  ============================================================
+reference epoch         valid cycles stream after E; ``STATUS``, ``EPOCH_PERIODS``,
+                        ``EPOCH_FRAMES`` and the fold and eye dumps against the
+                        bench's walk of the code NCO
+held epoch              ``smp_valid`` held at 0 for 4,000 cycles after E; a
+                        ``STOP`` 40 edges after E is answered ``NOT_RUNNING``;
+                        with still no valid cycle, ``VALID_COUNT`` has not moved,
+                        ``STATE`` is idle, and ``STATUS``, ``EPOCH_PERIODS``,
+                        ``EPOCH_FRAMES``, ``EPOCH_START`` and both dumps equal the
+                        reference epoch's
+edge sweep              25 short epochs, each with one ``REG_READ`` of ``STATUS``
+                        or one ``STOP`` placed on a chosen edge after E, which
+                        find the first edge that meets draining and the first that
+                        meets idle
+======================  ============================================================
+
+Each run is made for the lane 0 and the lane 1 end. The edges measured on
+the version 3 RTL are the 6th (draining) and the 30th (idle) after E in
+both lanes, the bounds of doc/interface.rst, section 7.1. On the version 2
+RTL the lane 0 runs pass with the same edges and the lane 1 held run
+fails (``STATE`` still 5 on edge 4,042 after E), as do the ``ID`` checks
+of four runs, so the bench tells versions 2 and 3 apart. The added runs
+take about 66,000 core cycles.
+
+The following was not checked:
+
+- The bound with the transform still running frames at E. It counts from
+  the last snapshot's ready pulse, which no port gives, so no run places
+  a snapshot there.
+- The fold and eye dumps of the held runs were compared with
+  model/sqm_model.py once, in a scratch run outside the bench. The bench
+  itself compares them with its NCO walk and its reference epoch.
+
+The sign-off command's mutants on the version 3 RTL leave six survivors
+(28 of 30 caught in the whole draw, 16 of 20 in the control draw).
+Survivors 5, 94, 97 and 101 are those of version 2 (section 6). Survivors
+28 and 107 take away parts of the fold's ``busy``. In version 2 the bench
+caught 107, because draining waited for ``busy`` while a visit stayed
+open. In version 3 the fold's last update ends at most 12 cycles after
+``accum_ended``, while ``u_control`` reloads 16 drain cycles with it and
+reads ``busy`` only in draining, so neither mutant can change an output.
+This rests on that argument: the sign-off command did not decide either
+mutant equivalent. The SBY setup of mutant 28 (section 4), run once on the
+version 3 RTL with a copy of its fold shadow that takes ``accum_ended``,
+failed in 17 s, with a trace in which the scope's free ``accum_ended``
+input falls again during the epoch, which the code NCO never does. A proof
+would need the NCO's behaviour as assumptions of the scope, and it was not
+taken further.

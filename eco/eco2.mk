@@ -89,6 +89,12 @@ $(3): $(ECO2)/stamps/$(1)
 	@grep -E '^eco' $(ECO2_FLOW)/logs/$(1).log || true
 endef
 
+# The compact layout that the ECO starts from, when no target built it yet
+ifneq ($(FLOW),$(COMPACT_FLOW))
+$(ECO2_START): | $(ECO_SRC)/design.json
+	$(call compact_make,finish)
+endif
+
 # The views of the ECO layout are written by a sub-make whose FLOW is the
 # ECO's, where the Makefile's stage rules stand for these files
 ifneq ($(FLOW),$(ECO2_FLOW))
@@ -172,7 +178,7 @@ eco2-handoff: $(ECO2_FLOW)/final/batten_sqm.def $(ECO_SRC)/design.json
 	python3 scripts/spare_table.py $(ECO2_FLOW)/final/batten_sqm.def $(ECO2_CHANGES) > $(ECO2_HANDOFF)/spares.txt
 	@sed -n 5p $(ECO2_HANDOFF)/spares.txt
 	@$(MAKE) --no-print-directory masks MASKS_OLD=$(COMPACT_FLOW)/final/batten_sqm.gds \
-	    MASKS_NEW=$(ECO2_FLOW)/final/batten_sqm.gds MASKS_REPORT=$(ECO2_MASKS)
+	    MASKS_NEW=$(ECO2_FLOW)/final/batten_sqm.gds MASKS_DIR=$(ECO2)/masks MASKS_REPORT=$(ECO2_MASKS)
 
 # The committed views, and the README's picture of the ECO layout
 eco2-release-views: eco2-handoff
@@ -201,7 +207,7 @@ eco2-checks: $(ECO2_FLOW)/final/batten_sqm.def $(ECO2_SRC)/design.json
 	$(call compact_make,-k checks test-checks $(ECO2_CHECKS_ARGS)) || failed=1; \
 	$(MAKE) --no-print-directory eco2-check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory test-masks MASKS_OLD=$(COMPACT_FLOW)/final/batten_sqm.gds \
-	    MASKS_NEW=$(ECO2_FLOW)/final/batten_sqm.gds MASKS_REPORT=$(ECO2)/masks_test.txt || failed=1; \
+	    MASKS_NEW=$(ECO2_FLOW)/final/batten_sqm.gds MASKS_DIR=$(ECO2)/masks || failed=1; \
 	$(call compact_make,-k handoff-check test-handoff-check HANDOFF_VIEWS=$(ECO2_HANDOFF) \
 	    HANDOFF_CHECK=$(ECO2)/handoff_check SIGNOFF_REPORT=build/signoff/eco2/report.json) || failed=1; \
 	$(MAKE) --no-print-directory test-eco-patches || failed=1; \
