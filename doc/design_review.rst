@@ -277,7 +277,7 @@ M2  ``[frozen]`` ``layers`` names the layers whose   ``layers`` are TopVia1, Top
                                                      masks.
 M3  A spare gate's output had no net in 2.0, so the  The nets with Metal1 or Metal2 wire within   sign-off ``frozen`` goals;
     held route finds no access to it, and a          1 um of a cell whose pins changed are freed  held route with no access
-    ``nets_rerouted`` goal set from the change list  and counted before the first route (31 of    error (record 021)
+    ``nets_rerouted`` goal set from the change list  and counted before the first route (31 of    error (record 022)
     alone would be missed.                           them, 23 change-list nets, 6 for the
                                                      router).
 M4  Synthesis folds the ``ID`` constant into the     The change list is written by hand in the    sign-off ``equiv`` and

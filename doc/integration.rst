@@ -252,3 +252,68 @@ of record 018), against 1.59 to 1.76 ns and 1.03 to 1.14 ns in 1.0.
 
 The read-in check (section 8) runs on the 2.0 views with the same parts,
 tolerances and failing cases (``make compact-checks``).
+
+11. Release 2.1, ECO 2
+======================
+
+Release 2.1 is release 2.0 with ECO 2, a metal-only change that gives
+version 3 of the function (doc/interface.rst, section 7.1, and
+doc/specification.rst, section 15). Every cell of 2.0, fill included,
+stays where it is, and nine spare cells take the change. The pins,
+outline, clocks, modes and port budgets of section 10 stay as they are.
+``make eco2-handoff`` builds the views into ``build/eco2/handoff/``, and
+the LEF, the Liberty views, the spare table and the list of changed masks
+are committed in ``views/2.1/``. For the chip's top level the views change
+as the following table gives.
+
+==============================  ==============================================
+View                            Change from 2.0
+==============================  ==============================================
+``batten_sqm.lef``              Equal in content: every pin, shape, layer and
+                                obstruction is 2.0's. The supply pins ``VDD``
+                                and ``VSS`` come first in the file, since the
+                                ECO's database is read from a DEF.
+``batten_sqm_CORNER.lib``       The same pins and area. Delays and
+                                constraints of the port arcs are within
+                                0.006 ns of 2.0's. The ``core_clk`` minimum
+                                period is 0.081 ns longer at the slow corner,
+                                and three output-transition tables
+                                (``scan_out[4]``, ``scan_out[5]``,
+                                ``m_axis_tvalid``) differ by up to 0.37 ns
+                                in single entries.
+``batten_sqm.v``                Nine spare cells on the nets of the change
+``batten_sqm_CORNER.spef``      New parasitics of 23 nets and their
+                                neighbours
+``batten_sqm.gds``              New wires on Metal2 to Metal5 and Via1 to
+                                Via4
+``batten_sqm_func.sdc``,        Unchanged
+``batten_sqm_shift.sdc``
+``spares.txt``                  The nine used cells marked ``used``, with
+                                their nets
+``masks.txt``                   New: the layer-by-layer comparison of the
+                                2.0 and 2.1 GDS
+==============================  ==============================================
+
+A chip built with 2.0 takes 2.1 by new masks for the layers that the
+following table lists, which ``masks.txt`` gives with the XOR area of
+each. Every other layer, the base layers, Metal1, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 included, is equal in both GDS files, so the chip's
+own TopMetal2 grid and its connection to the block stay as they are.
+
+=====================  ================================================
+Mask                   Reason
+=====================  ================================================
+Metal2, Via1           pin access of the nine spare cells and of the
+                       three 2.0 pins whose nets change
+Metal3, Via2           the short connections inside spare groups 7
+                       and 13, and the rerouted address and read nets
+Metal4, Via3,          the 740-um wire from the buffer beside
+Metal5, Via4           ``accum_ended`` to the fold's decode, and the
+                       long runs of ``_00710_``, ``_00711_``, ``_00724_``
+                       and ``_02405_`` to group 13
+=====================  ================================================
+
+The clock tree is unchanged, so the clock arrivals at the reference pins
+given in section 10 hold. The read-in check (section 8) runs on the 2.1
+views with the same parts, tolerances and failing cases
+(``make eco2-checks``).

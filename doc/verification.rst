@@ -418,7 +418,7 @@ The following was not checked:
 
 The sign-off command's mutants on the version 3 RTL leave six survivors
 (28 of 30 caught in the whole draw, 16 of 20 in the control draw).
-Survivors 5, 94, 97 and 101 are those of version 2 (section 6). Survivors
+Survivors 5, 94, 97 and 101 are those of version 2 (section 3). Survivors
 28 and 107 take away parts of the fold's ``busy``. In version 2 the bench
 caught 107, because draining waited for ``busy`` while a visit stayed
 open. In version 3 the fold's last update ends at most 12 cycles after

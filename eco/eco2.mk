@@ -188,6 +188,9 @@ eco2-release-views: eco2-handoff
 	FLOW_BUILD=$(ECO2_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) PICTURE_DEF=$(ECO2_FLOW)/final/batten_sqm.def \
 	    PICTURE_OUT=$(ECO2)/layout.png PICTURE_SMALL=doc/images/layout_2_1.png PICTURE_SMALL_WIDTH=800 \
 	    $(call picture,flow/picture.tcl,$(ECO2)/picture_release.log)
+	FLOW_BUILD=$(ECO2_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) PICTURE_DEF=$(ECO2_FLOW)/final/batten_sqm.def \
+	    PICTURE_OUT=doc/images/eco2_change.png ECO_NETS=$(ECO2_FLOW)/eco_edit/nets.tcl \
+	    $(call picture,eco/eco2_picture.tcl,$(ECO2)/picture_change.log)
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO layout

@@ -50,6 +50,12 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 019   ECO 1 on 019's 1.0 database   sign-off, PASS   +1.094       0           +0.038        0          0      1,678,217 (59 %)
 019   compact, clean checkout       sign-off, PASS   +1.138       0           +0.057        0          0      1,684,117 (72 %)
 020   release bars, compact 019     release, PASS    +1.138       0           +0.057        0          0      1,684,117 (72 %)
+021   ECO 2, working build          sign-off, FAIL   +1.104       0           +0.057        0          0      1,684,117 (72 %)
+022   1.0 again, clean checkout     sign-off, PASS   +1.122       0           +0.038        0          0      1,677,850 (59 %)
+022   ECO 1 on 022's 1.0 database   sign-off, PASS   +1.094       0           +0.038        0          0      1,678,217 (59 %)
+022   compact, clean checkout       sign-off, PASS   +1.138       0           +0.057        0          0      1,684,117 (72 %)
+022   ECO 2 on 022's compact        sign-off, PASS   +1.104       0           +0.057        0          0      1,684,117 (72 %)
+023   release bars, ECO 2 of 022    release, PASS    +1.104       0           +0.057        0          0      1,684,117 (72 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
 
 Runs 017 to 020 lay out and sign off the compact derivative (release
@@ -108,11 +114,15 @@ Record                              Subject
 ``015_eco_signoff_bench.rst``       runs 015 and 016, after the bench change
 ``017_compact_floorplan.rst``       the compact floorplan: plan, two arrangements compared, first layout
 ``018_compact_signoff.rst``         closure of the compact layout, runs 018 to 020, figures against 1.1
+``021_eco2_change_list.rst``        ECO 2's change list, spares, estimates and route goal, before the first route
+``022_eco2_signoff.rst``            ECO 2's route, frozen figures, masks, runs 021 to 023, figures against 2.0
 ==================================  ==================================================
 
 The figures of each complete sign-off run are kept in ``signoff.csv``,
-which the sign-off command writes. The file now holds those of run 019 for
-all three configurations. The 1.0 rows are equal to those of runs 010, 013
-and 015, the ECO rows to those of runs 013 and 015, and the compact rows to
-those of run 018. The release runs 016 and 020 matched the rows of their
-configurations.
+which the sign-off command writes. The file now holds those of run 022 for
+all four configurations. The 1.0 rows are equal to those of runs 010, 013,
+015 and 019, the ECO rows to those of runs 013, 015 and 019, the compact
+rows to those of runs 018 and 019, and the ECO 2 rows to those of run 021.
+The release runs 016, 020 and 023 matched the rows of their
+configurations. Run 021 failed only ``record``, since ``signoff.csv`` had
+no row of ECO 2 yet.

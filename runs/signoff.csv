@@ -50,3 +50,20 @@ batten_sqm_compact,setup_slack_ns,1.13759
 batten_sqm_compact,synth_cells,28502
 batten_sqm_compact,timed_endpoints,24771
 batten_sqm_compact,wire_length_um,2.18085e+06
+batten_sqm_compact-eco2,bench_frame_cycles,3758
+batten_sqm_compact-eco2,bench_power_from_ns,41849
+batten_sqm_compact-eco2,bench_power_to_ns,229769
+batten_sqm_compact-eco2,cell_area_um2,660257
+batten_sqm_compact-eco2,core_area_um2,2.34235e+06
+batten_sqm_compact-eco2,die_area_um2,2.47867e+06
+batten_sqm_compact-eco2,die_aspect,1.40007
+batten_sqm_compact-eco2,excepted_endpoints,198
+batten_sqm_compact-eco2,exceptions,10
+batten_sqm_compact-eco2,hold_slack_ns,0.057129
+batten_sqm_compact-eco2,max_delays_ns,8
+batten_sqm_compact-eco2,period_ns,8.333
+batten_sqm_compact-eco2,power_mw,57.6806
+batten_sqm_compact-eco2,setup_slack_ns,1.10415
+batten_sqm_compact-eco2,synth_cells,28339
+batten_sqm_compact-eco2,timed_endpoints,24771
+batten_sqm_compact-eco2,wire_length_um,2.18244e+06

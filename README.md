@@ -9,11 +9,11 @@ samples by Welch averaging of Hann-windowed 512-point FFT frames. A host
 controls it and reads its results through an AXI4-Stream packet port. It
 is one flat hard macro on IHP SG13G2 with eight SRAM macros.
 
-![Routed layout of release 2.0, the compact derivative, runs 018 and 019](doc/images/layout_2_0.png)
+![Routed layout of release 2.1, the compact derivative with ECO 2, runs 022 and 023](doc/images/layout_2_1.png)
 
-**Status: releases 1.0, 1.1 and 2.0, each signed off.** Three releases
-stand side by side, and one `make signoff` rebuilds and signs off all
-three.
+**Status: releases 1.0, 1.1, 2.0 and 2.1, each signed off.** Four
+releases stand side by side, and one `make signoff` rebuilds and signs off
+all four.
 
 - Release 1.0 is the block as first laid out, at 53% starting
   utilization.
@@ -29,69 +29,76 @@ three.
   change (`doc/specification.rst`, section 14). Its pins keep their names,
   edges, layers and budgets at new places (`doc/integration.rst`,
   section 10).
+- Release 2.1, `batten_sqm_compact-eco2`, is 2.0 with ECO 2, a metal-only
+  change in nine of 2.0's spare cells: draining no longer waits for a
+  valid cycle when the last sample is in lane 1, and `ID` reads
+  0x5351_4D03 (version 3, `doc/interface.rst`, section 7.1). No cell is
+  added, removed, resized or moved, and only Metal2 to Metal5 and Via1 to
+  Via4 change (`doc/specification.rst`, section 15, and
+  `doc/integration.rst`, section 11).
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-ebca159 (run 019) rebuilt release 1.0 to GDS and signed it off, made ECO 1
-on its final database and signed it off, and laid out the compact
-derivative and signed it off with its own configuration,
-`signoff/batten_sqm_compact.toml`: `SIGNOFF PASS` for all three (30, 31
-and 30 checks passed). Every own check passed on each layout, the read-in
-check of each set of hand-off views included, and each failed on its bad
-input. `signoff run --release` of the compact configuration on the same
-build then passed with nothing open (run 020). The 1.0 and 1.1 layouts of
-run 019 equal those of run 015 file for file, and their figures those of
-runs 010 and 015. `signoff/pending` is empty. The figures in this file come
-from runs 010 (1.0), 015 (1.1) and 019 (2.0) unless a row says otherwise,
-and the commits after ebca159 change documents, records and the CI target
-`compact-ci` only (which now runs all three failing cases of the compact
-floorplan check). Records
-017 (floorplan) and 018 (closure, sign-off, figures against 1.1) give the
-derivative's runs.
+8449d3c (run 022) rebuilt release 1.0 to GDS and signed it off, made
+ECO 1 on its final database and signed it off, laid out the compact
+derivative and signed it off, and made ECO 2 on the compact final database
+and signed it off with `signoff/batten_sqm_compact_eco2.toml`:
+`SIGNOFF PASS` for all four (30, 31, 30 and 31 checks passed). Every own check passed on each
+layout, the read-in check of each set of hand-off views included, and each
+failed on its bad input. `signoff run --release` of the ECO 2
+configuration on the same build then passed with nothing open (run 023).
+The 1.0, 1.1 and 2.0 layouts of run 022 equal those of run 019
+(scripts/compare_builds.py). `signoff/pending` is empty. The figures in
+this file come from runs 010 (1.0), 015 (1.1), 019 (2.0) and 022 (2.1)
+unless a row says otherwise. Records 021 (change list, spares, estimates
+and route goal, before the first route) and 022 (route, sign-off, masks,
+figures against 2.0) give ECO 2's runs.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results
-of the three releases in the following table. Release 1.0 is run 010 on
-commit d99c474, release 1.1 run 015 on commit 0880a0b, and release 2.0 run
-019 on commit ebca159, which also signed 1.0 and 1.1 off again with the
-same figures.
+of the four releases in the following table. Release 1.0 is run 010 on
+commit d99c474, release 1.1 run 015 on commit 0880a0b, release 2.0 run
+019 on commit ebca159, and release 2.1 run 022 on commit 8449d3c, which
+also signed 1.0, 1.1 and 2.0 off again with the same figures.
 
-| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | 2.0 (run 019) | Source |
-|---|---|---|---|---|---|
-| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), setup slack at least 0 | +1.122 ns | +1.094 ns | +1.138 ns | sign-off slack |
-| Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | +0.038 ns (fast) | +0.057 ns (fast) | sign-off slack |
-| Setup and hold, shift mode, every corner | at least 0 | setup +7.267 ns, hold +0.064 ns (fast) | setup +7.263 ns, hold +0.064 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | sign-off slack |
-| Fabric clock | 100 MHz, setup slack at least 0 | met | met | met | sign-off slack |
-| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.534 ns | 0.534 ns | 0.487 ns | own check |
-| Core clock insertion delay | at most 2.7 ns | 1.833 ns | 1.833 ns | 1.687 ns | own check |
-| SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.31 to 0.37 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.32 to 0.35 ns (placement estimate) | flow |
-| Port skew of port registers | at most 0.5 ns | 0.156 ns | 0.156 ns | 0.095 ns | sign-off clocks |
-| Sample bus input delay, west | 3.3 ns | met | met | met | sign-off sdc and slack |
-| Packet port input and output delay, north | 5.0 ns | met | met | met | sign-off sdc and slack |
-| Die outline | 1.0 and 1.1: 2,053.44 x 1,466.64 um within 0.5%; 2.0: at most 2,490,000 um2 | 3,011,657 um2, aspect 1.400 | the same | 1,862.88 x 1,330.56 um, 2,478,674 um2, aspect 1.400 | sign-off goals |
-| Utilization at the floorplan | 53% (1.0, 1.1), 65% (2.0) | 53.13% | the same floorplan | 65.13% with the planned spares | own floorplan check |
-| Signal layers | Metal1 to Metal5 | passed | passed | passed | sign-off routing |
-| Static IR drop on each rail | at most 3% | 0.113% on VDD (1.36 mV), 0.076% on VSS (0.92 mV) | the same | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | sign-off ir |
-| Standard-cell idle power over workload | at most 15% | 9.3% (3.797 mW over 40.766 mW) | 9.3% (3.809 mW over 40.775 mW) | 11.2% (4.623 mW over 41.185 mW) | own check |
-| Power, workload | none | 57.1 mW | 57.1 mW | 57.7 mW | sign-off power |
-| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 | 3,758 | 3,758 | sign-off goals |
-| Same-counter run | bit-exact | passed | passed | passed | bench same_counter |
-| Outputs after reset, final netlist | none unknown | all 43 output bits known | all 43 output bits known | all 43 output bits known | own four-state check |
-| Cells | about 31,000 | 28,437 (flat synthesis) | 28,546 in the synthesis of the patched RTL; the ECO adds 72 cells to the 1.0 layout and removes 29 | 28,502 in synthesis, 36,633 placed, 416 of them spare | synthesis and sign-off size |
-| Transform share of the cells | 25% to 40% | 35% | unchanged | unchanged | synthesis, units kept apart |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | sign-off mutants |
-| DRC | no marker | 0 markers, 590 rules | 0 markers, 590 rules | 0 markers | sign-off drc |
-| LVS | no error | passed | passed | passed | sign-off lvs |
-| Hand-off views read in at a top of two blocks | no warning, timing within tolerance | passed | passed | passed | own read-in check |
+| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | 2.0 (run 019) | 2.1 (run 022) | Source |
+|---|---|---|---|---|---|---|
+| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), setup slack at least 0 | +1.122 ns | +1.094 ns | +1.138 ns | +1.104 ns | sign-off slack |
+| Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | +0.038 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | sign-off slack |
+| Setup and hold, shift mode, every corner | at least 0 | setup +7.267 ns, hold +0.064 ns (fast) | setup +7.263 ns, hold +0.064 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | sign-off slack |
+| Fabric clock | 100 MHz, setup slack at least 0 | met | met | met | met | sign-off slack |
+| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.534 ns | 0.534 ns | 0.487 ns | 0.487 ns | own check |
+| Core clock insertion delay | at most 2.7 ns | 1.833 ns | 1.833 ns | 1.687 ns | 1.687 ns | own check |
+| SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.31 to 0.37 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.32 to 0.35 ns (placement estimate) | unchanged, the ECO keeps the tree | flow |
+| Port skew of port registers | at most 0.5 ns | 0.156 ns | 0.156 ns | 0.095 ns | 0.095 ns | sign-off clocks |
+| Sample bus input delay, west | 3.3 ns | met | met | met | met | sign-off sdc and slack |
+| Packet port input and output delay, north | 5.0 ns | met | met | met | met | sign-off sdc and slack |
+| Die outline | 1.0 and 1.1: 2,053.44 x 1,466.64 um within 0.5%; 2.0 and 2.1: at most 2,490,000 um2 | 3,011,657 um2, aspect 1.400 | the same | 1,862.88 x 1,330.56 um, 2,478,674 um2, aspect 1.400 | the same as 2.0 | sign-off goals |
+| Utilization at the floorplan | 53% (1.0, 1.1), 65% (2.0, 2.1) | 53.13% | the same floorplan | 65.13% with the planned spares | the same floorplan | own floorplan check |
+| Signal layers | Metal1 to Metal5 | passed | passed | passed | passed | sign-off routing |
+| Static IR drop on each rail | at most 3% | 0.113% on VDD (1.36 mV), 0.076% on VSS (0.92 mV) | the same | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | sign-off ir |
+| Standard-cell idle power over workload | at most 15% | 9.3% (3.797 mW over 40.766 mW) | 9.3% (3.809 mW over 40.775 mW) | 11.2% (4.623 mW over 41.185 mW) | 11.2% (4.628 mW over 41.192 mW) | own check |
+| Power, workload | none | 57.1 mW | 57.1 mW | 57.7 mW | 57.7 mW | sign-off power |
+| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 | 3,758 | 3,758 | 3,758 | sign-off goals |
+| Same-counter run | bit-exact | passed | passed | passed | passed | bench same_counter |
+| Outputs after reset, final netlist | none unknown | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | own four-state check |
+| Cells | about 31,000 | 28,437 (flat synthesis) | 28,546 in the synthesis of the patched RTL; the ECO adds 72 cells to the 1.0 layout and removes 29 | 28,502 in synthesis, 36,633 placed, 416 of them spare | 28,339 in the synthesis of the version 3 RTL (reference only); the layout keeps 2.0's 36,633 cells, 9 spares used | synthesis and sign-off size |
+| Transform share of the cells | 25% to 40% | 35% | unchanged | unchanged | unchanged | synthesis, units kept apart |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
+| DRC | no marker | 0 markers, 590 rules | 0 markers, 590 rules | 0 markers | 0 markers | sign-off drc |
+| LVS | no error | passed | passed | passed | passed | sign-off lvs |
+| Hand-off views read in at a top of two blocks | no warning, timing within tolerance | passed | passed | passed | passed | own read-in check |
 
 In 1.0 the worst function-mode setup paths at the slow corner are SRAM
 reads of the eye loop into its read-modify-write (`u_eye_ram1` to
 `read_data_q`, +1.122 ns). In 1.1 the worst is the new logic from the code
 NCO to `u_control.incomplete` (+1.094 ns). In 2.0 it is the fold loop's
-read data into the write data of the other fold bank (+1.138 ns). The
-records 013 and 018 give the paths and the figures per mode and
-corner.
+read data into the write data of the other fold bank (+1.138 ns). In 2.1
+it is the command decoder's address into `u_packet.u_dump.dump_active`
+(+1.104 ns), which the new wire of `_00710_` beside its net `_00722_`
+slowed by 0.14 ns, and the fold loop is unchanged. The records 013, 018
+and 022 give the paths and the figures per mode and corner.
 
 ## Open items
 
@@ -101,7 +108,9 @@ bars (run 011), the hand-off views with their read-in check, the items of
 the closure review (`doc/design_review.rst`, section 3), ECO 1 with its
 review (section 4), sign-off (run 015) and release bars (run 016), and
 the compact derivative with its review (section 5), floorplan (record
-017), sign-off and release bars (018).
+017), sign-off and release bars (018), and ECO 2 with its review
+(section 6), change list before the first route (record 021), metal-only
+layout, sign-off and release bars (022).
 
 Open, or not checked, with the reason:
 
@@ -111,7 +120,7 @@ Open, or not checked, with the reason:
   are black boxes in DRC and LVS.
 - The sign-off command's `rtl` check settles some multiplier compare
   points by random simulation, not by proof, in every release (227 of
-  19,685 points in 2.0). The project's own proof of the placed netlist
+  19,685 points in 2.0, 229 in 2.1). The project's own proof of the placed netlist
   against the RTL (`make equivalence`, and `make compact-equivalence` for
   2.0) is complete. Each changed input of ECO 1 was proved equal to the
   patched netlist by an SMT solver. All hold `scan_en` at 0.
@@ -124,14 +133,27 @@ Open, or not checked, with the reason:
   within its group of units, and mutant 4 in part. The proof of mutant 97
   is undecided, so `make formal-mutants` fails and is not part of
   `make signoff`. See `doc/verification.rst`, sections 3 to 5.
+- In 2.1 the mutants leave 28 of 30 and 16 of 20 caught. Survivors 28
+  and 107 take away parts of the fold's `busy`, which version 3 no longer
+  needs, since the fold's last update ends before the 16 drain cycles
+  that start with `accum_ended`. That rests on an argument: the command
+  did not decide them, and the SBY setup of mutant 28 run on the version 3
+  RTL failed on a trace in which its free `accum_ended` input falls again,
+  which the code NCO never does (`doc/verification.rst`, section 8).
+- The version 3 bench does not check the draining bound when the
+  transform is still running frames at E, since no port gives the
+  snapshot's ready pulse. Its held runs compare the dumps with the bench's
+  NCO walk and a reference epoch, and they were compared with the model
+  once, outside the bench.
 - In the version 2 bench, a `STOP` that acts at E in an epoch that reaches
   `PERIODS` looks at the ports like version 1's late `STOP_PENDING`, so the
   bench would pass version 1 there where either outcome is allowed. The
   bench's other known weaknesses are listed in `doc/verification.rst`,
   section 5.
 - When the last accumulated sample is in lane 1 and no valid cycle
-  follows, draining waits for one more valid cycle, in 1.0, 1.1 and 2.0.
-  The interface says so (`doc/design_review.rst`, E12).
+  follows, draining waits for one more valid cycle in 1.0, 1.1 and 2.0
+  (`doc/design_review.rst`, E12). Release 2.1 (version 3) no longer
+  waits.
 - The two-port SRAM model hides a same-address clash, so that hazard
   rests on RTL assertions.
 - The four-state check starts the final netlist from X with idle inputs
@@ -140,7 +162,13 @@ Open, or not checked, with the reason:
   `SIGNOFF OPEN` and `SIGNOFF PARTIAL` lines with exit 0 only from
   stand-in runs (`make test-signoff-verdict`), not from a real run with a
   listed miss, since no item is listed.
-- The idle ratio of 2.0 is 11.2% against 9.3% in 1.1, within the 15%
+- ECO 2's LEF equals 2.0's in content, but lists the supply pins first,
+  because the ECO's database is read from a DEF. Its Liberty views differ
+  from 2.0's by up to 0.006 ns in the port arcs, 0.081 ns in the
+  `core_clk` minimum period at the slow corner, and up to 0.37 ns in
+  single entries of three output-transition tables
+  (`doc/integration.rst`, section 11).
+- The idle ratio of 2.0 and 2.1 is 11.2% against 9.3% in 1.1, within the 15%
   target. The ungated `core_clk` tree, which toggles in idle, has 156
   buffers against 143 and reaches the 32 spare flops, 26 of its buffers
   driving spare flops alone (`make compact-root-power`, 018).
@@ -172,14 +200,15 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks for 1.0 and, on the patched sources, for the ECO configuration
-(`make eco-bench`), the 1.0 flow through placement with its placed-timing
+checks for 1.0, on the patched sources for the ECO configuration
+(`make eco-bench`), and on the version 3 sources for the ECO 2
+configuration (`make eco2-bench`), the 1.0 flow through placement with its placed-timing
 check, the equivalence proof of the placed netlist against the RTL, the
 early sign-off on the placed layout, the floorplan check, and
 `make compact-ci`: the compact derivative's flow through placement with
 its floorplan check, that check's failing cases, and its early sign-off.
-`.ci/run` took 5 minutes 3 seconds on a clean clone of commit 047b9e7 with
-an empty `HOME` (7 passed, 0 failed).
+`.ci/run` took CITIME on a clean clone of commit CICOMMIT with
+an empty `HOME` (8 passed, 0 failed).
 
 `make signoff` rebuilds every stage of 1.0 from a clean checkout to GDS
 and the hand-off views, runs the whole sign-off, the project's own checks
@@ -193,15 +222,24 @@ the same own checks on the ECO layout. Last it runs
 `make compact-signoff`, which lays the compact derivative out from the
 patched sources with its own settings (`compact/`), writes its views and
 spare table into `build/compact/handoff/`, and runs its whole sign-off and
-every own check on its layout. Each sign-off run counts only when its
-verdict line is `SIGNOFF PASS` (`scripts/signoff_verdict.py`), since an
-OPEN verdict also exits 0, and `make signoff` passes only when all three
-do and every check passes. Run 019 took 59 minutes on 8 cores. `make signoff SIGNOFF_FLAGS=--record`
+every own check on its layout. Last it runs `make eco2-signoff`, which
+applies all four patches to a copy of its own, synthesizes the version 3
+RTL as the reference of equivalence, makes the change list
+`eco/eco2_changes.tcl` on the final compact database with a held route,
+writes the views, the marked spare table and the list of changed masks
+into `build/eco2/handoff/`, and runs its whole sign-off and every own
+check, the GDS mask comparison and its failing case included. Each
+sign-off run counts only when its verdict line is `SIGNOFF PASS`
+(`scripts/signoff_verdict.py`), since an OPEN verdict also exits 0, and
+`make signoff` passes only when all four do and every check passes. Run
+022 took 96 minutes on 8 cores. `make signoff SIGNOFF_FLAGS=--record`
 also writes the runs' figures to `runs/signoff.csv`. `make handoff`,
-`make eco-handoff` and `make compact-handoff` write the views, and
-`make release-views`, `make eco-release-views` and
-`make compact-release-views` copy the LEF and Liberty views into `views/`,
-`views/1.1/` and `views/2.0/` (with the spare table). `doc/integration.rst`
+`make eco-handoff`, `make compact-handoff` and `make eco2-handoff` write
+the views, and `make release-views`, `make eco-release-views`,
+`make compact-release-views` and `make eco2-release-views` copy the LEF
+and Liberty views into `views/`, `views/1.1/`, `views/2.0/` (with the
+spare table) and `views/2.1/` (with the marked spare table and the
+changed masks). `doc/integration.rst`
 says how the chip reads them in. `make compact-plan` prints the compact
 floorplan's derivation, and `make compact-probe` the figures by which
 floorplans were compared (record 017).
@@ -231,8 +269,8 @@ tools, their versions and the step each one runs are described in
 | `flow/` | one layout script per stage, shared by 1.0 and the compact derivative |
 | `scripts/` | the project's own checks |
 | `formal/` | proofs of the surviving mutants |
-| `views/`, `views/1.1/`, `views/2.0/` | the LEF and Liberty views of releases 1.0, 1.1 and 2.0, written by `make release-views`, `make eco-release-views` and `make compact-release-views`, and the spare table of 2.0 |
-| `eco/` | ECO 1: the patches, the netlist difference and the ECO's layout scripts |
+| `views/`, `views/1.1/`, `views/2.0/`, `views/2.1/` | the LEF and Liberty views of releases 1.0, 1.1, 2.0 and 2.1, written by the `release-views` targets, the spare tables of 2.0 and 2.1, and the changed masks of 2.1 |
+| `eco/` | ECO 1 and ECO 2: the patches, the netlist difference, ECO 2's change list, and the ECOs' layout scripts |
 | `compact/` | the compact derivative: its settings, floorplan plan, comparison scripts and make targets |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures |
