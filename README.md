@@ -49,9 +49,13 @@ configuration on the same build then passed with nothing open (run 023).
 The 1.0, 1.1 and 2.0 layouts of run 022 equal those of run 019
 (scripts/compare_builds.py). `signoff/pending` is empty. The figures in
 this file come from runs 010 (1.0), 015 (1.1), 019 (2.0) and 022 (2.1)
-unless a row says otherwise. Records 021 (change list, spares, estimates
-and route goal, before the first route) and 022 (route, sign-off, masks,
-figures against 2.0) give ECO 2's runs.
+unless a row says otherwise. The commits after 8449d3c change documents,
+records, `runs/signoff.csv` and one target, `eco2-release-views`, which
+now also draws ECO 2's nets (`doc/images/eco2_change.png`). Records 021
+(change list, spares, estimates and route goal, before the first route)
+and 022 (route, sign-off, masks, figures against 2.0) give ECO 2's runs.
+
+![ECO 2's nets on the routed layout, from the control (top left) to the fold's decode (bottom) and the address decode (top), run 022](doc/images/eco2_change.png)
 
 ## Targets and results
 
