@@ -72,7 +72,9 @@ Metal5      1,504.9   1,225.7
 ==========  ========  ========
 
 The longest new net is ``eco2_accum_ended``, from the buffer of group 12
-to group 7 (482 um on Metal4 and 263 um on Metal5).
+to group 7 (482 um on Metal4 and 263 um on Metal5). doc/images/eco2_change.png
+shows the change's nets on the final layout, west of the snapshot and
+eye memories.
 
 4. Frozen figures and masks
 ===========================

@@ -211,7 +211,7 @@ check, the equivalence proof of the placed netlist against the RTL, the
 early sign-off on the placed layout, the floorplan check, and
 `make compact-ci`: the compact derivative's flow through placement with
 its floorplan check, that check's failing cases, and its early sign-off.
-`.ci/run` took CITIME on a clean clone of commit CICOMMIT with
+`.ci/run` took 9 minutes 19 seconds on a clean clone of commit 7baaf0a with
 an empty `HOME` (8 passed, 0 failed).
 
 `make signoff` rebuilds every stage of 1.0 from a clean checkout to GDS
