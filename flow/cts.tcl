@@ -243,6 +243,43 @@ dict for {net_name pins} $pins_of_gate {
         }
     }
 
+    # A lead still short of the aim takes more delay on the register side,
+    # where the settings allow further steps. Each step delays the loads of
+    # the net that feeds the shortest pin's own buffer, so that the pin keeps
+    # its arrival, and only while the longest lead has room for it.
+    for {set step 0} {$step < $sram_lead_steps} {incr step} {
+        estimate_parasitics -placement
+        set mean [mean_latency $sinks slow]
+        set shortest 1e9
+        set longest -1e9
+        foreach entry $pins buffer_name $sram_buffers {
+            lassign $entry inst pin
+            set lead [expr {$mean - [pin_latency "[$inst getName]/$pin" slow]}]
+            if {$lead < $shortest} {
+                set shortest $lead
+                set tap [[[$block findInst $buffer_name] findITerm A] getNet]
+            }
+            set longest [expr {max($longest, $lead)}]
+        }
+        if {$shortest >= $sram_clock_aim || $longest + $sram_lead_step_room > $most_lead} {
+            break
+        }
+        set register_side {}
+        foreach iterm [$tap getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $sram_buffers} {
+                lappend register_side "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {![llength $register_side]} {
+            break
+        }
+        set name [plain_name [$tap getName]]_register_delay_$step
+        insert_buffer -buffer_cell $branch_delay_buffer -load_pins $register_side \
+            -buffer_name $name -net_name $name
+        lassign [branch_of $gate_net] nets sinks
+        estimate_parasitics -placement
+    }
+
     set mean      [mean_latency $sinks slow]
     set fast_mean [mean_latency $sinks fast]
     foreach entry $pins {

@@ -59,6 +59,12 @@ set die_h  [expr {$core_h + 2.0 * $margin_y}]
 set core_w [expr {round(($a * $die_h - 2.0 * $margin_x) / $site_w) * $site_w}]
 set die_w  [expr {$core_w + 2.0 * $margin_x}]
 
+if {[llength $core_size]} {
+    lassign $core_size core_w core_h
+    set die_w [expr {$core_w + 2.0 * $margin_x}]
+    set die_h [expr {$core_h + 2.0 * $margin_y}]
+}
+
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
     $cell_area $macro_area $core_w $core_h $die_w $die_h [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
 if {$planned_area > 0.0} {
@@ -225,10 +231,49 @@ lassign $north_gap gap_west gap_east
 set gap_begin [expr {$x_at($gap_west) + $width($gap_west) + $macro_halo}]
 set gap_end   [expr {$x_at($gap_east) - $macro_halo}]
 
-set_io_pin_constraint -pin_names [ports_named $west_pins]  -region left:*
-set_io_pin_constraint -pin_names [ports_named $east_pins]  -region right:*
-set_io_pin_constraint -pin_names [ports_named $north_pins] -region top:$gap_begin-$gap_end
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# A layout that keeps an earlier abstract takes every pin's layer and shape
+# from that abstract's LEF
+proc lef_pin_shapes {lef} {
+    set handle [open $lef]
+    set shapes {}
+    set pin ""
+    set layer ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line whole name]} {
+            set pin $name
+        } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line whole name]} {
+            set layer $name
+        } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line whole x0 y0 x1 y1]} {
+            dict lappend shapes $pin [list $layer $x0 $y0 $x1 $y1]
+        } elseif {[regexp {^\s*END\s+(\S+)} $line whole name] && $name eq $pin} {
+            set pin ""
+        }
+    }
+    close $handle
+    return $shapes
+}
+
+if {$pin_places ne ""} {
+    set shapes [lef_pin_shapes $pin_places]
+    set placed 0
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {![dict exists $shapes $name] || [llength [dict get $shapes $name]] != 1} {
+            error "floorplan: port $name has no single pin shape in $pin_places"
+        }
+        lassign [lindex [dict get $shapes $name] 0] layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+    }
+    puts "floorplan: $placed pins placed as in $pin_places"
+} else {
+    set_io_pin_constraint -pin_names [ports_named $west_pins]  -region left:*
+    set_io_pin_constraint -pin_names [ports_named $east_pins]  -region right:*
+    set_io_pin_constraint -pin_names [ports_named $north_pins] -region top:$gap_begin-$gap_end
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # ----------------------------------------------------------------------------
 # Checkpoint

@@ -52,6 +52,10 @@ set dont_use_cells {
 
 set core_utilization 0.53
 set die_aspect       1.4
+
+# A fixed core width and height (um) in place of the utilization, for a
+# layout that keeps an earlier outline
+set core_size        {}
 set core_margin      20.0
 set site_name        CoreSite
 
@@ -90,6 +94,10 @@ set east_pins  {test_mode scan_en scan_in* scan_out*}
 set north_gap  {u_fft_ram1 u_welch_ram}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical   Metal2
+
+# A LEF whose pin shapes the layout takes over in place of placing its pins
+# anew (none)
+set pin_places           {}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -133,6 +141,12 @@ set front_south_macros {}
 # Spare cells made after global placement: groups of cells, and where they
 # go (none here)
 set spare_groups 0
+
+# A clock gate of this cell, with its enable tied low, that stops the spare
+# flops until a metal-only change ties it high (none: the flops take the
+# clock port's net)
+set spare_clock_gate {}
+set spare_gate_test_port test_mode
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -186,6 +200,10 @@ set cts_buffers             {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the 0.6-ns skew of core_clk.
 set sram_clock_lead         {0.30 0.50}
 set sram_clock_aim          0.34
+# Further delay steps on the register side for a lead still under the aim
+# once the pin buffers are chosen (none)
+set sram_lead_steps         0
+set sram_lead_step_room     0.15
 set sram_clock_pins         {A_CLK B_CLK}
 set sram_clock_buffer       sg13g2_buf_4
 set sram_clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}

@@ -152,6 +152,59 @@ if {$enable_net eq "NULL"} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate of the spare flops
+# ----------------------------------------------------------------------------
+
+# The gate's enable is tied low, so the spare flops' branch of the tree
+# stands still until a metal-only change ties it high. Its test enable is
+# the test-mode input after its port buffer, so the flops shift and capture
+# in test. The scan enable would not do, because sign-off holds it low when
+# it looks for clock pins that are tied off.
+set flop_clock_net $clock_net
+if {$spare_clock_gate ne ""} {
+    set test_port [$block findBTerm $spare_gate_test_port]
+    if {$test_port eq "NULL" || [set test_net [$test_port getNet]] eq "NULL"} {
+        error "spares: no net on $spare_gate_test_port"
+    }
+    set test_loads {}
+    foreach iterm [$test_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend test_loads $iterm
+        }
+    }
+    if {[llength $test_loads] == 1 && [string match sg13g2_buf_* [[[lindex $test_loads 0] getInst] getMaster] getName]]} {
+        set test_net [[[lindex $test_loads 0] getInst] findITerm X]
+        set test_net [$test_net getNet]
+    }
+    set gate_master [$db findMaster $spare_clock_gate]
+    set low_master  [$db findMaster $spare_tie_low]
+    lassign [spare_nearest [expr {($core_llx + $core_urx) / 2.0}] [expr {($core_lly + $core_ury) / 2.0}]] x y
+    set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_h  [[[lindex [$block getRows] 0] getSite] getHeight]
+    set px [expr {[$core xMin] + round(($x - $core_llx) * $dbu / $site_w) * $site_w}]
+    set py [expr {[$core yMin] + round(($y - $core_lly) * $dbu / $row_h) * $row_h}]
+
+    set gate_tie [odb::dbInst_create $block $low_master spare_clock_gate_tie]
+    $gate_tie setLocation $px $py
+    $gate_tie setPlacementStatus PLACED
+    set gate_enable [odb::dbNet_create $block spare_clock_gate_enable]
+    [$gate_tie findITerm L_LO] connect $gate_enable
+
+    set gate [odb::dbInst_create $block $gate_master spare_clock_gate]
+    $gate setLocation [expr {$px + [$low_master getWidth]}] $py
+    $gate setPlacementStatus PLACED
+    set flop_clock_net [odb::dbNet_create $block spare_flop_clock]
+    $flop_clock_net setSigType CLOCK
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm GATE] connect $gate_enable
+    [$gate findITerm SCE] connect $test_net
+    [$gate findITerm GCLK] connect $flop_clock_net
+    $gate_tie setDoNotTouch 1
+    $gate setDoNotTouch 1
+    puts [format "spares: clock gate %s at (%.1f, %.1f)" $spare_clock_gate [spare_um $px] [spare_um $py]]
+}
+
+# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 
@@ -213,7 +266,7 @@ foreach target $targets {
     set px [expr {$px + [$flop_master getWidth]}]
     [$flop findITerm D] connect [tie_net low]
     [$flop findITerm RESET_B] connect [tie_net high]
-    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm CLK] connect $flop_clock_net
     [$flop findITerm SCE] connect $enable_net
 
     set members [list $flop]

@@ -110,6 +110,29 @@ foreach name [lsort $macro_pins] {
 }
 say ""
 
+# Each SRAM clock pin leads the mean clock arrival of its own wrapper's
+# registers
+say "SRAM clock lead over the wrapper's registers (ns)"
+set leads {}
+foreach name [lsort $macro_pins] {
+    set wrapper [lindex [split $name .] 0]
+    set total 0.0
+    set count 0
+    dict for {sink latency} $core_names {
+        if {[string match "$wrapper.*" $sink] && $sink ni $macro_pins} {
+            set total [expr {$total + $latency}]
+            incr count
+        }
+    }
+    if {!$count || ![dict exists $core_names $name]} {
+        error "no registers of $wrapper or no clock at $name"
+    }
+    set lead [expr {$total / $count - [dict get $core_names $name]}]
+    lappend leads $lead
+    say [format "  %-48s %8.3f  over %d registers" $name $lead $count]
+}
+say ""
+
 if {[llength $unclocked]} {
     say "[llength $unclocked] register clock pins carry no clock, first: [lrange $unclocked 0 4]"
 }
@@ -126,6 +149,15 @@ verdict core_clk/insertion [expr {$latest(core_clk) <= $insertion_max}] \
     [format "%.3f ns, limit %.3f ns" $latest(core_clk) $insertion_max]
 verdict core_clk/skew [expr {$skew(core_clk) <= $skew_max}] \
     [format "%.3f ns, limit %.3f ns" $skew(core_clk) $skew_max]
+set least_lead [tcl::mathfunc::min {*}$leads]
+set most_lead  [tcl::mathfunc::max {*}$leads]
+if {[info exists ::env(CHECK_LEAD)] && $::env(CHECK_LEAD) ne ""} {
+    lassign $::env(CHECK_LEAD) lead_min lead_max
+    verdict sram_lead [expr {$least_lead >= $lead_min && $most_lead <= $lead_max}] \
+        [format "%.3f to %.3f ns, window %.2f to %.2f ns" $least_lead $most_lead $lead_min $lead_max]
+} else {
+    say [format "check_clock_tree: SRAM lead %.3f to %.3f ns (reported only)" $least_lead $most_lead]
+}
 say [format "check_clock_tree: fabric_clk insertion %.3f ns, skew %.3f ns (reported only)" \
     $latest(fabric_clk) $skew(fabric_clk)]
 

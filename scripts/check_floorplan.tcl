@@ -68,9 +68,18 @@ if {$stage eq "floorplan"} {
     # Spare cells are made after global placement and count as planned
     set planned [spare_area]
     set utilization [expr {($area + $planned) / (($core_urx - $core_llx) * ($core_ury - $core_lly))}]
-    verdict utilization [expr {abs($utilization - $core_utilization) <= 0.005}] \
-        [format "%.2f%% against %.0f%%, with %.0f um2 of planned spare cells" [expr {100.0 * $utilization}] \
-            [expr {100.0 * $core_utilization}] $planned]
+    if {[llength $core_size]} {
+        lassign $core_size want_w want_h
+        set core_w [expr {$core_urx - $core_llx}]
+        set core_h [expr {$core_ury - $core_lly}]
+        verdict core_size [expr {abs($core_w - $want_w) < 0.005 && abs($core_h - $want_h) < 0.005}] \
+            [format "%.2f x %.2f um against %.2f x %.2f, utilization %.2f%%" $core_w $core_h $want_w $want_h \
+                [expr {100.0 * $utilization}]]
+    } else {
+        verdict utilization [expr {abs($utilization - $core_utilization) <= 0.005}] \
+            [format "%.2f%% against %.0f%%, with %.0f um2 of planned spare cells" [expr {100.0 * $utilization}] \
+                [expr {100.0 * $core_utilization}] $planned]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -176,6 +185,57 @@ verdict band_blockage [expr {$blocked >= [llength [lsearch -all -index 1 [lmap {
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
+
+# The spare flops' own gate: enable tied low, test enable on the test-mode
+# input, clock from the clock port, and every spare flop behind it through
+# tree buffers alone
+proc spare_gate_verdict {} {
+    global block spare_clock_gate spare_tie_low spare_clock spare_gate_test_port
+    set gate [$block findInst spare_clock_gate]
+    if {$gate eq "NULL" || [[$gate getMaster] getName] ne $spare_clock_gate} {
+        return [list 0 "no $spare_clock_gate named spare_clock_gate"]
+    }
+    set faults {}
+    set enable [[$gate findITerm GATE] getNet]
+    set driver [expr {$enable eq "NULL" ? "NULL" : [driver_of $enable]}]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie_low} {
+        lappend faults "GATE not on $spare_tie_low"
+    }
+    set test [[$gate findITerm SCE] getNet]
+    if {$test eq "NULL" || [clock_port $test] ne $spare_gate_test_port} {
+        lappend faults "SCE not on $spare_gate_test_port"
+    }
+    set clock [[$gate findITerm CLK] getNet]
+    if {$clock eq "NULL" || [clock_port $clock] ne $spare_clock} {
+        lappend faults "CLK not on $spare_clock"
+    }
+    set behind 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_[0-9]+_flop$} [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set source "NULL"
+        for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set source [$driver getInst]
+            if {![string match {sg13g2_buf_*} [[$source getMaster] getName]]} {
+                break
+            }
+            set net [[$source findITerm A] getNet]
+        }
+        if {$source ne "NULL" && [$source getName] eq "spare_clock_gate"} {
+            incr behind
+        } else {
+            lappend faults "[$inst getName] not behind the gate"
+        }
+    }
+    return [list [expr {[llength $faults] == 0 && $behind > 0}] \
+        "$behind spare flops behind spare_clock_gate, [llength $faults] faults [lrange $faults 0 2]"]
+}
 
 # Every planned group is there, clear of the keep-outs and of the strips on
 # the macros' pin sides, with its gate inputs and the flop's D and reset on
@@ -294,6 +354,9 @@ if {$stage eq "placed" && $spare_groups > 0} {
         "[llength $inside] spare cells in a keep-out or a pin-side strip of $spare_strip um [lrange $inside 0 2]"
     verdict spares/tied [expr {[llength $loose] == 0}] "[llength $loose] gate pins not tied or not open [lrange $loose 0 2]"
     verdict spares/flops [expr {[llength $bad_flops] == 0}] "[llength $bad_flops] flop pins amiss [lrange $bad_flops 0 2]"
+    if {$spare_clock_gate ne ""} {
+        verdict spares/clock_gate {*}[spare_gate_verdict]
+    }
     if {[dict size $changed] > 0} {
         verdict spares/changes [expr {[llength $moved] == 0}] \
             "[expr {[dict size $changed] - [llength $moved]}] of [dict size $changed] pins of the change list on their nets [lrange $moved 0 2]"

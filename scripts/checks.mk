@@ -50,6 +50,10 @@ PYTHON_EXE     ?= python3
 
 CLOCK_SKEW_MAX      = 0.6
 CLOCK_INSERTION_MAX = 2.7
+
+# SRAM clock lead window at the slow corner, judged where a layout asks for
+# it (reported only when empty)
+SRAM_LEAD          ?=
 IDLE_RATIO_MAX      = 0.15
 
 # ----------------------------------------------------------------------------
@@ -138,7 +142,7 @@ check-clock-tree: $(LAYOUT_DEF) $(filter-out placement,$(PARASITICS))
 	@$(call require_tool,layout_check)
 	@mkdir -p $(CHECKS)/clock_tree
 	@echo "clock skew and insertion delay of $(LAYOUT_DEF) at the slow corner"
-	@CHECK_DEF=$(LAYOUT_DEF) CHECK_PARASITICS=$(PARASITICS) CHECK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+	@CHECK_DEF=$(LAYOUT_DEF) CHECK_PARASITICS=$(PARASITICS) CHECK_SKEW_MAX=$(CLOCK_SKEW_MAX) CHECK_LEAD="$(SRAM_LEAD)" \
 	    CHECK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CHECK_REPORT=$(CHECKS)/clock_tree/clock_tree.txt \
 	    $(call layout_check,scripts/check_clock_tree.tcl,$(CHECKS)/clock_tree/clock_tree.log) \
 	    || { grep -E '^check_clock_tree|Error' $(CHECKS)/clock_tree/clock_tree.log; exit 1; }

@@ -59,6 +59,16 @@ def main():
     for group, name, master, x, y, orient in sorted(cells):
         use = f"{'used' if name in used else 'spare':<5} " if used else ""
         print(f"{group:5d}  {name:<22} {master:<18} {x:9.2f} {y:9.2f} {orient:<6} {use}{' '.join(sorted(pins.get(name, [])))}")
+    gate = []
+    for match in re.finditer(r"^    - (spare_clock_gate\S*) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
+                             components, re.M):
+        gate.append((match.group(1), match.group(2), int(match.group(3)) / units, int(match.group(4)) / units,
+                     match.group(5)))
+    if gate:
+        print("# The scan flops are clocked through spare_clock_gate, whose GATE is tied low, so their")
+        print("# branch of the clock tree stands still until a metal-only change ties GATE high.")
+        for name, master, x, y, orient in sorted(gate):
+            print(f"{'-':>5}  {name:<22} {master:<18} {x:9.2f} {y:9.2f} {orient:<6} {' '.join(sorted(pins.get(name, [])))}")
 
 
 if __name__ == "__main__":
