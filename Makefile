@@ -32,6 +32,7 @@ include formal/formal.mk
 include eco/eco.mk
 include compact/compact.mk
 include eco/eco2.mk
+include lowpower/lowpower.mk
 
 all: timing
 
@@ -316,7 +317,7 @@ test-handoff-check:
 signoff_pass = timeout 18000 signoff run $(1) --out $(2) -j $(THREADS) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
 	status=$$?; cat $(2).log; python3 scripts/signoff_verdict.py $(2).log $$status
 
-# Releases 1.0, 1.1, 2.0 and 2.1 in turn; each must end in SIGNOFF PASS
+# Releases 1.0, 1.1, 2.0, 2.1 and 2.2 in turn; each must end in SIGNOFF PASS
 signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
 	$(MAKE) --no-print-directory handoff
 	@mkdir -p build/signoff
@@ -328,6 +329,7 @@ signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
 	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	$(MAKE) --no-print-directory compact-signoff || failed=1; \
 	$(MAKE) --no-print-directory eco2-signoff || failed=1; \
+	$(MAKE) --no-print-directory lp-signoff || failed=1; \
 	test $$failed -eq 0
 
 # The verdict reader on stand-in runs: an OPEN and a PARTIAL verdict with
@@ -350,7 +352,7 @@ test-signoff-verdict:
 # ----------------------------------------------------------------------------
 
 # Each check runs even when an earlier one fails; the last line counts them
-CI_CHECKS := bench eco-bench eco2-bench timing equivalence early check-floorplan compact-ci
+CI_CHECKS := bench eco-bench eco2-bench lp-bench timing equivalence early check-floorplan compact-ci lp-ci
 
 ci:
 	@passed=0; failed=0; \
