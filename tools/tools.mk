@@ -74,6 +74,36 @@ define prove
 	@grep -i 'verdict' $(1)/run.log | tail -1
 endef
 
+# ----------------------------------------------------------------------------
+# Clock gates as enables: $(call prove_enables,FOLDER,GOLDEN,CANDIDATE)
+# ----------------------------------------------------------------------------
+
+# Two synthesized netlists, registers paired by name, and each library clock
+# gate standing for the enable of the registers behind it
+define prove_enables
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@cp $(2) $(1)/in/golden.v
+	@cp $(3) $(1)/in/candidate.v
+	@{ echo "input_paths:"; \
+	  echo "  - 'in/golden.v'"; \
+	  echo "  - 'in/candidate.v'"; \
+	  echo "verilog_design1_top: 'batten_sqm'"; \
+	  echo "verilog_design2_top: 'batten_sqm'"; \
+	  echo "liberty_files: [$(LIBERTY_LIST)]"; \
+	  echo "registers: paired"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "clock: ['core_clk', 'fabric_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+	@cd $(1) && timeout 1500 eqcheck --config job.yaml > run.log 2>&1 \
+		|| { tail -4 run.log; exit 1; }
+	@grep -i 'verdict' $(1)/run.log | tail -1
+endef
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
