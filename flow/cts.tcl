@@ -223,6 +223,12 @@ dict for {net_name pins} $pins_of_gate {
                 set arrival [pin_latency $pin_name slow]
                 set mean [mean_latency $sinks slow]
                 set gap [expr {abs($mean - $arrival - $sram_clock_aim)}]
+                # Where the settings ask, a lead outside the window loses to
+                # every lead inside it
+                if {$sram_lead_window_first && ($mean - $arrival < $least_lead + $sram_lead_step_margin
+                                               || $mean - $arrival > $most_lead - $sram_lead_step_margin)} {
+                    set gap [expr {$gap + 1.0}]
+                }
                 if {$arrival ne "" && $mean - $tree_mean < $branch_slowing && $gap < $best_gap} {
                     set best [list $net $size]
                     set best_gap $gap
@@ -261,7 +267,7 @@ dict for {net_name pins} $pins_of_gate {
             }
             set longest [expr {max($longest, $lead)}]
         }
-        if {$shortest >= $sram_clock_aim || $longest + $sram_lead_step_room > $most_lead} {
+        if {$shortest >= $sram_lead_step_below || $longest + $sram_lead_step_room > $most_lead} {
             break
         }
         set register_side {}
@@ -274,10 +280,53 @@ dict for {net_name pins} $pins_of_gate {
             break
         }
         set name [plain_name [$tap getName]]_register_delay_$step
-        insert_buffer -buffer_cell $branch_delay_buffer -load_pins $register_side \
-            -buffer_name $name -net_name $name
+        set delay_buffer [get_full_name [insert_buffer -buffer_cell $branch_delay_buffer -load_pins $register_side \
+            -buffer_name $name -net_name $name]]
         lassign [branch_of $gate_net] nets sinks
         estimate_parasitics -placement
+
+        # The step buffer takes the size that brings the shortest lead nearest
+        # the aim with the longest still in the window, and is undone when no
+        # size does
+        set step_inst [$block findInst $delay_buffer]
+        set best_size ""
+        set best_gap 1e9
+        foreach size $sram_clock_buffer_sizes {
+            $step_inst swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set mean [mean_latency $sinks slow]
+            set shortest 1e9
+            set longest -1e9
+            foreach entry $pins {
+                lassign $entry inst pin
+                set lead [expr {$mean - [pin_latency "[$inst getName]/$pin" slow]}]
+                set shortest [expr {min($shortest, $lead)}]
+                set longest [expr {max($longest, $lead)}]
+            }
+            if {$longest <= $most_lead - $sram_lead_step_margin && abs($shortest - $sram_clock_aim) < $best_gap} {
+                set best_size $size
+                set best_gap [expr {abs($shortest - $sram_clock_aim)}]
+            }
+        }
+        if {$best_size ne ""} {
+            $step_inst swapMaster [[ord::get_db] findMaster $best_size]
+            estimate_parasitics -placement
+            continue
+        }
+        set buffer [$block findInst $delay_buffer]
+        set delayed [[$buffer findITerm X] getNet]
+        foreach iterm [$delayed getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $tap
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delayed
+        lassign [branch_of $gate_net] nets sinks
+        estimate_parasitics -placement
+        puts [format "cts: lead step below %s undone, longest lead %.3f ns" $net_name $longest]
+        break
     }
 
     set mean      [mean_latency $sinks slow]

@@ -200,10 +200,14 @@ set cts_buffers             {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the 0.6-ns skew of core_clk.
 set sram_clock_lead         {0.30 0.50}
 set sram_clock_aim          0.34
-# Further delay steps on the register side for a lead still under the aim
-# once the pin buffers are chosen (none)
+# A pin buffer's tap and size chosen first by a lead inside the window
+# (off: nearest the aim alone), and further delay steps on the register
+# side for a lead still short once the pin buffers are chosen (none)
+set sram_lead_window_first  0
 set sram_lead_steps         0
+set sram_lead_step_below    0.32
 set sram_lead_step_room     0.15
+set sram_lead_step_margin   0.03
 set sram_clock_pins         {A_CLK B_CLK}
 set sram_clock_buffer       sg13g2_buf_4
 set sram_clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}

@@ -155,11 +155,13 @@ if {$enable_net eq "NULL"} {
 # Clock gate of the spare flops
 # ----------------------------------------------------------------------------
 
-# The gate's enable is tied low, so the spare flops' branch of the tree
-# stands still until a metal-only change ties it high. Its test enable is
-# the test-mode input after its port buffer, so the flops shift and capture
-# in test. The scan enable would not do, because sign-off holds it low when
-# it looks for clock pins that are tied off.
+# The gate opens in test mode alone, so the spare flops' branch of the tree
+# stands still in operation until a metal-only change ties its enable high.
+# The enable takes the test-mode input after its port buffer and the test
+# enable is tied low, which is the same function as the other way round:
+# sign-off's timer takes a gate whose enable is tied low for a constant
+# clock, whatever its test enable does, and would leave the flops' shift
+# paths untimed.
 set flop_clock_net $clock_net
 if {$spare_clock_gate ne ""} {
     set test_port [$block findBTerm $spare_gate_test_port]
@@ -172,9 +174,11 @@ if {$spare_clock_gate ne ""} {
             lappend test_loads $iterm
         }
     }
-    if {[llength $test_loads] == 1 && [string match sg13g2_buf_* [[[lindex $test_loads 0] getInst] getMaster] getName]]} {
-        set test_net [[[lindex $test_loads 0] getInst] findITerm X]
-        set test_net [$test_net getNet]
+    if {[llength $test_loads] == 1} {
+        set port_buffer [[lindex $test_loads 0] getInst]
+        if {[string match sg13g2_buf_* [[$port_buffer getMaster] getName]]} {
+            set test_net [[$port_buffer findITerm X] getNet]
+        }
     }
     set gate_master [$db findMaster $spare_clock_gate]
     set low_master  [$db findMaster $spare_tie_low]
@@ -187,7 +191,7 @@ if {$spare_clock_gate ne ""} {
     set gate_tie [odb::dbInst_create $block $low_master spare_clock_gate_tie]
     $gate_tie setLocation $px $py
     $gate_tie setPlacementStatus PLACED
-    set gate_enable [odb::dbNet_create $block spare_clock_gate_enable]
+    set gate_enable [odb::dbNet_create $block spare_clock_gate_tie_low]
     [$gate_tie findITerm L_LO] connect $gate_enable
 
     set gate [odb::dbInst_create $block $gate_master spare_clock_gate]
@@ -196,8 +200,8 @@ if {$spare_clock_gate ne ""} {
     set flop_clock_net [odb::dbNet_create $block spare_flop_clock]
     $flop_clock_net setSigType CLOCK
     [$gate findITerm CLK] connect $clock_net
-    [$gate findITerm GATE] connect $gate_enable
-    [$gate findITerm SCE] connect $test_net
+    [$gate findITerm GATE] connect $test_net
+    [$gate findITerm SCE] connect $gate_enable
     [$gate findITerm GCLK] connect $flop_clock_net
     $gate_tie setDoNotTouch 1
     $gate setDoNotTouch 1

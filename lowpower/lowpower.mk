@@ -9,7 +9,7 @@
 # file alone, so the earlier releases build as before.
 
 .PHONY: lp-source lp-synth lp-place lp-flow lp-bench lp-equivalence test-lp-equivalence test-lp-gate-check \
-        lp-check-floorplan lp-check-final lp-handoff lp-release-views lp-checks lp-signoff lp-ci lp-power
+        lp-check-pins lp-check-floorplan lp-check-final lp-handoff lp-release-views lp-checks lp-signoff lp-ci lp-power
 
 LP          := build/lp
 LP_SRC      := $(LP)/src
@@ -18,7 +18,7 @@ LP_SETTINGS := lowpower/settings.tcl
 LP_SIGNOFF  := signoff/batten_sqm_compact_lp.toml
 LP_HANDOFF  := $(LP)/handoff
 LP_VIEWS    := views/2.2
-LP_PATCHES  := $(ECO2_PATCHES) lowpower/patches/01_clock_gates.patch
+LP_PATCHES  := $(ECO2_PATCHES) eco/patches/05_drain_bound_transform_bench.patch lowpower/patches/01_clock_gates.patch
 
 # The unit gates ahead of SRAM clock pins, which the equivalence proof
 # bypasses and the bench's assertions cover
@@ -44,7 +44,7 @@ LP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys
 
 # $(call lp_make,TARGETS [VARIABLES]): the Makefile's targets on the respin
 lp_make = $(MAKE) --no-print-directory FLOW=$(LP_FLOW) FLOW_SETTINGS=$(LP_SETTINGS) \
-	RTL_FILES="$(LP_RTL)" SIGNOFF=$(LP_SIGNOFF) HANDOFF=$(LP_HANDOFF) \
+	RTL_FILES="$(LP_RTL)" SIGNOFF=$(LP_SIGNOFF) HANDOFF=$(LP_HANDOFF) SDC="$(SDC) constraints/test_mode.sdc" \
 	EARLY_OUT=build/signoff/lp_early $(1)
 
 # ----------------------------------------------------------------------------
@@ -132,7 +132,7 @@ lp-check-floorplan: $(LP_SRC)/design.json
 	@if $(lp_floorplan) CHECK_DEF=$(LP_CHECK)/gate_open.def \
 	    $(call layout_check,scripts/check_floorplan.tcl,$(LP_CHECK)/gate_open.log); then \
 	    echo "the check passed a spare gate whose enable is tied high"; exit 1; fi
-	@grep 'FAIL spares/clock_gate (.*GATE not on sg13g2_tielo' $(LP_CHECK)/gate_open.log
+	@grep 'FAIL spares/clock_gate (.*GATE not on test_mode' $(LP_CHECK)/gate_open.log
 	@tail -1 $(LP_CHECK)/gate_open.log
 
 lp-check-final: $(LP_SRC)/design.json
@@ -153,6 +153,14 @@ lp-handoff: $(LP_SRC)/design.json
 	python3 scripts/spare_table.py $(LP_FLOW)/final/batten_sqm.def > $(LP_HANDOFF)/spares.txt
 	@sed -n 3p $(LP_HANDOFF)/spares.txt
 
+# The pins of the 2.2 abstract against 2.1's, then 1.1's against 2.1's,
+# which must fail
+lp-check-pins: lp-handoff
+	python3 scripts/compare_lef_pins.py $(ECO2_VIEWS)/batten_sqm.lef $(LP_HANDOFF)/batten_sqm.lef
+	@if python3 scripts/compare_lef_pins.py $(ECO2_VIEWS)/batten_sqm.lef $(ECO_VIEWS)/batten_sqm.lef > $(LP)/pins_bad.txt; then \
+	    echo "the pin comparison passed 1.1's abstract against 2.1's"; exit 1; fi
+	@tail -1 $(LP)/pins_bad.txt
+
 lp-release-views: lp-handoff
 	@mkdir -p $(LP_VIEWS)
 	cp $(LP_HANDOFF)/batten_sqm.lef $(foreach corner,$(HANDOFF_CORNERS),$(LP_HANDOFF)/batten_sqm_$(corner).lib) \
@@ -165,7 +173,7 @@ lp-release-views: lp-handoff
 # Sign-off
 # ----------------------------------------------------------------------------
 
-LP_CHECKS_ARGS = CHECKS=$(LP)/checks \
+LP_CHECKS_ARGS = CHECKS=$(LP)/checks SRAM_LEAD="0.30 0.50" \
 	BENCH_FILES="$(LP_SRC)/tb/sqm_axis_check.sv $(LP_SRC)/tb/sqm_tb.sv" \
 	ONES_RTL="$(LP_RTL)" ONES_CONTROL=$(LP_SRC)/rtl/sqm_control.v
 
@@ -177,6 +185,8 @@ lp-checks: $(LP_SRC)/design.json
 	$(MAKE) --no-print-directory lp-equivalence || failed=1; \
 	$(MAKE) --no-print-directory test-lp-equivalence || failed=1; \
 	$(MAKE) --no-print-directory test-lp-gate-check || failed=1; \
+	$(MAKE) --no-print-directory formal-mutants-v3 || failed=1; \
+	$(MAKE) --no-print-directory lp-check-pins || failed=1; \
 	$(call lp_make,-k handoff-check test-handoff-check HANDOFF_VIEWS=$(LP_HANDOFF) \
 	    HANDOFF_CHECK=$(LP)/handoff_check SIGNOFF_REPORT=build/signoff/lp/report.json) || failed=1; \
 	test $$failed -eq 0

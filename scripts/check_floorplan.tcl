@@ -186,8 +186,8 @@ verdict band_blockage [expr {$blocked >= [llength [lsearch -all -index 1 [lmap {
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# The spare flops' own gate: enable tied low, test enable on the test-mode
-# input, clock from the clock port, and every spare flop behind it through
+# The spare flops' own gate: enable on the test-mode input, test enable tied
+# low, clock from the clock port, and every spare flop behind it through
 # tree buffers alone
 proc spare_gate_verdict {} {
     global block spare_clock_gate spare_tie_low spare_clock spare_gate_test_port
@@ -196,14 +196,14 @@ proc spare_gate_verdict {} {
         return [list 0 "no $spare_clock_gate named spare_clock_gate"]
     }
     set faults {}
-    set enable [[$gate findITerm GATE] getNet]
-    set driver [expr {$enable eq "NULL" ? "NULL" : [driver_of $enable]}]
+    set tied [[$gate findITerm SCE] getNet]
+    set driver [expr {$tied eq "NULL" ? "NULL" : [driver_of $tied]}]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie_low} {
-        lappend faults "GATE not on $spare_tie_low"
+        lappend faults "SCE not on $spare_tie_low"
     }
-    set test [[$gate findITerm SCE] getNet]
-    if {$test eq "NULL" || [clock_port $test] ne $spare_gate_test_port} {
-        lappend faults "SCE not on $spare_gate_test_port"
+    set enable [[$gate findITerm GATE] getNet]
+    if {$enable eq "NULL" || [clock_port $enable] ne $spare_gate_test_port} {
+        lappend faults "GATE not on $spare_gate_test_port"
     }
     set clock [[$gate findITerm CLK] getNet]
     if {$clock eq "NULL" || [clock_port $clock] ne $spare_clock} {

@@ -65,8 +65,9 @@ def main():
         gate.append((match.group(1), match.group(2), int(match.group(3)) / units, int(match.group(4)) / units,
                      match.group(5)))
     if gate:
-        print("# The scan flops are clocked through spare_clock_gate, whose GATE is tied low, so their")
-        print("# branch of the clock tree stands still until a metal-only change ties GATE high.")
+        print("# The scan flops are clocked through spare_clock_gate, whose GATE is on test_mode and whose")
+        print("# SCE is tied low, so their branch of the clock tree stands still in operation until a")
+        print("# metal-only change moves GATE to a tie-high net.")
         for name, master, x, y, orient in sorted(gate):
             print(f"{'-':>5}  {name:<22} {master:<18} {x:9.2f} {y:9.2f} {orient:<6} {' '.join(sorted(pins.get(name, [])))}")
 
