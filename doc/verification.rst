@@ -407,11 +407,17 @@ fails (``STATE`` still 5 on edge 4,042 after E), as do the ``ID`` checks
 of four runs, so the bench tells versions 2 and 3 apart. The added runs
 take about 66,000 core cycles.
 
+Patch 05 (eco/patches/05_drain_bound_transform_bench.patch, applied for
+release 2.2) adds a ``stop_cases`` run whose E falls 5 pairs after the
+only snapshot (pair 524, lane 1, ``PERIODS`` 69), so that the transform is
+still busy at E. It checks idle by the 11,012th edge after the snapshot's
+last pair (ready pulse at +5, then 10,998 and 9 edges), with the held
+epoch's ``STATUS``, counters and all five dumps equal to the reference.
+The version 2 RTL is still draining 12,043 edges after E there.
+
 The following was not checked:
 
-- The bound with the transform still running frames at E. It counts from
-  the last snapshot's ready pulse, which no port gives, so no run places
-  a snapshot there.
+- The transform-busy run of patch 05 for a lane 0 end.
 - The fold and eye dumps of the held runs were compared with
   model/sqm_model.py once, in a scratch run outside the bench. The bench
   itself compares them with its NCO walk and its reference epoch.
@@ -421,13 +427,118 @@ The sign-off command's mutants on the version 3 RTL leave six survivors
 Survivors 5, 94, 97 and 101 are those of version 2 (section 3). Survivors
 28 and 107 take away parts of the fold's ``busy``. In version 2 the bench
 caught 107, because draining waited for ``busy`` while a visit stayed
-open. In version 3 the fold's last update ends at most 12 cycles after
-``accum_ended``, while ``u_control`` reloads 16 drain cycles with it and
-reads ``busy`` only in draining, so neither mutant can change an output.
-This rests on that argument: the sign-off command did not decide either
-mutant equivalent. The SBY setup of mutant 28 (section 4), run once on the
-version 3 RTL with a copy of its fold shadow that takes ``accum_ended``,
-failed in 17 s, with a trace in which the scope's free ``accum_ended``
-input falls again during the epoch, which the code NCO never does. A proof
-would need the NCO's behaviour as assumptions of the scope, and it was not
-taken further.
+open. In version 3 both are proved equivalent to the design (section 9).
+The sign-off command did not decide either of them within its own limit,
+so they stay among its survivors with that reason.
+
+9. Version 3 survivors
+======================
+
+Mutant 28 holds ``hold1_valid`` at 0 in the fold's ``busy``. Mutant 107
+holds the first six terms of ``busy`` (``lane0_on`` to ``hold2_valid``) at
+0, which leaves the four stage valids. The fold's ``busy`` goes only to
+``u_control``, which reads it in ``drain_done`` and in the settle count,
+and both read it only while the epoch is draining with ``drain_count`` at
+0. A fold that is never busy in that state makes every term of ``busy``
+redundant, so both mutants are equivalent to the design if that holds.
+The checks of this section prove it with the code NCO driving the fold,
+and then prove the two mutants on that ground.
+
+9.1 Setup
+---------
+
+``make formal-mutants-v3`` (``formal/formal.mk``) runs the checks on the
+version 3 sources. ``formal/mutants.py --rtl`` reads the RTL of
+``FORMAL_V3_SOURCES``, by default ``build/eco2/src`` as ``eco2-source``
+writes it, and writes the setups into ``FORMAL_V3_BUILD``, by default
+``build/formal_v3``. The harness, the reset rule, the multiclock model,
+the solver limits and the verdicts are those of section 4.1. The target
+fails when a check ends otherwise than expected, and an undecided proof
+always counts as a failure. The groups of ``formal/scopes_v3.v`` are given
+in the following table.
+
+======================  =========================================  ==============================================
+Group                   Units                                      Free inputs
+======================  =========================================  ==============================================
+``formal_drain_guard``  epoch control, code NCO, fold              commands, ``in_valid``, register values (which
+                                                                   may change in any cycle), eye and transform
+                                                                   busy, sample data, dump requests, SRAM read
+                                                                   data
+``formal_drain_free``   epoch control, fold with ``busy_mutant``,  as above, and every output of the code NCO
+                        shadow epoch control
+======================  =========================================  ==============================================
+
+The proof has two steps.
+
+- The guard check asserts, in ``formal_drain_guard``, that the fold is
+  never busy while ``u_control`` is draining with ``drain_count`` at 0.
+  There the code NCO drives ``accum_ended``, ``accum_closing``,
+  ``first_wrap_seen`` and the sample bundle as in ``batten_sqm``. The NCO's
+  wrap decisions (``lane1_wrap``, ``next_wrap``), its chip indices
+  (``nco_bin0``, ``nco_bin1``) and the control's start-count compare
+  (``count_reached``) are cut to free values, which keeps the phase adders
+  and the 32-bit valid count out of the proof. A cut only adds behaviour,
+  so the proof still covers the design.
+- The shadow checks of mutants 28 and 107 run in ``formal_drain_free``, as
+  the shadow of section 4.1, and assume the guard's property in every
+  step. They use k-induction, with every register pair of the two controls
+  asserted equal.
+
+Two checks must fail. ``drain_guard_v3_short`` is the guard on a design
+whose drain lasts one cycle in place of 16, and
+``mutant107_v3_unguarded`` is the shadow of mutant 107 without the
+assumption.
+
+9.2 Results
+-----------
+
+The checks are listed in the following table, with the figures of one run
+of ``make formal-mutants-v3`` on the version 3 sources of commit 286d39c
+with four checks at once. The target took 1 min 44 s and ended with
+``formal-mutants-v3: PASS``. A step is half a core cycle.
+
+==========================  ======  ======================================  ===========  ================  ===================  ===========
+Check                       Mutant  Kind and group                          Solver       Depth             Verdict              Time
+==========================  ======  ======================================  ===========  ================  ===================  ===========
+``drain_guard_v3``          none    guard, ``formal_drain_guard``           abc pdr      unbounded         proved               9 s
+``mutant28_v3``             28      shadow, ``formal_drain_free``, guard    smtbmc z3    4-induction       proved               1 s
+                                    assumed, register lemmas
+``mutant107_v3``            107     as ``mutant28_v3``                      smtbmc z3    4-induction       proved               1 s
+``drain_guard_v3_short``    none    as ``drain_guard_v3``, drain of one     abc pdr,     unbounded,        differs in step 47   3 s, 6 s
+                                    cycle                                   smtbmc z3    then 120 steps
+``mutant107_v3_unguarded``  107     shadow, ``formal_drain_free``           abc pdr      unbounded         differs in step 91   102 s
+==========================  ======  ======================================  ===========  ================  ===================  ===========
+
+The guard holds in the design, and the shadows hold wherever the guard
+does, so mutants 28 and 107 change no output of the version 3 RTL. The
+two failing checks show that the guard is needed and that it can fail.
+Without it the free NCO outputs open a visit in the draining state and
+never close it with ``accum_ended``, and with a drain of one cycle the
+fold is still busy when the drain ends. In
+``drain_guard_v3_short`` the model checker found the counterexample in
+3 s, but the replay of its trace stopped on an input that the model had
+dropped (``dump_active``), so the proof counts as open and the bounded
+check gives the trace.
+
+The target was also run once on a copy of the version 3 RTL with
+``DRAIN_CYCLES`` at 1, with the setups ``drain_guard_v3`` and
+``mutant107_v3``. It ended with ``formal-mutants-v3: FAIL``: the guard
+differs in step 47, while the shadow, which assumes the guard, still
+passes.
+
+The shadow of mutant 28 without the assumption
+(``mutant28_v3_unguarded``) was proved once by ``abc pdr`` in 542 s, in a
+run with four checks at once. Mutant 28 therefore needs neither the NCO
+nor the guard, because ``hold1_valid`` is the only busy term for at most
+two cycles while the settle count needs seven. The check is left out of
+the target, since its time is close to the limit of 600 s.
+
+An earlier note on this mutant reported that the setup of section 4
+(``mutant28_shadow``) failed in 17 s on the version 3 RTL, with a trace in
+which ``accum_ended`` falls again during the epoch. Its trace shows
+another cause. That group connects no ``accum_closing``, which the
+version 3 control has, so each of the two controls had an undriven input
+of its own, and the two saw different values in step 42.
+
+The setups of section 4 for mutants 5, 97 and 101 were not run on the
+version 3 RTL, and none of these checks runs in CI.

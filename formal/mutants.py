@@ -221,6 +221,64 @@ SETUPS = {
         expect="fail", environment=COMMAND_ENVIRONMENT, compare=REGISTER_WRITE),
 }
 
+# ----------------------------------------------------------------------------
+# Version 3 setups
+# ----------------------------------------------------------------------------
+
+# These run on the version 3 sources (rtl/ with patches 01 to 04), given by
+# --rtl. The control reads the fold's busy only while draining with its drain
+# count at 0, so a fold that is idle there makes every busy term redundant.
+# The guard proves this with the code NCO driving the fold, and the mutant
+# shadows assume it, with the NCO's outputs free.
+V3 = dict(scope_files=["scopes_v3.v"], version=3, multiclock=True, depth=120)
+
+GUARD_WIRES = {
+    "state":       "design.u_control.epoch_state",
+    "drain_count": "design.u_control.drain_count",
+    "fold_busy":   "design.fold_busy",
+}
+
+GUARD = """    localparam [2:0] STATE_DRAINING = 3'd5;
+
+    always @*
+        {check} (!(state == STATE_DRAINING && drain_count == 5'd0) || !fold_busy);
+"""
+
+# The NCO's wrap decisions and chip indices are cut, which leaves its phase
+# adders out of the proof, and so is the start count compare. Each cut only
+# widens what the proof covers.
+GUARD_CUTS = ["design.u_code_nco.lane1_wrap", "design.u_code_nco.next_wrap",
+              "design.u_code_nco.nco_bin0", "design.u_code_nco.nco_bin1",
+              "design.u_control.count_reached"]
+
+# A drain of one cycle in place of 16 lets the fold's busy decide the end
+# of draining
+SHORT_DRAIN = [("sqm_control.v",
+                "    localparam [4:0] DRAIN_CYCLES  = 5'd16;\n",
+                "    localparam [4:0] DRAIN_CYCLES  = 5'd1;\n")]
+
+SETUPS.update({
+    "drain_guard_v3": dict(
+        mutant=None, scope="formal_drain_guard", mode="single", expect="pass",
+        cuts=GUARD_CUTS, internal=GUARD_WIRES, invariants=GUARD.format(check="assert"), **V3),
+    "drain_guard_v3_short": dict(
+        mutant=None, scope="formal_drain_guard", mode="single", expect="fail",
+        design_edits=SHORT_DRAIN, cuts=GUARD_CUTS, internal=GUARD_WIRES,
+        invariants=GUARD.format(check="assert"), **V3),
+    "mutant28_v3": dict(
+        mutant="28", scope="formal_drain_free", mode="shadow", shadow="control", expect="pass",
+        induction=4, lemmas={}, internal=GUARD_WIRES, invariants=GUARD.format(check="assume"), **V3),
+    "mutant107_v3": dict(
+        mutant="107", scope="formal_drain_free", mode="shadow", shadow="control", expect="pass",
+        induction=4, lemmas={}, internal=GUARD_WIRES, invariants=GUARD.format(check="assume"), **V3),
+    "mutant107_v3_unguarded": dict(
+        mutant="107", scope="formal_drain_free", mode="shadow", shadow="control", expect="fail",
+        **V3),
+    "mutant28_v3_unguarded": dict(
+        mutant="28", scope="formal_drain_free", mode="shadow", shadow="control", expect="pass",
+        **V3),
+})
+
 # The shadow sequencer and its check, placed after the design's own
 SHADOW_ANCHOR = "        .issue_index            (issue_index)\n    );\n"
 
@@ -272,7 +330,14 @@ def write_sources(setup, work):
     edits = MUTATIONS.get(setup["mutant"], [])
 
     for source in sorted(RTL.glob("*.v")):
-        (design / source.name).write_text(source.read_text())
+        text = source.read_text()
+        for name, old, new in setup.get("design_edits", []):
+            if name == source.name:
+                text = replace_once(text, old, new, name)
+        (design / source.name).write_text(text)
+
+    if setup["mode"] == "single":
+        return
 
     if setup["mode"] == "miter":
         for source in sorted(RTL.glob("*.v")) + [FORMAL / "scopes.v"]:
@@ -338,6 +403,7 @@ def write_sources(setup, work):
 
 def scope_ports(scope):
     text = (FORMAL / "scopes.v").read_text() + (FORMAL / "shadows.v").read_text()
+    text += (FORMAL / "scopes_v3.v").read_text()
     body = re.search(rf"module {scope} \((.*?)\);", text, re.S).group(1)
     ports = []
     for direction, width, name in re.findall(
@@ -433,7 +499,7 @@ def write_harness(name, setup, work):
     if "lemmas" in setup:
         lines.append("")
 
-    copies = ["design"] if setup["mode"] == "shadow" else ["design", "mutant"]
+    copies = ["design", "mutant"] if setup["mode"] == "miter" else ["design"]
     for copy in copies:
         for bits, port in outputs:
             lines.append(f"    wire {vector(bits)}{copy}_{port};")
@@ -481,25 +547,36 @@ def write_model(name, setup, work):
     tops = [setup["scope"], "sqm_reset_sync"]
     if setup["mode"] == "miter":
         tops.append(setup["scope"] + "_mutant")
+    scopes = [str(FORMAL / "scopes.v"), str(FORMAL / "shadows.v")]
+    scopes += [str(FORMAL / scope_file) for scope_file in setup.get("scope_files", [])]
     script = [
         f"read_verilog -formal {FORMAL / 'cells.v'}",
         "read_slang --ignore-assertions " + " ".join(f"--top {top}" for top in tops)
-        + " " + " ".join(design + mutant + [str(FORMAL / "scopes.v"), str(FORMAL / "shadows.v")]),
+        + " " + " ".join(design + mutant + scopes),
         f"read_verilog -formal {work / 'harness.v'}",
         "hierarchy -top formal_miter",
         "proc",
         "flatten",
+    ]
+    # A single copy has no outputs, and only its checked wires keep it
+    if setup["mode"] == "single":
+        script.append("setattr -set keep 1 " + " ".join(f"w:{wire}" for wire in setup["internal"].values()))
+    script += [
         "delete t:$print t:$scopeinfo",
         "chformal -lower",
         "opt_clean",
-        f"write_rtlil {work / 'flat.il'}",
     ]
+    script += [f"cutpoint w:{wire}" for wire in setup.get("cuts", [])]
+    script += [f"write_rtlil {work / 'flat.il'}"]
     (work / "model.ys").write_text("\n".join(script) + "\n")
     with open(work / "model.log", "w") as log:
         result = subprocess.run(["yosys", "-s", str(work / "model.ys")],
                                 stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         sys.exit(f"mutants.py: {name}: yosys failed, see {work / 'model.log'}")
+
+    if setup["mode"] == "single":
+        return 0
 
     # Pairs of registers by name
     if setup["mode"] == "miter":
@@ -636,12 +713,16 @@ def write_invariants(name, setup, work):
         widths[match.group(2)] = int(match.group(1) or 1)
     inputs = [(widths[port], port) for port in setup["inputs"] if port != "clk"]
 
-    lines = ["module formal_miter (", "    input wire clk", ");", ""]
+    if setup["multiclock"]:
+        lines = ["module formal_miter;", ""]
+        connections = []
+    else:
+        lines = ["module formal_miter (", "    input wire clk", ");", ""]
+        connections = ["        .clk (clk)"]
     lines += [f"    (* anyseq *) wire {vector(bits)}{port};" for bits, port in inputs]
     lines.append("")
     lines += [f"    wire {vector(widths[wire])}{local};" for local, wire in internal.items()]
     lines.append("")
-    connections = ["        .clk (clk)"]
     connections += [f"        .{port} ({port})" for bits, port in inputs]
     connections += [f"        .\\{wire} ({local})" for local, wire in internal.items()]
     lines.append("    formal_core core (")
@@ -692,16 +773,22 @@ prep -top formal_miter
 
 
 def main():
+    global RTL
     parser = argparse.ArgumentParser(description="write the mutant proof setups")
     parser.add_argument("build", type=pathlib.Path)
     parser.add_argument("setups", nargs="*")
-    arguments = parser.parse_args()
+    parser.add_argument("--rtl", type=pathlib.Path, default=RTL,
+                        help="RTL folder, rtl/ unless given")
+    arguments = parser.parse_intermixed_args()
+    RTL = arguments.rtl.resolve()
 
-    names = arguments.setups or list(SETUPS)
+    names = arguments.setups or [name for name in SETUPS if "version" not in SETUPS[name]]
     for name in names:
         if name not in SETUPS:
             sys.exit(f"mutants.py: unknown setup {name}")
         setup = SETUPS[name]
+        if setup.get("version") == 3 and "accum_ended" not in (RTL / "sqm_fold.v").read_text():
+            sys.exit(f"mutants.py: {name} needs the version 3 RTL, and {RTL} is not")
         work = arguments.build / name
         write_sources(setup, work)
         write_harness(name, setup, work)
