@@ -28,6 +28,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 -include scripts/checks.mk
 include scripts/masks.mk
+include scripts/power.mk
 include formal/formal.mk
 include eco/eco.mk
 include compact/compact.mk

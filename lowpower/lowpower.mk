@@ -210,3 +210,20 @@ lp-ci: $(LP_SRC)/design.json
 	$(MAKE) --no-print-directory lp-equivalence || failed=1; \
 	$(MAKE) --no-print-directory test-lp-gate-check || failed=1; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Power by unit and group, 2.2 beside 2.1
+# ----------------------------------------------------------------------------
+
+# Both layouts' idle and workload runs, each with its own sources' bench,
+# and the two side by side
+LP_POWER := $(LP)/power
+
+lp-power: $(LP_SRC)/design.json $(ECO2_SRC)/design.json
+	@$(MAKE) --no-print-directory -j2 power-units POWER_UNITS_DIR=$(LP_POWER)/2.1 \
+	    POWER_UNITS_LAYOUT=$(ECO2_FLOW)/final/batten_sqm \
+	    POWER_UNITS_BENCH="$(ECO2_SRC)/tb/sqm_axis_check.sv $(ECO2_SRC)/tb/sqm_tb.sv" > /dev/null
+	@$(MAKE) --no-print-directory -j2 power-units-table POWER_UNITS_DIR=$(LP_POWER)/2.2 \
+	    POWER_UNITS_LAYOUT=$(LP_FLOW)/final/batten_sqm POWER_UNITS_BASE=$(LP_POWER)/2.1 \
+	    POWER_UNITS_BENCH="$(LP_SRC)/tb/sqm_axis_check.sv $(LP_SRC)/tb/sqm_tb.sv"
+
