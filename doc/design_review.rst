@@ -295,3 +295,57 @@ M6  A closing cycle without a valid cycle could      The closing cycle acts as a
 M7  The change's cells are dont_touch spares,        The edit lifts dont_touch for each move      edit stage, record 021
     which also guards their pins against the edit.   and sets it again.
 ==  ===============================================  ===========================================  ================================
+
+7. Low-power respin
+===================
+
+Release 2.2 (doc/specification.rst, section 16) lays version 3 out anew in
+the 2.0 outline with a clock-gate patch. The cases of the following table
+were found by reading the plan of the respin (P1 to P4) and while making
+it (P5 to P9). Records 024 and 025 are in runs/.
+
+==  ===============================================  ===========================================  ================================
+Id  Case that can fail                               Fix or reason                                Test or run
+==  ===============================================  ===========================================  ================================
+P1  Gates clustered at the clock port split each     One gate per unit ahead of the unit's own    own clock-tree check on 2.2
+    SRAM from its own registers: the SRAM clock pin  gates (``u_gate_fold`` and four more). The   (skew, insertion and each SRAM
+    and the wrapper's registers hang on separate     wrapper gates stay in the wrappers, beside   lead judged against 0.3 to 0.5
+    long branches, and OCV on them eats the 0.2-ns   their macros, with their lead buffers, and   ns); hold of the sign-off run at
+    lead window.                                     the placer puts each unit gate by the gates  both corners; the proof of the
+                                                     that it drives.                              patch against version 3
+P2  Removing the delay cells on SRAM data and        Every SRAM input keeps its delay cell, and   hold of the sign-off run in both
+    address pins leaves 0.15 to 0.43 ns of hold      the hold repair of 2.2 is the 2.0 repair.    modes at every corner; hold
+    missing at the slow corner, since the macro's                                                 buffers by kind against 2.1's
+    hold time exceeds what the lead can give.                                                     (record 025)
+P3  A shared flow change renames the cells and nets  Every 2.2 change is switched on by           1.0, 1.1, 2.0 and 2.1 final
+    of 2.1's change list, so the 2.1 edit stops and  lowpower/settings.tcl alone; the defaults    layouts compared with run 022's
+    ``make signoff`` fails for shipped releases.     in flow/settings.tcl keep the earlier        (scripts/compare_builds.py);
+                                                     behaviour, and 2.2's core is 2.0's.          ``rebuilt`` of views 1.0 to 2.1
+P4  An idle gain costs in the workload and in        The saving each target needs was set by      idle and workload power of 2.2
+    ``power_mw``: gates moved to the root add a      group before the changes (record 024). The   against 2.1 by group and unit;
+    buffered line per unit in the workload.          fine gates of the packet unit and epoch      ``power_mw`` goal of the sign-
+                                                     control gain in both runs, and the unit      off run
+                                                     gates sit by their own gates, not at the
+                                                     root.
+P5  The pin placer moves pins with the netlist: 116  ``pin_places`` takes every pin's layer and   ``make lp-check-pins`` (2.2
+    of 125 pins of the first 2.2 floorplan stood     shape from views/2.1/batten_sqm.lef.         against 2.1, and 1.1 against
+    elsewhere than in 2.0, so the abstract would                                                  2.1, which must fail)
+    change.
+P6  The checker takes a gate that drives an SRAM     The proof bypasses the five unit gates       ``make lp-equivalence``, ``make
+    clock pin as a cell, and cannot pair the         ahead of SRAM clock pins, and the RTL        test-lp-equivalence``, ``make
+    wrapper gates once a unit gate stands ahead of   asserts in every bench run that no gate      test-lp-gate-check``
+    them in one netlist alone (the proof ends        below them opens while they are shut.
+    without a verdict).
+P7  The sign-off timer takes a gate whose enable is  The spare gate's enable is on ``test_mode``  sign-off ``constrained``; ``make
+    tied low for a constant clock, whatever its      and its test enable is tied low, the same    lp-check-floorplan`` (a copy
+    test enable does, so with the enable tied low    function. ``test_mode`` is timed as a        with the enable tied high fails)
+    the 32 shift paths out of the spare flops were   static port in the 2.2 flow.
+    untimed.
+P8  The unit gates delay each wrapper's branch by a  The pin buffers' taps are chosen first by a  own clock-tree check on 2.2 with
+    gate: one SRAM lead fell to 0.235 ns and the     lead inside the window, a short lead takes   the lead window
+    skew rose to 0.624 ns in trial layouts.          one further step below its pin's tap, and
+                                                     early branches are balanced to 0.40 ns.
+P9  ``test_mode`` had no budget, so the spare        constraints/test_mode.sdc, read by the 2.2   the flow's constrained check at
+    gate's enable check was unconstrained in the     flow alone; sign-off holds ``test_mode`` by  each stage
+    flow.                                            case analysis in both modes.
+==  ===============================================  ===========================================  ================================
