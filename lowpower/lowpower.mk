@@ -182,6 +182,7 @@ lp-checks: $(LP_SRC)/design.json
 	$(call lp_make,-k checks test-checks $(LP_CHECKS_ARGS)) || failed=1; \
 	$(MAKE) --no-print-directory lp-check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory lp-check-final || failed=1; \
+	$(call lp_make,equivalence) || failed=1; \
 	$(MAKE) --no-print-directory lp-equivalence || failed=1; \
 	$(MAKE) --no-print-directory test-lp-equivalence || failed=1; \
 	$(MAKE) --no-print-directory test-lp-gate-check || failed=1; \
