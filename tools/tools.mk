@@ -80,7 +80,7 @@ endef
 
 # Two synthesized netlists, registers paired by name, and each library clock
 # gate standing for the enable of the registers behind it
-define prove_enables
+define enables_job
 	@rm -rf $(1) && mkdir -p $(1)/in
 	@cp $(2) $(1)/in/golden.v
 	@cp $(3) $(1)/in/candidate.v
@@ -99,8 +99,21 @@ define prove_enables
 	  echo "budget_wall_s: 1200"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+endef
+
+define prove_enables
+	$(call enables_job,$(1),$(2),$(3))
 	@cd $(1) && timeout 1500 eqcheck --config job.yaml > run.log 2>&1 \
 		|| { tail -4 run.log; exit 1; }
+	@grep -i 'verdict' $(1)/run.log | tail -1
+endef
+
+# The same job on a candidate that must differ: it passes only when the
+# checker finds a difference (exit 1), not on a pass or on no answer
+define refute_enables
+	$(call enables_job,$(1),$(2),$(3))
+	@cd $(1) && timeout 1500 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		test $$status -eq 1 || { tail -4 run.log; echo "exit $$status where a difference was expected"; exit 1; }
 	@grep -i 'verdict' $(1)/run.log | tail -1
 endef
 
