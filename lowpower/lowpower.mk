@@ -92,13 +92,8 @@ test-lp-equivalence: $(LP_SRC)/design.json $(ECO2)/synth/batten_sqm.v
 	@printf '%s\n' $(patsubst $(LP_SRC)/%,$(LP_BAD)/%,$(LP_RTL)) > $(LP_BAD)/synth/sources.f
 	$(call synthesize,$(LP_BAD)/synth,$(LP_BAD)/synth/sources.f)
 	python3 scripts/bypass_gates.py $(LP_BAD)/synth/batten_sqm.v $(LP_BAD)/proof_candidate.v $(LP_UNIT_GATES)
-	@if $(MAKE) --no-print-directory lp-prove-bad; then \
-	    echo "the proof passed a decoder gate that stays shut on execute"; exit 1; fi
-	@echo "test-lp-equivalence: the proof fails as it must on the broken gate"
-
-.PHONY: lp-prove-bad
-lp-prove-bad:
-	$(call prove_enables,$(realpath $(LP_BAD))/proof,$(ECO2)/synth/batten_sqm.v,$(LP_BAD)/proof_candidate.v)
+	$(call refute_enables,$(realpath $(LP_BAD))/proof,$(ECO2)/synth/batten_sqm.v,$(LP_BAD)/proof_candidate.v)
+	@echo "test-lp-equivalence: the proof finds the difference of the broken gate, as it must"
 
 # The bench's unit-gate assertions on a copy whose fold unit gate opens
 # for dumps alone, which must fail
