@@ -27,6 +27,32 @@ set compared_ports {
     fabric_clk {s_axis_* m_axis_*}
 }
 
+proc instance_of {pin_name} {
+    return [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+}
+
+proc held_register {instance} {
+    set clock_pin [get_pins -quiet "$instance/CLK"]
+    return [expr {[llength $clock_pin] && [sta::pin_sim_logic_value $clock_pin] in {0 1}}]
+}
+
+# The cell that drives a pin, through buffers and delay cells
+proc launching_cell {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    for {set depth 0} {$depth < 16 && [llength $pin]} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver]} {
+            return ""
+        }
+        set instance [instance_of [get_full_name $driver]]
+        if {![regexp {^sg13g2_(buf|dlygate|dlyb)} [get_property [get_cells $instance] ref_name]]} {
+            return $instance
+        }
+        set pin [get_pins -quiet "$instance/A"]
+    }
+    return ""
+}
+
 proc worst_slack {delay args} {
     set worst ""
     foreach path [find_timing_paths -path_delay $delay {*}$args -group_path_count 1000 -endpoint_path_count 1] {
@@ -149,9 +175,23 @@ if {$part eq "block"} {
     # Timing of the mode
     # ------------------------------------------------------------------------
 
-    set loose [unconstrained_endpoints]
+    # A register whose clock the mode holds still (the 2.2 spare flops in
+    # function mode) has no timing there, nor has the scan input that it
+    # drives through buffers; any other untimed endpoint fails
+    set loose {}
+    set stopped {}
+    foreach endpoint [unconstrained_endpoints] {
+        if {[held_register [instance_of $endpoint]] || [held_register [launching_cell $endpoint]]} {
+            lappend stopped $endpoint
+        } else {
+            lappend loose $endpoint
+        }
+    }
     if {[llength $loose]} {
         fault "[llength $loose] endpoints are unconstrained in $mode, first ones: [lrange $loose 0 4]"
+    }
+    if {[llength $stopped]} {
+        puts "handoff_check: [llength $stopped] endpoints of registers whose clock $mode holds still, first ones: [lrange $stopped 0 4]"
     }
 
     set setup [worst_slack max]
