@@ -163,6 +163,10 @@ lp-release-views: lp-handoff
 	FLOW_BUILD=$(LP_FLOW) FLOW_SETTINGS=$(LP_SETTINGS) PICTURE_DEF=$(LP_FLOW)/final/batten_sqm.def \
 	    PICTURE_OUT=$(LP)/layout.png PICTURE_SMALL=doc/images/layout_2_2.png PICTURE_SMALL_WIDTH=800 \
 	    $(call picture,flow/picture.tcl,$(LP)/picture_release.log)
+	FLOW_BUILD=$(LP_FLOW) FLOW_SETTINGS=$(LP_SETTINGS) PICTURE_DEF=$(LP_FLOW)/final/batten_sqm.def \
+	    PICTURE_OUT=doc/images/lp_fold_branch.png PICTURE_GATE=u_gate_fold.u_cell \
+	    $(call picture,lowpower/branch_picture.tcl,$(LP)/picture_branch.log)
+	@grep '^branch_picture' $(LP)/picture_branch.log
 
 # ----------------------------------------------------------------------------
 # Sign-off
