@@ -317,3 +317,54 @@ The clock tree is unchanged, so the clock arrivals at the reference pins
 given in section 10 hold. The read-in check (section 8) runs on the 2.1
 views with the same parts, tolerances and failing cases
 (``make eco2-checks``).
+
+12. Release 2.2, the low-power respin
+=====================================
+
+Release 2.2 is version 3 laid out anew in the 2.0 outline with a
+clock-gate patch (doc/specification.rst, section 16). Its function,
+registers, ``ID``, pins, clocks, modes and port budgets are 2.1's, so a
+chip top takes it in place of 2.1 with the same abstract. ``make
+lp-handoff`` builds the views into ``build/lp/handoff/``, and the LEF, the
+Liberty views and the spare table are committed in ``views/2.2/``. For the
+chip's top level the views change as the following table gives.
+
+==============================  ==============================================
+View                            Change from 2.1
+==============================  ==============================================
+``batten_sqm.lef``              Equal to 2.1's in size, pins, pin shapes,
+                                layers and obstructions (``make lp-check-
+                                pins``). The pins' antenna figures differ,
+                                since they follow the new routing to each pin.
+``batten_sqm_CORNER.lib``       The same pins. Area 2,024,518 um2 (2,024,576
+                                in 2.1). The port arcs time the new tree: at
+                                the slow corner the setup constraints of the
+                                ``s_axis_*`` inputs differ from 2.1's by up to
+                                0.63 ns and the ``m_axis_*`` clock-to-output
+                                delays by up to 0.37 ns, within the port
+                                budgets of section 7. The minimum period of
+                                ``core_clk`` is 7.348 ns (7.323 ns in 2.1) and
+                                that of ``fabric_clk`` 5.031 ns (5.993 ns) at
+                                the slow corner.
+``batten_sqm.v``                A new netlist: version 3 with the ten gates of
+                                the clock-gate patch and the spare flops' gate
+``batten_sqm_CORNER.spef``      New parasitics of the whole layout
+``batten_sqm.gds``              A new layout in the 2.0 outline
+SDC files                       ``batten_sqm_func.sdc`` and
+                                ``batten_sqm_shift.sdc`` unchanged
+``spares.txt``                  The 32 groups at their new places, with the
+                                spare flops' gate and its tie cell
+==============================  ==============================================
+
+The chip's top must be timed again with the 2.2 Liberty views, and its
+antenna check must read the 2.2 LEF. The read-in check (section 8) runs
+on the 2.2 views with the same parts, tolerances and failing cases (``make
+lp-checks``). A 2.2 block draws less standard-cell power than 2.1
+(doc/specification.rst, section 16.4, and record 025): 2.161 mW in idle
+and 37.931 mW in the workload run, against 4.628 and 41.192 mW, and
+53.92 mW in the sign-off run's own figure, against 57.68 mW.
+
+A metal-only change on 2.2 that needs a spare flop moves the enable of
+``spare_clock_gate`` from ``test_mode`` to a tie-high net, so that the
+spare flops take the clock in operation. Until then they take it only in
+test mode.

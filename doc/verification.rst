@@ -542,3 +542,45 @@ of its own, and the two saw different values in step 42.
 
 The setups of section 4 for mutants 5, 97 and 101 were not run on the
 version 3 RTL, and none of these checks runs in CI.
+
+10. Release 2.2
+===============
+
+The 2.2 sources are version 3 with bench patch 05 and the clock-gate
+patch (doc/specification.rst, section 16), so the 2.2 bench is the
+version 3 bench with the transform-busy run of section 8 added. Every
+run of it passes on the patched RTL, in the simulator and in the sign-off
+command's ``bench`` item. The checks that the clock-gate patch adds are
+given in the following table.
+
+===========================  ===============================================  ==================================
+Check                        What it shows                                    Failing case
+===========================  ===============================================  ==================================
+``make lp-equivalence``      The patched netlist equals the version 3         ``make test-lp-equivalence``: a
+                             netlist with every gate as the enable of its     decoder gate shut on execute is
+                             registers, the five unit gates ahead of SRAM     found to differ
+                             clock pins bypassed
+RTL assertions in            No gate below a unit gate opens while the        ``make test-lp-gate-check``: a
+``batten_sqm.v``             unit gate is shut, in every bench run            fold unit gate that opens for
+                                                                              dumps alone fails ``saturation``
+``equiv``, ``rtl`` items     The final netlist equals the patched RTL         as for every release
+===========================  ===============================================  ==================================
+
+The sign-off command's mutants on the 2.2 RTL (runs 025 and 026) catch 28 of
+30 in the whole draw and 16 of 20 in the control draw. The numbers of the
+draw follow the patched files, so its survivors are named by their lines.
+Survivors 5 (``mem_active`` never reset), 95 (``drain_count`` never reset)
+and 99 (``~epoch_active`` stuck at 0 in the transform's clear) are those
+of version 3 (section 3). Survivors 29 and 109 are version 3's 28 and 107
+on the unchanged fold, which section 9 proves equivalent. Their proof
+reads the epoch control of version 3, and the 2.2 control is proved equal
+to it with its gates as enables.
+
+Survivor 103 is new: the load condition ``data_taken`` of the command
+decoder's ``data`` held at 1. With the decoder's gate, ``data`` then loads
+in every cycle in which the gate opens (a command word read, a header, a
+data beat or an execute cycle), not only on the data beat. ``data`` is read
+only in the execute cycle, which uses its value before the edge, and
+between a data beat and its execute cycle a word read loads the same
+beat again, so no output can change. This rests on that argument: neither
+a test nor a proof decides the mutant.

@@ -56,7 +56,26 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 022   compact, clean checkout       sign-off, PASS   +1.138       0           +0.057        0          0      1,684,117 (72 %)
 022   ECO 2 on 022's compact        sign-off, PASS   +1.104       0           +0.057        0          0      1,684,117 (72 %)
 023   release bars, ECO 2 of 022    release, PASS    +1.104       0           +0.057        0          0      1,684,117 (72 %)
+024   2.1 power by unit, 022's      power only       +1.104       0           +0.057        --         --     1,684,117 (72 %)
+025   2.2 trial t1, working build   sign-off, FAIL   +1.164       0           +0.076        1 track    0      1,681,818 (72 %)
+025   2.2 trial t5, working build   sign-off, FAIL   +1.067       0           +0.056        1 track    0      1,680,467 (72 %)
+026   1.0 again, clean checkout     sign-off, PASS   +1.122       0           +0.038        0          0      1,677,850 (59 %)
+026   ECO 1 on 026's 1.0 database   sign-off, PASS   +1.094       0           +0.038        0          0      1,678,217 (59 %)
+026   compact, clean checkout       sign-off, PASS   +1.138       0           +0.057        0          0      1,684,117 (72 %)
+026   ECO 2 on 026's compact        sign-off, PASS   +1.104       0           +0.057        0          0      1,684,117 (72 %)
+026   2.2, clean checkout           sign-off, PASS   +1.067       0           +0.056        1 track    0      1,680,467 (72 %)
+027   release bars, 2.2 of 026      release, PASS    +1.067       0           +0.056        1 track    0      1,680,467 (72 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
+
+Runs 024 to 027 make release 2.2. Run 024 measures 2.1's power by group
+and unit on run 022's layout (record 024). Run 025 is the trial layouts
+t1 to t5 of 2.2 on the working build, with whole sign-offs of t1 and t5,
+which failed ``record`` alone at t5, since ``runs/signoff.csv`` had no row
+of the new configuration, and ``constrained`` too at t1 (record 025). Run
+026 is one ``make signoff`` from a clean checkout that signs off 1.0,
+ECO 1, 2.0, ECO 2 and 2.2, and run 027 applies the release bars to the
+2.2 configuration on its build. The 1.0, 1.1, 2.0 and 2.1 layouts of run
+026 equal those of run 022 file for file.
 
 Runs 017 to 020 lay out and sign off the compact derivative (release
 2.0). Run 017 compared two macro arrangements at placement and global

@@ -67,3 +67,20 @@ batten_sqm_compact-eco2,setup_slack_ns,1.10415
 batten_sqm_compact-eco2,synth_cells,28339
 batten_sqm_compact-eco2,timed_endpoints,24771
 batten_sqm_compact-eco2,wire_length_um,2.18244e+06
+batten_sqm_compact-lp,bench_frame_cycles,3758
+batten_sqm_compact-lp,bench_power_from_ns,41849
+batten_sqm_compact-lp,bench_power_to_ns,229769
+batten_sqm_compact-lp,cell_area_um2,656606
+batten_sqm_compact-lp,core_area_um2,2.34235e+06
+batten_sqm_compact-lp,die_area_um2,2.47867e+06
+batten_sqm_compact-lp,die_aspect,1.40007
+batten_sqm_compact-lp,excepted_endpoints,198
+batten_sqm_compact-lp,exceptions,10
+batten_sqm_compact-lp,hold_slack_ns,0.056076
+batten_sqm_compact-lp,max_delays_ns,8
+batten_sqm_compact-lp,period_ns,8.333
+batten_sqm_compact-lp,power_mw,53.9148
+batten_sqm_compact-lp,setup_slack_ns,1.06662
+batten_sqm_compact-lp,synth_cells,28548
+batten_sqm_compact-lp,timed_endpoints,24727
+batten_sqm_compact-lp,wire_length_um,2.12266e+06

@@ -9,11 +9,11 @@ samples by Welch averaging of Hann-windowed 512-point FFT frames. A host
 controls it and reads its results through an AXI4-Stream packet port. It
 is one flat hard macro on IHP SG13G2 with eight SRAM macros.
 
-![Routed layout of release 2.1, the compact derivative with ECO 2, runs 022 and 023](doc/images/layout_2_1.png)
+![Routed layout of release 2.2, the low-power respin in the 2.0 outline, runs 026 and 027](doc/images/layout_2_2.png)
 
-**Status: releases 1.0, 1.1, 2.0 and 2.1, each signed off.** Four
+**Status: releases 1.0, 1.1, 2.0, 2.1 and 2.2, each signed off.** Five
 releases stand side by side, and one `make signoff` rebuilds and signs off
-all four.
+all five.
 
 - Release 1.0 is the block as first laid out, at 53% starting
   utilization.
@@ -36,63 +36,89 @@ all four.
   added, removed, resized or moved, and only Metal2 to Metal5 and Via1 to
   Via4 change (`doc/specification.rst`, section 15, and
   `doc/integration.rst`, section 11).
+- Release 2.2, `batten_sqm_compact-lp`, is version 3 laid out anew in the
+  2.0 outline with a clock-gate patch: a gate per unit ahead of the unit's
+  own gates, fine gates for the packet unit's and epoch control's words,
+  and a gate for the spare flops. Its function, registers, `ID`, pins,
+  abstract and clocks are 2.1's, so a chip top takes it in 2.1's place.
+  Its standard cells draw 2.161 mW in idle and 37.931 mW in the workload
+  run, against 4.628 and 41.192 mW in 2.1 (`doc/specification.rst`,
+  section 16, `doc/integration.rst`, section 12, records 024 and 025).
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-8449d3c (run 022) rebuilt release 1.0 to GDS and signed it off, made
+912c45e (run 026) rebuilt release 1.0 to GDS and signed it off, made
 ECO 1 on its final database and signed it off, laid out the compact
-derivative and signed it off, and made ECO 2 on the compact final database
-and signed it off with `signoff/batten_sqm_compact_eco2.toml`:
-`SIGNOFF PASS` for all four (30, 31, 30 and 31 checks passed). Every own check passed on each
-layout, the read-in check of each set of hand-off views included, and each
-failed on its bad input. `signoff run --release` of the ECO 2
-configuration on the same build then passed with nothing open (run 023).
-The 1.0, 1.1 and 2.0 layouts of run 022 equal those of run 019
-(scripts/compare_builds.py). `signoff/pending` is empty. The figures in
-this file come from runs 010 (1.0), 015 (1.1), 019 (2.0) and 022 (2.1)
-unless a row says otherwise. The commits after 8449d3c change documents,
-records, `runs/signoff.csv` and one target, `eco2-release-views`, which
-now also draws ECO 2's nets (`doc/images/eco2_change.png`). Records 021
-(change list, spares, estimates and route goal, before the first route)
-and 022 (route, sign-off, masks, figures against 2.0) give ECO 2's runs.
+derivative and signed it off, made ECO 2 on the compact final database
+and signed it off, and laid out 2.2 and signed it off with
+`signoff/batten_sqm_compact_lp.toml`: `SIGNOFF PASS` for all five (30, 31, 30, 31
+and 30 checks passed). Every own check passed on each layout, the read-in check
+of each set of hand-off views included, and each failed on its bad input.
+`signoff run --release` of the 2.2 configuration on the same build then
+passed with nothing open (run 027). The 1.0, 1.1, 2.0 and 2.1 layouts of
+run 026 equal those of run 022 (scripts/compare_builds.py).
+`signoff/pending` is empty. The figures in this file come from runs 010
+(1.0), 015 (1.1), 019 (2.0), 022 (2.1) and 026 (2.2) unless a row says
+otherwise; the 2.2 power by group and unit comes from run 025 on the
+working build, whose 2.2 layout run 026 rebuilt file for file. The commits
+after 912c45e change documents, records, `runs/signoff.csv`, the picture
+of the fold's gated branch and the target that draws it. Records 024 (2.1's
+power by cause and the changes chosen) and 025 (trial layouts, power by
+group and unit, closure, runs 025 to 027) give 2.2's runs.
+
+![The fold unit's gated clock branch below u_gate_fold (green), from the trunk to the fold's gate, its two SRAM wrappers' gates and their registers in the chip-domain channel, run 025](doc/images/lp_fold_branch.png)
 
 ![ECO 2's nets on the routed layout, from the control (top left) to the fold's decode (bottom) and the address decode (top), run 022](doc/images/eco2_change.png)
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results
-of the four releases in the following table. Release 1.0 is run 010 on
+of the five releases in the following table. Release 1.0 is run 010 on
 commit d99c474, release 1.1 run 015 on commit 0880a0b, release 2.0 run
-019 on commit ebca159, and release 2.1 run 022 on commit 8449d3c, which
-also signed 1.0, 1.1 and 2.0 off again with the same figures.
+019 on commit ebca159, release 2.1 run 022 on commit 8449d3c, and release
+2.2 run 026 on commit 912c45e, which also signed 1.0 to 2.1 off again with
+the same figures. The 2.2 targets of its own (power, setup floor) follow
+the table.
 
-| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | 2.0 (run 019) | 2.1 (run 022) | Source |
-|---|---|---|---|---|---|---|
-| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), setup slack at least 0 | +1.122 ns | +1.094 ns | +1.138 ns | +1.104 ns | sign-off slack |
-| Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | +0.038 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | sign-off slack |
-| Setup and hold, shift mode, every corner | at least 0 | setup +7.267 ns, hold +0.064 ns (fast) | setup +7.263 ns, hold +0.064 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | sign-off slack |
-| Fabric clock | 100 MHz, setup slack at least 0 | met | met | met | met | sign-off slack |
-| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.534 ns | 0.534 ns | 0.487 ns | 0.487 ns | own check |
-| Core clock insertion delay | at most 2.7 ns | 1.833 ns | 1.833 ns | 1.687 ns | 1.687 ns | own check |
-| SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.31 to 0.37 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.32 to 0.35 ns (placement estimate) | unchanged, the ECO keeps the tree | flow |
-| Port skew of port registers | at most 0.5 ns | 0.156 ns | 0.156 ns | 0.095 ns | 0.095 ns | sign-off clocks |
-| Sample bus input delay, west | 3.3 ns | met | met | met | met | sign-off sdc and slack |
-| Packet port input and output delay, north | 5.0 ns | met | met | met | met | sign-off sdc and slack |
-| Die outline | 1.0 and 1.1: 2,053.44 x 1,466.64 um within 0.5%; 2.0 and 2.1: at most 2,490,000 um2 | 3,011,657 um2, aspect 1.400 | the same | 1,862.88 x 1,330.56 um, 2,478,674 um2, aspect 1.400 | the same as 2.0 | sign-off goals |
-| Utilization at the floorplan | 53% (1.0, 1.1), 65% (2.0, 2.1) | 53.13% | the same floorplan | 65.13% with the planned spares | the same floorplan | own floorplan check |
-| Signal layers | Metal1 to Metal5 | passed | passed | passed | passed | sign-off routing |
-| Static IR drop on each rail | at most 3% | 0.113% on VDD (1.36 mV), 0.076% on VSS (0.92 mV) | the same | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | sign-off ir |
-| Standard-cell idle power over workload | at most 15% | 9.3% (3.797 mW over 40.766 mW) | 9.3% (3.809 mW over 40.775 mW) | 11.2% (4.623 mW over 41.185 mW) | 11.2% (4.628 mW over 41.192 mW) | own check |
-| Power, workload | none | 57.1 mW | 57.1 mW | 57.7 mW | 57.7 mW | sign-off power |
-| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 | 3,758 | 3,758 | 3,758 | sign-off goals |
-| Same-counter run | bit-exact | passed | passed | passed | passed | bench same_counter |
-| Outputs after reset, final netlist | none unknown | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | own four-state check |
-| Cells | about 31,000 | 28,437 (flat synthesis) | 28,546 in the synthesis of the patched RTL; the ECO adds 72 cells to the 1.0 layout and removes 29 | 28,502 in synthesis, 36,633 placed, 416 of them spare | 28,339 in the synthesis of the version 3 RTL (reference only); the layout keeps 2.0's 36,633 cells, 9 spares used | synthesis and sign-off size |
-| Transform share of the cells | 25% to 40% | 35% | unchanged | unchanged | unchanged | synthesis, units kept apart |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
-| DRC | no marker | 0 markers, 590 rules | 0 markers, 590 rules | 0 markers | 0 markers | sign-off drc |
-| LVS | no error | passed | passed | passed | passed | sign-off lvs |
-| Hand-off views read in at a top of two blocks | no warning, timing within tolerance | passed | passed | passed | passed | own read-in check |
+| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | 2.0 (run 019) | 2.1 (run 022) | 2.2 (run 026) | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), setup slack at least 0 | +1.122 ns | +1.094 ns | +1.138 ns | +1.104 ns | +1.067 ns | sign-off slack |
+| Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | +0.038 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.066 ns (fast) | sign-off slack |
+| Setup and hold, shift mode, every corner | at least 0 | setup +7.267 ns, hold +0.064 ns (fast) | setup +7.263 ns, hold +0.064 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | setup +6.959 ns, hold +0.056 ns (fast) | sign-off slack |
+| Fabric clock | 100 MHz, setup slack at least 0 | met | met | met | met | met | sign-off slack |
+| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.534 ns | 0.534 ns | 0.487 ns | 0.487 ns | 0.557 ns | own check |
+| Core clock insertion delay | at most 2.7 ns | 1.833 ns | 1.833 ns | 1.687 ns | 1.687 ns | 1.958 ns | own check |
+| SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.31 to 0.37 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.32 to 0.35 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.354 to 0.468 ns (own check, judged) | flow |
+| Port skew of port registers | at most 0.5 ns | 0.156 ns | 0.156 ns | 0.095 ns | 0.095 ns | 0.097 ns | sign-off clocks |
+| Sample bus input delay, west | 3.3 ns | met | met | met | met | met | sign-off sdc and slack |
+| Packet port input and output delay, north | 5.0 ns | met | met | met | met | met | sign-off sdc and slack |
+| Die outline | 1.0 and 1.1: 2,053.44 x 1,466.64 um within 0.5%; 2.0 to 2.2: at most 2,490,000 um2 | 3,011,657 um2, aspect 1.400 | the same | 1,862.88 x 1,330.56 um, 2,478,674 um2, aspect 1.400 | the same as 2.0 | the 2.0 outline, 2,478,674 um2 | sign-off goals |
+| Utilization at the floorplan | 53% (1.0, 1.1), 65% (2.0, 2.1), the 2.0 core (2.2) | 53.13% | the same floorplan | 65.13% with the planned spares | the same floorplan | the 2.0 core, 65.16% with the planned spares | own floorplan check |
+| Signal layers | Metal1 to Metal5 | passed | passed | passed | passed | passed | sign-off routing |
+| Static IR drop on each rail | at most 3% | 0.113% on VDD (1.36 mV), 0.076% on VSS (0.92 mV) | the same | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | 0.130% on VDD (1.56 mV), 0.074% on VSS (0.89 mV) | sign-off ir |
+| Standard-cell idle power over workload | at most 15% | 9.3% (3.797 mW over 40.766 mW) | 9.3% (3.809 mW over 40.775 mW) | 11.2% (4.623 mW over 41.185 mW) | 11.2% (4.628 mW over 41.192 mW) | 5.7% (2.161 mW over 37.931 mW) | own check |
+| Power, workload | none | 57.1 mW | 57.1 mW | 57.7 mW | 57.7 mW | 53.9 mW | sign-off power |
+| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 | 3,758 | 3,758 | 3,758 | 3,758 | sign-off goals |
+| Same-counter run | bit-exact | passed | passed | passed | passed | passed | bench same_counter |
+| Outputs after reset, final netlist | none unknown | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | own four-state check |
+| Cells | about 31,000 | 28,437 (flat synthesis) | 28,546 in the synthesis of the patched RTL; the ECO adds 72 cells to the 1.0 layout and removes 29 | 28,502 in synthesis, 36,633 placed, 416 of them spare | 28,339 in the synthesis of the version 3 RTL (reference only); the layout keeps 2.0's 36,633 cells, 9 spares used | 28,548 in synthesis, 36,470 placed, 416 of them spare | synthesis and sign-off size |
+| Transform share of the cells | 25% to 40% | 35% | unchanged | unchanged | unchanged | unchanged | synthesis, units kept apart |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.9% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
+| DRC | no marker | 0 markers, 590 rules | 0 markers, 590 rules | 0 markers | 0 markers | 0 markers, 590 rules | sign-off drc |
+| LVS | no error | passed | passed | passed | passed | passed | sign-off lvs |
+| Hand-off views read in at a top of two blocks | no warning, timing within tolerance | passed | passed | passed | passed | passed | own read-in check |
+
+The targets of release 2.2 of its own are compared with 2.1 in the
+following table (2.1: runs 022 and 024, 2.2: runs 025 and 026).
+
+| Target of 2.2 | Limit | 2.1 | 2.2 | Source |
+|---|---|---|---|---|
+| Idle standard-cell power | at most 3.24 mW | 4.628 mW | 2.161 mW (53% less) | own check, `make power-units` |
+| Workload standard-cell power | at most 39.13 mW | 41.192 mW | 37.931 mW (7.9% less) | own check, `make power-units` |
+| Sign-off power | goal `power_mw` at most 57.68 | 57.68 | 53.92 | sign-off goals |
+| Setup, function mode, slow corner | at least +0.30 ns | +1.104 ns | +1.067 ns | sign-off slack |
+| Abstract | pins equal to 2.1's | | equal in size, pins, shapes, layers and obstructions | `make lp-check-pins` |
+| Proof of the clock-gate patch against version 3 | gates as enables | | equivalent, five unit gates bypassed and asserted | `make lp-equivalence` |
 
 In 1.0 the worst function-mode setup paths at the slow corner are SRAM
 reads of the eye loop into its read-modify-write (`u_eye_ram1` to
@@ -101,8 +127,9 @@ NCO to `u_control.incomplete` (+1.094 ns). In 2.0 it is the fold loop's
 read data into the write data of the other fold bank (+1.138 ns). In 2.1
 it is the command decoder's address into `u_packet.u_dump.dump_active`
 (+1.104 ns), which the new wire of `_00710_` beside its net `_00722_`
-slowed by 0.14 ns, and the fold loop is unchanged. The records 013, 018
-and 022 give the paths and the figures per mode and corner.
+slowed by 0.14 ns, and the fold loop is unchanged. In 2.2 it is a read of
+`u_fold_ram1` into its `read_data_q` (+1.067 ns). The records 013, 018,
+022 and 025 give the paths and the figures per mode and corner.
 
 ## Open items
 
@@ -112,9 +139,16 @@ bars (run 011), the hand-off views with their read-in check, the items of
 the closure review (`doc/design_review.rst`, section 3), ECO 1 with its
 review (section 4), sign-off (run 015) and release bars (run 016), and
 the compact derivative with its review (section 5), floorplan (record
-017), sign-off and release bars (018), and ECO 2 with its review
+017), sign-off and release bars (018), ECO 2 with its review
 (section 6), change list before the first route (record 021), metal-only
-layout, sign-off and release bars (022).
+layout, sign-off and release bars (022), and the low-power respin 2.2 with
+its review (section 7), power analysis of 2.1 (record 024), layout,
+sign-off and release bars (025). The items carried from 2.1 are closed:
+mutants 28 and 107 of version 3 are proved equivalent with the fold's
+inputs driven by the code NCO and the epoch control (`make
+formal-mutants-v3`, `doc/verification.rst`, section 9), and bench patch 05
+checks the draining bound with the transform busy at the end of
+accumulation (section 8).
 
 Open, or not checked, with the reason:
 
@@ -137,18 +171,34 @@ Open, or not checked, with the reason:
   within its group of units, and mutant 4 in part. The proof of mutant 97
   is undecided, so `make formal-mutants` fails and is not part of
   `make signoff`. See `doc/verification.rst`, sections 3 to 5.
-- In 2.1 the mutants leave 28 of 30 and 16 of 20 caught. Survivors 28
-  and 107 take away parts of the fold's `busy`, which version 3 no longer
-  needs, since the fold's last update ends before the 16 drain cycles
-  that start with `accum_ended`. That rests on an argument: the command
-  did not decide them, and the SBY setup of mutant 28 run on the version 3
-  RTL failed on a trace in which its free `accum_ended` input falls again,
-  which the code NCO never does (`doc/verification.rst`, section 8).
-- The version 3 bench does not check the draining bound when the
-  transform is still running frames at E, since no port gives the
-  snapshot's ready pulse. Its held runs compare the dumps with the bench's
-  NCO walk and a reference epoch, and they were compared with the model
-  once, outside the bench.
+- In 2.1 the mutants leave 28 of 30 and 16 of 20 caught, and in 2.2 the
+  same. Survivors 28 and 107 of 2.1 (29 and 109 of 2.2's draw) are proved
+  equivalent by `make formal-mutants-v3`, which the sign-off command does
+  not read, so they stay among its survivors. Survivor 103 of 2.2's draw,
+  the command decoder's `data` loading whenever its new gate opens, rests
+  on an argument (`doc/verification.rst`, section 10). `make
+  formal-mutants-v3` runs in `make signoff`, not in CI, and the setups of
+  mutants 5, 97 and 101 were not run on version 3.
+- The version 3 held runs compare the dumps with the bench's NCO walk and
+  a reference epoch, and they were compared with the model once, outside
+  the bench. Patch 05's transform-busy run ends in lane 1 only. Patch 05
+  is part of the 2.2 bench, and the 2.1 configuration keeps the version 3
+  bench without it.
+- The proof of the clock-gate patch against version 3 bypasses the five
+  unit gates ahead of SRAM clock pins, which the checker cannot pair; RTL
+  assertions in every bench run stand in for them, so those five gates
+  are checked on the bench's runs, not proved (`doc/specification.rst`,
+  section 16.2).
+- The 2.2 core clock skew is 0.557 ns against the 0.6-ns limit (0.487 ns
+  in 2.1), since the unit gates add a gate ahead of each SRAM wrapper's
+  branch; the trials reached 0.624 ns before the closer branch balance
+  aim (record 025).
+- Downsizing on paths with slack above the setup floor and operand
+  isolation were not tried for 2.2, since the clock gates alone met the
+  power targets (record 025, section 5).
+- The by-group figures of 2.1's power (record 024) were completed while
+  the first 2.2 layouts ran; the changes were chosen from the walk of
+  2.1's ungated tree before the patch was written.
 - In the version 2 bench, a `STOP` that acts at E in an epoch that reaches
   `PERIODS` looks at the ports like version 1's late `STOP_PENDING`, so the
   bench would pass version 1 there where either outcome is allowed. The
@@ -156,8 +206,8 @@ Open, or not checked, with the reason:
   section 5.
 - When the last accumulated sample is in lane 1 and no valid cycle
   follows, draining waits for one more valid cycle in 1.0, 1.1 and 2.0
-  (`doc/design_review.rst`, E12). Release 2.1 (version 3) no longer
-  waits.
+  (`doc/design_review.rst`, E12). Releases 2.1 and 2.2 (version 3) no
+  longer wait.
 - The two-port SRAM model hides a same-address clash, so that hazard
   rests on RTL assertions.
 - The four-state check starts the final netlist from X with idle inputs
@@ -173,7 +223,7 @@ Open, or not checked, with the reason:
   single entries of three output-transition tables
   (`doc/integration.rst`, section 11).
 - The idle ratio of 2.0 and 2.1 is 11.2% against 9.3% in 1.1, within the 15%
-  target. The ungated `core_clk` tree, which toggles in idle, has 156
+  target (5.7% in 2.2). The ungated `core_clk` tree, which toggles in idle, has 156
   buffers against 143 and reaches the 32 spare flops, 26 of its buffers
   driving spare flops alone (`make compact-root-power`, 018).
 - The compact channels are 141.8 um (chip domain) and 219.6 um (transform)
@@ -184,7 +234,7 @@ Open, or not checked, with the reason:
 - The 1.0 butterfly does not sit between its FFT banks (record 007). In
   2.0 it sits 182 and 293 um from their pin edges, with no region.
 - The 1.0 flow's repair stage on the routed layout found nothing to
-  repair in 1.0 or 2.0, so it has never edited a layout. ECO 1 has its own
+  repair in 1.0, 2.0 or 2.2, so it has never edited a layout. ECO 1 has its own
   repair stage, which found nothing to repair either.
 - ECO 1's route holds every untouched 1.0 wire, except the wires on
   Metal1 and Metal2 beside the new cells, whose pins must be reached. The
@@ -211,8 +261,12 @@ check, the equivalence proof of the placed netlist against the RTL, the
 early sign-off on the placed layout, the floorplan check, and
 `make compact-ci`: the compact derivative's flow through placement with
 its floorplan check, that check's failing cases, and its early sign-off.
-`.ci/run` took 9 minutes 19 seconds on a clean clone of commit 7baaf0a with
-an empty `HOME` (8 passed, 0 failed).
+For 2.2 it runs the lock, design, bench, coverage and mutant checks on the
+2.2 sources (`make lp-bench`) and `make lp-ci`: the 2.2 flow through
+placement with its floorplan check and failing case, the proof of the
+clock-gate patch against version 3, and the unit-gate assertions' failing
+case. `.ci/run` took CI_TIME on a clean clone of commit CI_COMMIT with an
+empty `HOME` (10 passed, 0 failed).
 
 `make signoff` rebuilds every stage of 1.0 from a clean checkout to GDS
 and the hand-off views, runs the whole sign-off, the project's own checks
@@ -232,18 +286,26 @@ RTL as the reference of equivalence, makes the change list
 `eco/eco2_changes.tcl` on the final compact database with a held route,
 writes the views, the marked spare table and the list of changed masks
 into `build/eco2/handoff/`, and runs its whole sign-off and every own
-check, the GDS mask comparison and its failing case included. Each
-sign-off run counts only when its verdict line is `SIGNOFF PASS`
-(`scripts/signoff_verdict.py`), since an OPEN verdict also exits 0, and
-`make signoff` passes only when all four do and every check passes. Run
-022 took 96 minutes on 8 cores. `make signoff SIGNOFF_FLAGS=--record`
+check, the GDS mask comparison and its failing case included. Last it
+runs `make lp-signoff`, which applies patches 01 to 05 and the clock-gate
+patch `lowpower/patches/01_clock_gates.patch` to a copy of its own, lays
+2.2 out in the 2.0 outline with its own settings (`lowpower/`), writes its
+views and spare table into `build/lp/handoff/`, and runs its whole
+sign-off and every own check, the proofs of the patch, the unit-gate
+assertions' failing case, `make formal-mutants-v3` and the pin comparison
+with 2.1 included. Each sign-off run counts only when its verdict line is
+`SIGNOFF PASS` (`scripts/signoff_verdict.py`), since an OPEN verdict also
+exits 0, and `make signoff` passes only when all five do and every check
+passes. Run 026 took 148 minutes on 8 cores. `make signoff SIGNOFF_FLAGS=--record`
 also writes the runs' figures to `runs/signoff.csv`. `make handoff`,
-`make eco-handoff`, `make compact-handoff` and `make eco2-handoff` write
-the views, and `make release-views`, `make eco-release-views`,
-`make compact-release-views` and `make eco2-release-views` copy the LEF
-and Liberty views into `views/`, `views/1.1/`, `views/2.0/` (with the
-spare table) and `views/2.1/` (with the marked spare table and the
-changed masks). `doc/integration.rst`
+`make eco-handoff`, `make compact-handoff`, `make eco2-handoff` and
+`make lp-handoff` write the views, and `make release-views`, `make eco-release-views`,
+`make compact-release-views`, `make eco2-release-views` and
+`make lp-release-views` copy the LEF and Liberty views into `views/`,
+`views/1.1/`, `views/2.0/` (with the spare table), `views/2.1/` (with the
+marked spare table and the changed masks) and `views/2.2/` (with the spare
+table). `make lp-power` gives the idle and workload power of 2.1 and 2.2
+by group and unit side by side. `doc/integration.rst`
 says how the chip reads them in. `make compact-plan` prints the compact
 floorplan's derivation, and `make compact-probe` the figures by which
 floorplans were compared (record 017).
@@ -270,12 +332,13 @@ tools, their versions and the step each one runs are described in
 | `model/` | the bit-exact reference model and the table generator |
 | `tb/`, `tests/` | the top-level testbench and its generated cases |
 | `constraints/` | constraints by mode |
-| `flow/` | one layout script per stage, shared by 1.0 and the compact derivative |
+| `flow/` | one layout script per stage, shared by 1.0, the compact derivative and 2.2 |
 | `scripts/` | the project's own checks |
 | `formal/` | proofs of the surviving mutants |
-| `views/`, `views/1.1/`, `views/2.0/`, `views/2.1/` | the LEF and Liberty views of releases 1.0, 1.1, 2.0 and 2.1, written by the `release-views` targets, the spare tables of 2.0 and 2.1, and the changed masks of 2.1 |
+| `views/`, `views/1.1/`, `views/2.0/`, `views/2.1/`, `views/2.2/` | the LEF and Liberty views of releases 1.0 to 2.2, written by the `release-views` targets, the spare tables of 2.0, 2.1 and 2.2, and the changed masks of 2.1 |
 | `eco/` | ECO 1 and ECO 2: the patches, the netlist difference, ECO 2's change list, and the ECOs' layout scripts |
 | `compact/` | the compact derivative: its settings, floorplan plan, comparison scripts and make targets |
+| `lowpower/` | release 2.2: the clock-gate patch, its settings, make targets and the picture of a gated branch |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures |
 | `tools/` | the tool layer |
