@@ -265,7 +265,7 @@ For 2.2 it runs the lock, design, bench, coverage and mutant checks on the
 2.2 sources (`make lp-bench`) and `make lp-ci`: the 2.2 flow through
 placement with its floorplan check and failing case, the proof of the
 clock-gate patch against version 3, and the unit-gate assertions' failing
-case. `.ci/run` took CI_TIME on a clean clone of commit CI_COMMIT with an
+case. `.ci/run` took 12 minutes 48 seconds on a clean clone of commit 9a1fe8b with an
 empty `HOME` (10 passed, 0 failed).
 
 `make signoff` rebuilds every stage of 1.0 from a clean checkout to GDS
