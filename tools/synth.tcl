@@ -78,8 +78,15 @@ if {$view eq "units"} {
 read_rtl -top batten_sqm {*}$sources
 link_design batten_sqm
 
-read_sdc -read_dir /opt/signoff constraints/clocks_func.sdc
-read_sdc -read_dir /opt/signoff constraints/ports.sdc
+# The function-mode clock and port files, the shared ones unless the make
+# include names others
+set sdc_files {constraints/clocks_func.sdc constraints/ports.sdc}
+if {[info exists ::env(SYNTH_SDC)] && [string trim $::env(SYNTH_SDC)] ne ""} {
+    set sdc_files $::env(SYNTH_SDC)
+}
+foreach sdc_file $sdc_files {
+    read_sdc -read_dir /opt/signoff $sdc_file
+}
 
 # ----------------------------------------------------------------------------
 # Build
