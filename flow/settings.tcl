@@ -37,6 +37,13 @@ set shift_constraints {
     constraints/ports.sdc
 }
 
+# The function-mode clock file and port file on their own, which the checks
+# and the hand-off views read beside the mode files, and the test top of the
+# views' read-in check
+set func_clocks     constraints/clocks_func.sdc
+set func_ports      constraints/ports.sdc
+set handoff_top_sdc scripts/handoff_top.sdc
+
 set dont_use_cells {
     sg13g2_lgcp_1
     sg13g2_sighold

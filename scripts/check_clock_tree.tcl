@@ -14,7 +14,7 @@ read_layout slow $def $parasitics
 
 # Clocks and case analysis only: the derates of the port constraints are left
 # out, so that the figures are those of the tree itself.
-read_constraints {constraints/mode_func.sdc constraints/clocks_func.sdc}
+read_constraints [list constraints/mode_func.sdc $func_clocks]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

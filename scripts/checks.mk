@@ -41,6 +41,10 @@ CLOCK_SLEW_RUNS ?= func:slow func:typ func:fast shift:slow shift:typ shift:fast
 CLOCK_SLEW_EXTRA_SDC ?=
 
 BENCH_FILES    := tb/sqm_axis_check.sv tb/sqm_tb.sv
+
+# Arguments that every gate-level power run and all-ones run passes to the
+# bench beside its test, such as a core period other than the bench's own
+BENCH_PLUSARGS ?=
 POWER_SCOPE    := sqm_tb/dut
 PYTHON_EXE     ?= python3
 
@@ -117,7 +121,7 @@ check-ones:
 	@echo "testbench runs from an all-ones start of batten_sqm: $(ONES_TESTS)"
 	@$(call file_list,$(CHECKS)/ones/files.f,$(ONES_RTL) $(BENCH_FILES))
 	@printf '%s\n' $(ONES_TESTS) | xargs -P 4 -I {} sh -c \
-	    '$(call simulate_ones,sqm_tb,$(CHECKS)/ones/files.f,+test={},$(CHECKS)/ones/{}.log,batten_sqm); \
+	    '$(call simulate_ones,sqm_tb,$(CHECKS)/ones/files.f,+test={} $(BENCH_PLUSARGS),$(CHECKS)/ones/{}.log,batten_sqm); \
 	     grep -q "^BENCH PASS" $(CHECKS)/ones/{}.log && ! grep -q "^ERROR" $(CHECKS)/ones/{}.log \
 	     && echo "check_ones: PASS {}" || { echo "check_ones: FAIL {}"; grep -m 3 "^ERROR" $(CHECKS)/ones/{}.log; exit 1; }'
 
@@ -182,7 +186,7 @@ $(CHECKS)/power/idle.txt $(CHECKS)/power/workload.txt: $(CHECKS)/power/%.txt: \
 	@mkdir -p $(@D)
 	@echo "gate-level $* run with its activity dumped"
 	@$(call file_list,$(@D)/$*.f,$(POWER_NETLIST) $(BENCH_FILES))
-	@$(call simulate_dump,sqm_tb,$(@D)/$*.f,+test=$*,$(@D)/$*.log,$(@D)/$*.vcd) \
+	@$(call simulate_dump,sqm_tb,$(@D)/$*.f,+test=$* $(BENCH_PLUSARGS),$(@D)/$*.log,$(@D)/$*.vcd) \
 	    || { rm -f $(@D)/$*.vcd; grep -E 'BENCH' $(@D)/$*.log | tail -n 6; tail -n 3 $(@D)/$*.log; exit 1; }
 	@grep -q '^BENCH PASS' $(@D)/$*.log || { rm -f $(@D)/$*.vcd; echo "the $* run did not pass"; exit 1; }
 	@echo "power of the $* window at the typical corner"

@@ -381,7 +381,7 @@ if {$part eq "top"} {
         fault "the flat results of $corner give no clock reference"
     } else {
         set antennas [dict values $instances]
-        if {[catch {read_constraints [list scripts/handoff_top.sdc]} message]} {
+        if {[catch {read_constraints [list $handoff_top_sdc]} message]} {
             fault "top constraints: $message"
         }
 

@@ -55,7 +55,7 @@ set end   [expr {wide(round($window(power_to_ns) * $steps_per_ns))}]
 # ----------------------------------------------------------------------------
 
 read_layout typ $def $parasitics
-read_constraints {constraints/mode_func.sdc constraints/clocks_func.sdc}
+read_constraints [list constraints/mode_func.sdc $func_clocks]
 
 # Clocks stay ideal only on a stand-in layout without a tree, whose unbuffered
 # clock nets would otherwise swamp the flip-flops' internal power.

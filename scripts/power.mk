@@ -33,7 +33,7 @@ $(POWER_UNITS_DIR)/idle_units.txt $(POWER_UNITS_DIR)/workload_units.txt: $(POWER
 	@mkdir -p $(@D)
 	@echo "gate-level $* run of $(POWER_UNITS_NETLIST) with its activity dumped"
 	@printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(POWER_UNITS_NETLIST) $(POWER_UNITS_BENCH) > $(@D)/$*.f
-	@$(call simulate_dump,sqm_tb,$(@D)/$*.f,+test=$*,$(@D)/$*.log,$(@D)/$*.vcd) \
+	@$(call simulate_dump,sqm_tb,$(@D)/$*.f,+test=$* $(BENCH_PLUSARGS),$(@D)/$*.log,$(@D)/$*.vcd) \
 	    || { rm -f $(@D)/$*.vcd; grep -E 'BENCH' $(@D)/$*.log | tail -n 6; tail -n 3 $(@D)/$*.log; exit 1; }
 	@grep -q '^BENCH PASS' $(@D)/$*.log || { rm -f $(@D)/$*.vcd; echo "the $* run did not pass"; exit 1; }
 	@echo "power of the $* window by unit at the typical corner"

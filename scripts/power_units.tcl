@@ -53,7 +53,7 @@ set end   [expr {wide(round($window(power_to_ns) * $steps_per_ns))}]
 # ----------------------------------------------------------------------------
 
 read_layout typ $def $parasitics
-read_constraints {constraints/mode_func.sdc constraints/clocks_func.sdc}
+read_constraints [list constraints/mode_func.sdc $func_clocks]
 set_propagated_clock [all_clocks]
 read_vcd -scope $scope -nets -begin_time $begin -end_time $end $vcd
 

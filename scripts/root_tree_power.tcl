@@ -13,7 +13,7 @@ source scripts/layout_views.tcl
 
 set layout [require_env CHECK_LAYOUT]
 read_layout typ [require_file $layout.def] [require_file $layout.spef]
-read_constraints {constraints/mode_func.sdc constraints/clocks_func.sdc}
+read_constraints [list constraints/mode_func.sdc $func_clocks]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -9,7 +9,7 @@ set parasitics  [require_env CHECK_PARASITICS]
 set report_file [require_env CHECK_REPORT]
 
 read_layout slow $def $parasitics
-read_constraints {constraints/mode_func.sdc constraints/clocks_func.sdc constraints/ports.sdc}
+read_constraints [list constraints/mode_func.sdc $func_clocks $func_ports]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
