@@ -13,6 +13,12 @@ CONFIG  := flow/settings.tcl flow/libraries.tcl flow/corners.tcl flow/netlist.tc
 SDC     := constraints/clocks_func.sdc constraints/ports.sdc constraints/clocks_shift.sdc constraints/mode_shift.sdc
 FINISH  := flow/gds_merge.py
 
+# The function-mode clock and port files that synthesis times with, and the
+# port file that the hand-off views' timing copies
+SYNTH_SDC     ?= constraints/clocks_func.sdc constraints/ports.sdc
+HANDOFF_PORTS ?= constraints/ports.sdc
+export SYNTH_SDC
+
 # Python with the klayout module, for the GDS
 export PYTHON_EXE ?= python3
 
@@ -34,6 +40,7 @@ include eco/eco.mk
 include compact/compact.mk
 include eco/eco2.mk
 include lowpower/lowpower.mk
+include fast/fast.mk
 
 all: timing
 
@@ -43,10 +50,11 @@ all: timing
 
 # A stage is redone when the content of one of its inputs changes: the stamp
 # file is rewritten only when the inputs' checksums differ from the last run.
+# Releases built side by side read the same stamps, so each writes its own
+# copy and renames it into place.
 define stamp
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@sha256sum $(2) > $(1).new.$$$$ && if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
 endef
 
 $(FLOW)/synth/sources.f: FORCE
@@ -192,7 +200,7 @@ handoff: $(FLOW)/final/batten_sqm.def
 handoff-views:
 	@test -f $(FLOW)/final/batten_sqm.def || { echo "no layout in $(FLOW)"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	@sed '/set_driving_cell/d' constraints/ports.sdc > $(HANDOFF)/ports_view.sdc
+	@sed '/set_driving_cell/d' $(HANDOFF_PORTS) > $(HANDOFF)/ports_view.sdc
 	@{ sed '/scan_en/d' constraints/mode_func.sdc; echo 'set_false_path -from [get_ports scan_en]'; } > $(HANDOFF)/mode_view.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "hand-off views at $$corner"; \
@@ -315,22 +323,57 @@ test-handoff-check:
 # A sign-off run counts only when its verdict line is SIGNOFF PASS: an OPEN
 # verdict exits 0 too. $(call signoff_pass,CONFIGURATION,FOLDER) keeps the
 # run's output in FOLDER.log, beside the folder that the run empties.
-signoff_pass = timeout 18000 signoff run $(1) --out $(2) -j $(THREADS) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
+# The sign-off runs of releases built side by side take turns, since each
+# may write the run record.
+signoff_pass = flock build/signoff/.turn timeout 18000 signoff run $(1) --out $(2) -j $(THREADS) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
 	status=$$?; cat $(2).log; python3 scripts/signoff_verdict.py $(2).log $$status
 
-# Releases 1.0, 1.1, 2.0, 2.1 and 2.2 in turn; each must end in SIGNOFF PASS
-signoff: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
-	$(MAKE) --no-print-directory handoff
+# Releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3; each must end in SIGNOFF PASS.
+# The sources that several releases read are written first. Three lines of
+# releases are then built side by side, each release after the one that it
+# is made from, and each line's output is kept in its own log and printed
+# when all three have ended.
+SIGNOFF_LINES := signoff-line-1.0 signoff-line-2.0 signoff-line-2.2
+
+signoff:
 	@mkdir -p build/signoff
 	@failed=0; \
 	$(MAKE) --no-print-directory test-signoff-verdict || failed=1; \
+	$(MAKE) --no-print-directory signoff-sources || failed=1; \
+	$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_LINES) || failed=1; \
+	for line in $(SIGNOFF_LINES); do \
+	    echo "=== $$line"; cat build/signoff/$$line.log; \
+	    test "$$(cat build/signoff/$$line.status)" = 0 || { echo "=== $$line FAILED"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+signoff-sources: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(ECO2)/synth/batten_sqm.v $(LP_SRC)/design.json $(FAST_DESIGN)
+
+# $(call signoff_line,NAME,TARGETS): the releases of one line in turn
+signoff_line = @failed=0; for target in $(2); do \
+	    $(MAKE) --no-print-directory $$target || failed=1; \
+	done > build/signoff/$(1).log 2>&1; echo $$failed > build/signoff/$(1).status; \
+	echo "$(1) ended with status $$failed"
+
+.PHONY: signoff-sources signoff-first $(SIGNOFF_LINES)
+
+signoff-line-1.0:
+	$(call signoff_line,$@,signoff-first eco-signoff)
+
+signoff-line-2.0:
+	$(call signoff_line,$@,compact-signoff eco2-signoff)
+
+signoff-line-2.2:
+	$(call signoff_line,$@,lp-signoff fast-signoff)
+
+# Release 1.0: layout, views, the sign-off run, every own check
+signoff-first: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
+	$(MAKE) --no-print-directory handoff
+	@mkdir -p build/signoff
+	@failed=0; \
 	$(call signoff_pass,$(SIGNOFF),build/signoff/full) || failed=1; \
 	$(MAKE) --no-print-directory -k checks check-floorplan test-checks || failed=1; \
 	$(MAKE) --no-print-directory -k handoff-check test-handoff-check || failed=1; \
-	$(MAKE) --no-print-directory eco-signoff || failed=1; \
-	$(MAKE) --no-print-directory compact-signoff || failed=1; \
-	$(MAKE) --no-print-directory eco2-signoff || failed=1; \
-	$(MAKE) --no-print-directory lp-signoff || failed=1; \
 	test $$failed -eq 0
 
 # The verdict reader on stand-in runs: an OPEN and a PARTIAL verdict with
@@ -353,7 +396,7 @@ test-signoff-verdict:
 # ----------------------------------------------------------------------------
 
 # Each check runs even when an earlier one fails; the last line counts them
-CI_CHECKS := bench eco-bench eco2-bench lp-bench timing equivalence early check-floorplan compact-ci lp-ci
+CI_CHECKS := bench eco-bench eco2-bench lp-bench fast-bench timing equivalence early check-floorplan compact-ci lp-ci fast-ci
 
 ci:
 	@passed=0; failed=0; \
