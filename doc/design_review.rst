@@ -349,3 +349,56 @@ P9  ``test_mode`` had no budget, so the spare        constraints/test_mode.sdc, 
     gate's enable check was unconstrained in the     flow alone; sign-off holds ``test_mode`` by  each stage
     flow.                                            case analysis in both modes.
 ==  ===============================================  ===========================================  ================================
+
+8. Speed grade at 135 MHz
+=========================
+
+Release 2.3 (doc/specification.rst, section 17) is the 2.2 sources laid
+out anew in the same outline and closed at a 135 MHz core clock. The
+cases of the following table were found by reading the plan of the grade
+(S1 to S3) and while making it (S4 to S8). Records 028 and 029 are in
+runs/.
+
+==  ===============================================  ===========================================  ====================================
+Id  Case that can fail                               Fix or reason                                Test or run
+==  ===============================================  ===========================================  ====================================
+S1  A shared constraint file edited for 135 MHz      2.3 has its own clock file (7.407 ns,        ``sdc``, ``exceptions`` and
+    breaks the rebuild of 1.0 to 2.2, and a reset    crossings at 7.0 ns), port file (resets at   ``slack`` of the 2.3 sign-off run;
+    bound left at 8.0 ns fails the grade's ``sdc``   7.0 ns) and read-in top, named only by       ``make fast-check-constraints`` and
+    check. The views' read-in check would still      2.3's settings, modes, design description    its two failing copies (a reset
+    time them at 120 MHz.                            and own checks. The shared files stay as     bound of 8.0 ns, a changed sample
+                                                     they are, and each grade file may differ     budget); scripts/compare_builds.py
+                                                     from its shared file only in the period and  on 1.0 to 2.2 against run 026; the
+                                                     the bounds.                                  read-in check of the 2.3 views at
+                                                                                                  135 MHz
+S2  A path left between 0 and +0.15 ns leaves no     Every function-mode path at the slow corner  ``make fast-check-floor`` on the
+    room for a metal-only change the size of ECO 2   that does not start at an SRAM output pin    sign-off run's endpoint slacks, and
+    (0.14 ns of new wire).                           keeps +0.15 ns, and a macro read into its    ``make test-fast-check-floor`` (a
+                                                     first register keeps 0. The integration      floor of 5.0 ns must fail);
+                                                     notes list the reads under +0.15 ns.         doc/integration.rst, section 13
+S3  The own power runs pass only the test name, so   The 2.3 power and all-ones runs pass         the idle-ratio check and ``make
+    the bench runs at 8.333 ns and the scripts time  ``+period_ns=7.407`` (``BENCH_PLUSARGS``)    fast-power`` on 2.3, with the
+    with the 120 MHz clock file, and the idle ratio  and time with the grade's clock file (the    bench's clock line in record 029;
+    and the by-group figures would be 120 MHz ones.  ``func_clocks`` setting).                    the ``power_mw`` goal of the
+                                                                                                  sign-off run
+S4  Synthesis read the shared clock and port files   The synthesis script takes the files from    the 2.3 synthesis report at 7.407
+    by name, so 2.3 would be synthesized for 120     ``SYNTH_SDC``, which the grade's targets     ns; 2.2 rebuilt byte-equal with the
+    MHz.                                             set. The default is the shared pair.         defaults (record 029)
+S5  The clock-tree, power, timing-group and          These scripts and the view writer read the   the 2.3 clock-tree and power checks;
+    root-power scripts and the hand-off view writer  clock and port files from the settings       ``make fast-check-min-period`` on
+    named the shared clock file, so the 2.3 views    (``func_clocks``, ``func_ports``), and the   the 2.3 views
+    and checks would carry 8.333 ns.                 read-in check its top from
+                                                     ``handoff_top_sdc``.
+S6  Views whose ``core_clk`` minimum period lies     The minimum period of every 2.3 Liberty      ``make fast-check-min-period`` (the
+    above 7.407 ns hand the chip top a violation.    view is checked against 7.407 ns.            views held to 7.0 ns must fail)
+S7  Releases built side by side read the same        Shared sources are written first, each line  ``make signoff`` of run 030
+    stamps and may write the same run record, and a  of releases then runs in its own folders, a
+    stamp rename can race.                           stamp is written under a name of its own
+                                                     and renamed into place, and the sign-off
+                                                     runs take turns.
+S8  The placement estimate of the SRAM clock wires   Listed as open. The skew meets the limit     own clock-tree check on 2.3 (record
+    reads the lead of ``u_fft_ram0`` 0.14 ns short   with no margin, and the routed leads stay    029)
+    of the routed one, because its gate stands 330   in the window, so the lead settings of 2.2
+    um from the macro in 2.3, and the routed skew    were kept.
+    reaches the 0.6-ns limit.
+==  ===============================================  ===========================================  ====================================

@@ -105,13 +105,25 @@ the two levels, with 3% of the supply left to the block.
 6. Clocks and resets
 ====================
 
-``core_clk`` must run at 120 MHz and ``fabric_clk`` at 100 MHz. The two
-are asynchronous, and the block synchronizes every crossing itself. In
-scan shift both run at 25 MHz from the tester and are timed together.
+``core_clk`` must run at 120 MHz (135 MHz in release 2.3, section 13)
+and ``fabric_clk`` at 100 MHz. The two are asynchronous, and the block
+synchronizes every crossing itself. In scan shift both run at 25 MHz from
+the tester and are timed together.
 
 Each reset must be held for at least 16 cycles of its own clock and at
-least 16 cycles of the other clock, which is 134 ns for ``core_rst_n`` and
-160 ns for ``fabric_rst_n`` at the function-mode periods. Either reset may
+least 16 cycles of the other clock. The longer of the two is given in the
+following table for each core clock.
+
+================  ===========================  ===========================
+Reset             Core clock 120 MHz           Core clock 135 MHz (2.3)
+================  ===========================  ===========================
+``core_rst_n``    160 ns (16 x 10 ns, fabric)  160 ns (16 x 10 ns, fabric)
+``fabric_rst_n``  160 ns (16 x 10 ns, own)     160 ns (16 x 10 ns, own)
+================  ===========================  ===========================
+
+Sixteen core cycles are 133.3 ns at 120 MHz and 118.5 ns at 135 MHz, so
+the fabric clock sets the width of both resets at either core clock. The
+testbench holds each reset for 160.5 ns. Either reset may
 be asserted alone, and the outcome is given in doc/interface.rst, section 8.
 
 7. Port timing

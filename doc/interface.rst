@@ -26,7 +26,7 @@ The block's ports are listed in the following table.
 =================  =====  =====  ============  =====  ==========================================
 Port               Dir    Width  Clock         Edge   Function
 =================  =====  =====  ============  =====  ==========================================
-``core_clk``       in     1                    west   Core clock, 120 MHz
+``core_clk``       in     1                    west   Core clock, 120 MHz (135 MHz in 2.3)
 ``core_rst_n``     in     1      async         west   Core reset, active low
 ``smp_valid``      in     1      core_clk      west   Sample pair valid
 ``smp_i0``         in     8      core_clk      west   Lane 0 (earlier) in-phase sample
@@ -174,8 +174,8 @@ Address  Name                  Type  Reset        Content
 =======  ====================  ====  ===========  ==========================================================
 
 ``ID`` reads 0x5351_4D01 in release 1.0 (version 1), 0x5351_4D02 in
-releases 1.1 and 2.0 (version 2) and 0x5351_4D03 in release 2.1
-(version 3). Versions 1 and 2 differ only in the outcome of a ``STOP``
+releases 1.1 and 2.0 (version 2) and 0x5351_4D03 in releases 2.1, 2.2
+and 2.3 (version 3). Versions 1 and 2 differ only in the outcome of a ``STOP``
 that is decoded after the epoch's last sample, and versions 2 and 3 only
 in how draining ends when no valid cycle follows that sample
 (section 7.1).
@@ -223,6 +223,33 @@ and code NCOs take the new increments:
 
 Note that ``CODE_RATE_LO`` and ``CODE_RATE_HI`` are taken together, so a
 host that changes both should do so within one code period.
+
+6.3 NCO words and the core clock
+--------------------------------
+
+Both NCOs advance once per sample, and the block takes two samples per
+cycle of ``core_clk``, so the sample rate is twice the core clock
+(240 Msps at 120 MHz, 270 Msps at 135 MHz in release 2.3). For a carrier
+frequency f (Hz, signed) and a chipping rate r (chips per second), the
+host writes
+
+- ``CARR_FREQ`` = round(2^32 x f / (2 x f_core)), taken modulo 2^32, so that
+  a negative frequency is written as its two's complement;
+- the 36-bit code rate round(2^38 x r / (2 x f_core)), bits 31:0 in
+  ``CODE_RATE_LO`` and bits 35:32 in ``CODE_RATE_HI``.
+
+The same signal therefore needs other words on a 135 MHz block than on a
+120 MHz one. Examples are given in the following table.
+
+==========================  ===============================  ===============================
+Quantity                    Word at 120 MHz (240 Msps)       Word at 135 MHz (270 Msps)
+==========================  ===============================  ===============================
+Carrier +1 kHz              ``CARR_FREQ`` 0x0000_45E8        ``CARR_FREQ`` 0x0000_3E23
+Carrier -1 kHz              ``CARR_FREQ`` 0xFFFF_BA18        ``CARR_FREQ`` 0xFFFF_C1DD
+Carrier +10 kHz             ``CARR_FREQ`` 0x0002_BB0D        ``CARR_FREQ`` 0x0002_6D61
+GPS C/A, 1.023 Mchip/s      LO 0x45D6_3886, HI 0             LO 0x3E13_C077, HI 0
+GLONASS C/A, 0.511 Mchip/s  LO 0x22E2_5F4D, HI 0             LO 0x1F02_1BD3, HI 0
+==========================  ===============================  ===============================
 
 7. Epochs
 =========

@@ -6,7 +6,8 @@
 # the settings file names (mode, clock and port files, as sign-off reads
 # them), and counts every endpoint whose worst setup slack is below the near
 # margin: failing ones (below 0) and near ones (0 to the margin), by class.
-# The worst path of each class is given with its clock skew, the capture
+# The worst path of each class over every endpoint, near or not, is given
+# with its clock skew, the capture
 # clock's arrival less the launch clock's at their clock pins (for a read of
 # an SRAM into its first register this is the SRAM's lead over that
 # register).
@@ -18,6 +19,7 @@
 #   SRAM read        from an SRAM macro's clock pin
 #   SRAM input       into an SRAM macro's pin
 #   clock-gate enable into a clock gate's enable
+#   reset recovery   into a register's asynchronous reset
 #   eye/fold RMW     in u_eye or u_fold (the read-modify-write loops)
 #   butterfly        in u_transform (butterfly, multipliers and rounding)
 #   NCO/sine table   in u_wipeoff or u_code_nco (NCOs, sine table, wipe-off)
@@ -105,6 +107,9 @@ proc path_class {path} {
     if {$end_instance ne "" && [string match *lgcp* [get_property [get_cells $end_instance] ref_name]]} {
         return "clock-gate enable"
     }
+    if {[string match */RESET_B [get_full_name $end]]} {
+        return "reset recovery"
+    }
     foreach instance [list $end_instance $start_instance] {
         set class [unit_class $instance]
         if {$class ne ""} {
@@ -119,15 +124,14 @@ proc path_class {path} {
 # ----------------------------------------------------------------------------
 
 set classes {"reset input" "crossing" "sample port" "SRAM read" "SRAM input" "clock-gate enable"
-             "eye/fold RMW" "butterfly" "NCO/sine table" "Welch" "packet/control" "other"}
+             "reset recovery" "eye/fold RMW" "butterfly" "NCO/sine table" "Welch" "packet/control" "other"}
 foreach class $classes {
     set failing($class) 0
     set near_count($class) 0
     set worst($class) {}
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max $near -sort_by_slack]
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
 set seen [dict create]
 foreach path $paths {
     set end_name [get_full_name [get_property $path endpoint]]
@@ -139,7 +143,7 @@ foreach path $paths {
     set class [path_class $path]
     if {$slack < 0} {
         incr failing($class)
-    } else {
+    } elseif {$slack < $near} {
         incr near_count($class)
     }
     if {$worst($class) eq "" || $slack < [lindex $worst($class) 0]} {
@@ -181,4 +185,4 @@ close $handle
 set handle [open $report_file]
 puts -nonewline [read $handle]
 close $handle
-puts "timing_classes: $total_failing failing and $total_near near endpoints at [format %.3f $clock_period] ns"
+puts "timing_classes: $total_failing failing and $total_near near endpoints of [dict size $seen] at [format %.3f $clock_period] ns"
