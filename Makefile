@@ -40,6 +40,7 @@ include eco/eco.mk
 include compact/compact.mk
 include eco/eco2.mk
 include lowpower/lowpower.mk
+include formal/lp_formal.mk
 include fast/fast.mk
 
 all: timing

@@ -149,6 +149,13 @@ fast-check-final: $(FAST_DESIGN)
 	    || { grep -E 'FAIL|Error' $(FAST_CHECK)/final.log; exit 1; }
 	@grep -E 'core_size|spares/|chain_count|chain_balance' $(FAST_CHECK)/final.log
 	@tail -1 $(FAST_CHECK)/final.log
+	@echo "the same check with chain 1 cut ahead of its scan output gate, which must fail"
+	@python3 scripts/untie_spare.py $(FAST_FLOW)/final/batten_sqm.def $(FAST_CHECK)/chain_cut.def scan_out_gate_1 A
+	@if $(fast_floorplan) CHECK_DEF=$(FAST_CHECK)/chain_cut.def \
+	    $(call layout_check,scripts/check_floorplan.tcl,$(FAST_CHECK)/chain_cut.log); then \
+	    echo "the check passed a chain with no way to its scan output"; exit 1; fi
+	@grep 'FAIL chain/1 (.*to no scan output' $(FAST_CHECK)/chain_cut.log
+	@tail -1 $(FAST_CHECK)/chain_cut.log
 
 # ----------------------------------------------------------------------------
 # Views
@@ -226,6 +233,8 @@ fast-checks: $(FAST_DESIGN)
 	$(MAKE) --no-print-directory fast-check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory fast-check-final || failed=1; \
 	$(call fast_make,equivalence) || failed=1; \
+	$(MAKE) --no-print-directory formal-lp-gates || failed=1; \
+	$(MAKE) --no-print-directory formal-survivor103 || failed=1; \
 	$(MAKE) --no-print-directory fast-check-pins || failed=1; \
 	$(MAKE) --no-print-directory fast-check-min-period || failed=1; \
 	$(call fast_make,-k handoff-check test-handoff-check HANDOFF_VIEWS=$(FAST_HANDOFF) \

@@ -530,7 +530,11 @@ if {$stage eq "placed"} {
                         set out [[$iterm getInst] findITerm Y]
                         set inverts 1
                     }
-                    set passes [expr {[llength [[$iterm getInst] getITerms]] <= 4 || [$master getName] eq $scan_out_gate}]
+                    # The routed repair may resize the scan output gate, so
+                    # every drive of its cell passes
+                    set gate_family [regsub {_[0-9]+$} $scan_out_gate ""]
+                    set passes [expr {[llength [[$iterm getInst] getITerms]] <= 4 ||
+                                      [regsub {_[0-9]+$} [$master getName] ""] eq $gate_family}]
                     if {$pin eq "A" && $out ne "NULL" && $passes && [$out getNet] ne "NULL"} {
                         lappend queue [list [$out getNet] [expr {$parity ^ $inverts}]]
                     }
