@@ -356,7 +356,7 @@ P9  ``test_mode`` had no budget, so the spare        constraints/test_mode.sdc, 
 Release 2.3 (doc/specification.rst, section 17) is the 2.2 sources laid
 out anew in the same outline and closed at a 135 MHz core clock. The
 cases of the following table were found by reading the plan of the grade
-(S1 to S3) and while making it (S4 to S8). Records 028 and 029 are in
+(S1 to S3) and while making it (S4 to S9). Records 028 and 029 are in
 runs/.
 
 ==  ===============================================  ===========================================  ====================================
@@ -401,4 +401,8 @@ S8  The placement estimate of the SRAM clock wires   Listed as open. The skew me
     of the routed one, because its gate stands 330   in the window, so the lead settings of 2.2
     um from the macro in 2.3, and the routed skew    were kept.
     reaches the 0.6-ns limit.
+S9  The routed repair of 2.3 resized chain 1's scan  The tracer passes every drive of the scan    ``make fast-check-final``, with a
+    output gate to sg13g2_and2_2, and the floorplan  output gate's cell. The chain is shifted     copy whose chain 1 is cut ahead of
+    check's chain tracer passed only the cell of     end to end by the scan check and by          its gate, which must fail
+    the setting, so it failed a chain that shifts.   sign-off.
 ==  ===============================================  ===========================================  ====================================

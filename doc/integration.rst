@@ -380,3 +380,62 @@ A metal-only change on 2.2 that needs a spare flop moves the enable of
 ``spare_clock_gate`` from ``test_mode`` to a tie-high net, so that the
 spare flops take the clock in operation. Until then they take it only in
 test mode.
+
+13. Release 2.3, the 135 MHz grade
+==================================
+
+Release 2.3 is the 2.2 sources laid out anew in the 2.0 outline and
+closed at a 135 MHz core clock (doc/specification.rst, section 17). Its
+function, registers, ``ID``, pins, abstract, fabric clock, scan mode and
+port budgets are 2.2's, so a chip top takes it in place of 2.2 with the
+same abstract and a faster core clock. ``make fast-handoff`` builds the
+views into ``build/fast/handoff/``, and the LEF, the Liberty views and the
+spare table are committed in ``views/2.3/``. What changes for the chip's
+top is given in the following table.
+
+==============================  ==============================================
+Item                            Change from 2.2
+==============================  ==============================================
+Core clock                      135 MHz (7.407 ns) in place of 120 MHz, with
+                                the same uncertainty (0.25 ns setup, 0.05 ns
+                                hold) and derate. ``fabric_clk`` stays at
+                                100 MHz and scan shift at 25 MHz.
+Sample rate                     270 Msps, two samples a cycle. The host's NCO
+                                words scale with the core clock
+                                (doc/interface.rst, section 6.3).
+Sample bus                      The budget stays 3.3 ns after the mean clock
+                                arrival, which leaves 3.86 ns inside the block
+                                after the uncertainty (4.78 ns at 120 MHz).
+Crossings and reset inputs      Bounded at 7.0 ns in place of 8.0 ns, in the
+                                block's own constraints
+                                (constraints/clocks_func_fast.sdc and
+                                constraints/ports_fast.sdc)
+``batten_sqm.lef``              Equal to 2.2's in size, pins, pin shapes,
+                                layers and obstructions (``make fast-check-
+                                pins``)
+``batten_sqm_CORNER.lib``       The same pins. The ``core_clk`` minimum period
+                                is 7.178 ns at the slow corner (7.348 ns in
+                                2.2), 4.498 ns at the typical and 3.002 ns at
+                                the fast corner (``make fast-check-min-
+                                period``). The tree is 0.42 ns later at the
+                                slow corner, so the sample bus's setup arcs
+                                fall by up to 0.81 ns and its hold arcs rise
+                                to 2.19 ns (1.52 ns in 2.2), within the
+                                budgets of section 7.
+``batten_sqm_func.sdc``         Written from the grade's own files: 7.407 ns
+                                and bounds of 7.0 ns
+``batten_sqm.v``, SPEF, GDS     A new netlist and layout of the 2.2 sources
+``spares.txt``                  The 32 groups at their new places, with the
+                                spare flops' gate
+==============================  ==============================================
+
+The chip's top must be timed again with the 2.3 Liberty views at
+7.407 ns. The read-in check (section 8) runs on the 2.3 views with a
+135 MHz top (scripts/handoff_top_fast.sdc) and the same parts, tolerances
+and failing cases (``make fast-checks``). Every function-mode path at the
+slow corner that does not start at an SRAM output pin keeps at least
++0.15 ns in the sign-off run, and no SRAM read lies under +0.15 ns either
+(``make fast-check-floor``), so no path of 2.3 is closed to a metal-only
+change. The worst path is a read of ``u_eye_ram0`` into its
+``read_data_q`` at +0.224 ns, and the worst path that does not start at a
+macro is in the butterfly's multipliers at +0.452 ns.

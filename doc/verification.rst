@@ -582,5 +582,98 @@ in every cycle in which the gate opens (a command word read, a header, a
 data beat or an execute cycle), not only on the data beat. ``data`` is read
 only in the execute cycle, which uses its value before the edge, and
 between a data beat and its execute cycle a word read loads the same
-beat again, so no output can change. This rests on that argument: neither
-a test nor a proof decides the mutant.
+beat again, so no output can change. Section 11.2 proves this for the core
+side of ``u_packet``, all but one step.
+
+11. Release 2.3
+===============
+
+Release 2.3 runs the 2.2 sources and the 2.2 bench (the locked bench with
+patches 02, 04 and 05) at 135 MHz. Its design description gives the core
+clock at 7.407 ns, so the sign-off command's ``bench`` item runs every
+test at that period, and the project's own all-ones and gate-level power
+runs pass ``+period_ns=7.407``. The bench counts core edges, so its
+expected cycle counts hold at either period, and every run passes at
+7.407 ns (``make fast-bench``, ``make fast-checks``). The frame period of
+the workload run is 3,748 cycles at 135 MHz against 3,758 at 120 MHz,
+within the goal of 4,000. The cause of the ten cycles was not examined.
+The checks that the grade adds are given in the following table.
+
+================================  ==================================================  ==================================
+Check                             What it shows                                       Failing case
+================================  ==================================================  ==================================
+``make fast-check-constraints``   The grade's clock, port and read-in files differ    a reset bound left at 8.0 ns and a
+                                  from the shared ones only in the core period        changed sample budget
+                                  (7.407 ns) and in bounds of at most 7.0 ns
+``make fast-check-floor``         Every function-mode path at the slow corner of the  a floor of 5.0 ns
+                                  sign-off run that does not start at an SRAM output
+                                  keeps +0.15 ns, and every SRAM read keeps 0
+``make fast-check-min-period``    The ``core_clk`` minimum period of every 2.3        the slow view held to 7.0 ns
+                                  Liberty view is at most 7.407 ns
+``make formal-lp-gates``          No gate below a unit gate opens while the unit      the fold unit gate of
+                                  gate is shut, for all five unit gates, unbounded    ``test-lp-gate-check``, which
+                                                                                      gives a counterexample
+``make formal-survivor103``       Survivor 103 equals the 2.2 RTL at the outputs of   the same condition stuck at 0,
+                                  the core side of ``u_packet``                       with and without the lemmas
+================================  ==================================================  ==================================
+
+11.1 Unit gates
+---------------
+
+``make formal-lp-gates`` proves the five checks of the RTL's unit-gate
+assertions with an unbounded proof (PDR) on the whole ``batten_sqm``, in
+function mode (``scan_en`` and ``test_mode`` at 0). ``core_clk`` toggles
+on every step, while ``fabric_clk``, both resets and every other input are
+free, with both resets asserted in the first step. The SRAM macros return
+a free value on every read (formal/macros_lp.v), which only adds reachable
+states. The RTL's own assertions are not read by the proof, since they
+stand outside synthesis, so each setup states the same check on the same
+nets. The bench's assertions stay in the RTL. Each unit gate's enable is
+the OR of the enables below it, so the properties hold by construction,
+and a one-step induction proves them: only the failing case, a fold gate
+that opens for dumps alone, exercises the way from reset to a ``START``
+packet (0x0300_0002), after which ``unit_en`` rises while the gate is
+shut.
+
+11.2 Survivor 103
+-----------------
+
+``make formal-survivor103`` decides survivor 103 (``data_taken`` held at 1
+as the load condition of the decoder's ``data``, which also loads
+``value_ok`` whenever the gate opens). The decoder alone is not equal to
+the original: the first opening that is not a data beat copies the beat
+register into ``data``, so ``register_write_data`` and
+``memory_load_data`` differ while no write is made. Nor are the raw
+outputs of ``u_packet``: a ``DUMP`` packet leaves the header in
+``mem_write_data``, where the original holds the last data word, while
+``mem_write`` is 0. With ``mem_write_data`` compared only while
+``mem_write`` is 1, a 12-step k-induction proves the core side of
+``u_packet`` (its unit gate, the decoder, the register file and the dump
+sequencer) equal at every output, with the 38 other register pairs and
+five invariants on ``data``, ``value_ok``, the beat register and the
+dump's write data as lemmas. The inputs change only at clock edges, the
+FIFO outputs and control inputs are free, and registers without a reset
+start alike in both copies. The FIFOs, the framing and the reset-state
+synchronizers are identical in both copies and driven only by compared
+outputs, so they are left out. The verdicts are given in the following
+table.
+
+=============================  =================================  ========
+Setup                          Verdict                            Seconds
+=============================  =================================  ========
+gate_fold to gate_welch        pass                               11 to 13
+gate_fold_broken               fail (counterexample at step 37)   31 to 75
+survivor103_decoder            fail (the decoder alone differs)   2
+survivor103_dump               fail (raw write data differs)      40
+survivor103_packet             pass (12-step induction)           3
+survivor103_stuck_low          fail (base case, step 11)          3
+survivor103_stuck_low_outputs  fail (step 13)                     20
+=============================  =================================  ========
+
+One step is not proved: that no unit uses ``mem_write_data`` while
+``mem_write`` is 0. Each unit routes it to its SRAM's write data while the
+dump port selects the unit, and the macro stores it only on a write, so a
+unit's own write during a dump would store the mutant's value. That rests
+on the argument of section 3 for mutant 101, that no epoch writes a
+memory during a dump. No legal stimulus at the ports was found that tells
+the mutant apart, so it has no bench test.

@@ -2,18 +2,19 @@
 
 Batten-SQM is the chip-domain and spectral analyzer of a GNSS
 signal-quality monitor for GPS, GLONASS and SBAS L1 signals. It takes two
-complex 8-bit samples a cycle from the front end at 120 MHz, removes the
+complex 8-bit samples a cycle from the front end at 120 MHz (135 MHz in
+release 2.3), removes the
 carrier, folds the samples onto the chips of the spreading code, collects
 eye statistics over the chip, and estimates the spectrum of the raw
 samples by Welch averaging of Hann-windowed 512-point FFT frames. A host
 controls it and reads its results through an AXI4-Stream packet port. It
 is one flat hard macro on IHP SG13G2 with eight SRAM macros.
 
-![Routed layout of release 2.2, the low-power respin in the 2.0 outline, runs 026 and 027](doc/images/layout_2_2.png)
+![Routed layout of release 2.3, the 135 MHz grade of 2.2 in the 2.0 outline, runs 030 and 031](doc/images/layout_2_3.png)
 
-**Status: releases 1.0, 1.1, 2.0, 2.1 and 2.2, each signed off.** Five
+**Status: releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3, each signed off.** Six
 releases stand side by side, and one `make signoff` rebuilds and signs off
-all five.
+all six.
 
 - Release 1.0 is the block as first laid out, at 53% starting
   utilization.
@@ -44,6 +45,14 @@ all five.
   Its standard cells draw 2.161 mW in idle and 37.931 mW in the workload
   run, against 4.628 and 41.192 mW in 2.1 (`doc/specification.rst`,
   section 16, `doc/integration.rst`, section 12, records 024 and 025).
+- Release 2.3, `batten_sqm_fast`, is 2.2 closed at a 135 MHz core clock
+  (7.407 ns at the slow corner) for a front end that delivers 270 Msps.
+  Its sources, function, registers, `ID`, clock gates, pins, abstract,
+  fabric clock and scan mode are 2.2's, so a chip top takes it in 2.2's
+  place with a faster core clock. It has its own clock and port files,
+  with every crossing and reset input bounded at 7.0 ns, and the 120 MHz
+  releases keep theirs unchanged (`doc/specification.rst`, section 17,
+  `doc/integration.rst`, section 13, records 028 and 029).
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 912c45e (run 026) rebuilt release 1.0 to GDS and signed it off, made
@@ -79,34 +88,34 @@ commit d99c474, release 1.1 run 015 on commit 0880a0b, release 2.0 run
 the same figures. The 2.2 targets of its own (power, setup floor) follow
 the table.
 
-| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | 2.0 (run 019) | 2.1 (run 022) | 2.2 (run 026) | Source |
-|---|---|---|---|---|---|---|---|
-| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), setup slack at least 0 | +1.122 ns | +1.094 ns | +1.138 ns | +1.104 ns | +1.067 ns | sign-off slack |
-| Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | +0.038 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.066 ns (fast) | sign-off slack |
-| Setup and hold, shift mode, every corner | at least 0 | setup +7.267 ns, hold +0.064 ns (fast) | setup +7.263 ns, hold +0.064 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | setup +6.959 ns, hold +0.056 ns (fast) | sign-off slack |
-| Fabric clock | 100 MHz, setup slack at least 0 | met | met | met | met | met | sign-off slack |
-| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.534 ns | 0.534 ns | 0.487 ns | 0.487 ns | 0.557 ns | own check |
-| Core clock insertion delay | at most 2.7 ns | 1.833 ns | 1.833 ns | 1.687 ns | 1.687 ns | 1.958 ns | own check |
-| SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.31 to 0.37 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.32 to 0.35 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.354 to 0.468 ns (own check, judged) | flow |
-| Port skew of port registers | at most 0.5 ns | 0.156 ns | 0.156 ns | 0.095 ns | 0.095 ns | 0.097 ns | sign-off clocks |
-| Sample bus input delay, west | 3.3 ns | met | met | met | met | met | sign-off sdc and slack |
-| Packet port input and output delay, north | 5.0 ns | met | met | met | met | met | sign-off sdc and slack |
-| Die outline | 1.0 and 1.1: 2,053.44 x 1,466.64 um within 0.5%; 2.0 to 2.2: at most 2,490,000 um2 | 3,011,657 um2, aspect 1.400 | the same | 1,862.88 x 1,330.56 um, 2,478,674 um2, aspect 1.400 | the same as 2.0 | the 2.0 outline, 2,478,674 um2 | sign-off goals |
-| Utilization at the floorplan | 53% (1.0, 1.1), 65% (2.0, 2.1), the 2.0 core (2.2) | 53.13% | the same floorplan | 65.13% with the planned spares | the same floorplan | the 2.0 core, 65.16% with the planned spares | own floorplan check |
-| Signal layers | Metal1 to Metal5 | passed | passed | passed | passed | passed | sign-off routing |
-| Static IR drop on each rail | at most 3% | 0.113% on VDD (1.36 mV), 0.076% on VSS (0.92 mV) | the same | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | 0.130% on VDD (1.56 mV), 0.074% on VSS (0.89 mV) | sign-off ir |
-| Standard-cell idle power over workload | at most 15% | 9.3% (3.797 mW over 40.766 mW) | 9.3% (3.809 mW over 40.775 mW) | 11.2% (4.623 mW over 41.185 mW) | 11.2% (4.628 mW over 41.192 mW) | 5.7% (2.161 mW over 37.931 mW) | own check |
-| Power, workload | none | 57.1 mW | 57.1 mW | 57.7 mW | 57.7 mW | 53.9 mW | sign-off power |
-| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 | 3,758 | 3,758 | 3,758 | 3,758 | sign-off goals |
-| Same-counter run | bit-exact | passed | passed | passed | passed | passed | bench same_counter |
-| Outputs after reset, final netlist | none unknown | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | own four-state check |
-| Cells | about 31,000 | 28,437 (flat synthesis) | 28,546 in the synthesis of the patched RTL; the ECO adds 72 cells to the 1.0 layout and removes 29 | 28,502 in synthesis, 36,633 placed, 416 of them spare | 28,339 in the synthesis of the version 3 RTL (reference only); the layout keeps 2.0's 36,633 cells, 9 spares used | 28,548 in synthesis, 36,470 placed, 416 of them spare | synthesis and sign-off size |
-| Transform share of the cells | 25% to 40% | 35% | unchanged | unchanged | unchanged | unchanged | synthesis, units kept apart |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.9% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
-| DRC | no marker | 0 markers, 590 rules | 0 markers, 590 rules | 0 markers | 0 markers | 0 markers, 590 rules | sign-off drc |
-| LVS | no error | passed | passed | passed | passed | passed | sign-off lvs |
-| Hand-off views read in at a top of two blocks | no warning, timing within tolerance | passed | passed | passed | passed | passed | own read-in check |
+| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | 2.0 (run 019) | 2.1 (run 022) | 2.2 (run 026) | 2.3 (run 030) | Source |
+|---|---|---|---|---|---|---|---|---|
+| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), 135 MHz (7.407 ns) in 2.3, setup slack at least 0 | +1.122 ns | +1.094 ns | +1.138 ns | +1.104 ns | +1.067 ns | +0.224 ns at 7.407 ns | sign-off slack |
+| Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | +0.038 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.066 ns (fast) | +0.042 ns (fast) | sign-off slack |
+| Setup and hold, shift mode, every corner | at least 0 | setup +7.267 ns, hold +0.064 ns (fast) | setup +7.263 ns, hold +0.064 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | setup +6.959 ns, hold +0.056 ns (fast) | setup +6.088 ns, hold +0.069 ns (fast) | sign-off slack |
+| Fabric clock | 100 MHz, setup slack at least 0 | met | met | met | met | met | met | sign-off slack |
+| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.534 ns | 0.534 ns | 0.487 ns | 0.487 ns | 0.557 ns | 0.600 ns | own check |
+| Core clock insertion delay | at most 2.7 ns | 1.833 ns | 1.833 ns | 1.687 ns | 1.687 ns | 1.958 ns | 2.375 ns | own check |
+| SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.31 to 0.37 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.32 to 0.35 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.354 to 0.468 ns (own check, judged) | 0.342 to 0.491 ns (own check, judged) | flow |
+| Port skew of port registers | at most 0.5 ns | 0.156 ns | 0.156 ns | 0.095 ns | 0.095 ns | 0.097 ns | 0.125 ns | sign-off clocks |
+| Sample bus input delay, west | 3.3 ns | met | met | met | met | met | met | sign-off sdc and slack |
+| Packet port input and output delay, north | 5.0 ns | met | met | met | met | met | met | sign-off sdc and slack |
+| Die outline | 1.0 and 1.1: 2,053.44 x 1,466.64 um within 0.5%; 2.0 to 2.3: at most 2,490,000 um2 | 3,011,657 um2, aspect 1.400 | the same | 1,862.88 x 1,330.56 um, 2,478,674 um2, aspect 1.400 | the same as 2.0 | the 2.0 outline, 2,478,674 um2 | the 2.0 outline, 2,478,674 um2 | sign-off goals |
+| Utilization at the floorplan | 53% (1.0, 1.1), 65% (2.0, 2.1), the 2.0 core (2.2, 2.3) | 53.13% | the same floorplan | 65.13% with the planned spares | the same floorplan | the 2.0 core, 65.16% with the planned spares | the 2.0 core, 65.14% with the planned spares | own floorplan check |
+| Signal layers | Metal1 to Metal5 | passed | passed | passed | passed | passed | passed | sign-off routing |
+| Static IR drop on each rail | at most 3% | 0.113% on VDD (1.36 mV), 0.076% on VSS (0.92 mV) | the same | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | 0.130% on VDD (1.56 mV), 0.074% on VSS (0.89 mV) | 0.148% on VDD (1.78 mV), 0.079% on VSS (0.95 mV) | sign-off ir |
+| Standard-cell idle power over workload | at most 15% | 9.3% (3.797 mW over 40.766 mW) | 9.3% (3.809 mW over 40.775 mW) | 11.2% (4.623 mW over 41.185 mW) | 11.2% (4.628 mW over 41.192 mW) | 5.7% (2.161 mW over 37.931 mW) | 5.6% (2.364 mW over 42.483 mW, at 135 MHz) | own check |
+| Power, workload | none | 57.1 mW | 57.1 mW | 57.7 mW | 57.7 mW | 53.9 mW | 58.8 mW | sign-off power |
+| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 | 3,758 | 3,758 | 3,758 | 3,758 | 3,748 | sign-off goals |
+| Same-counter run | bit-exact | passed | passed | passed | passed | passed | passed | bench same_counter |
+| Outputs after reset, final netlist | none unknown | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | own four-state check |
+| Cells | about 31,000 | 28,437 (flat synthesis) | 28,546 in the synthesis of the patched RTL; the ECO adds 72 cells to the 1.0 layout and removes 29 | 28,502 in synthesis, 36,633 placed, 416 of them spare | 28,339 in the synthesis of the version 3 RTL (reference only); the layout keeps 2.0's 36,633 cells, 9 spares used | 28,548 in synthesis, 36,470 placed, 416 of them spare | 28,539 in synthesis, 36,619 placed, 416 of them spare | synthesis and sign-off size |
+| Transform share of the cells | 25% to 40% | 35% | unchanged | unchanged | unchanged | unchanged | unchanged | synthesis, units kept apart |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.9% branches | 99.7% lines, 98.9% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
+| DRC | no marker | 0 markers, 590 rules | 0 markers, 590 rules | 0 markers | 0 markers | 0 markers, 590 rules | 0 markers | sign-off drc |
+| LVS | no error | passed | passed | passed | passed | passed | passed | sign-off lvs |
+| Hand-off views read in at a top of two blocks | no warning, timing within tolerance | passed | passed | passed | passed | passed | passed, at 135 MHz | own read-in check |
 
 The targets of release 2.2 of its own are compared with 2.1 in the
 following table (2.1: runs 022 and 024, 2.2: runs 025 and 026).
@@ -119,6 +128,20 @@ following table (2.1: runs 022 and 024, 2.2: runs 025 and 026).
 | Setup, function mode, slow corner | at least +0.30 ns | +1.104 ns | +1.067 ns | sign-off slack |
 | Abstract | pins equal to 2.1's | | equal in size, pins, shapes, layers and obstructions | `make lp-check-pins` |
 | Proof of the clock-gate patch against version 3 | gates as enables | | equivalent, five unit gates bypassed and asserted | `make lp-equivalence` |
+
+The targets of release 2.3 of its own are compared with 2.2 in the
+following table (2.2: run 026 at 120 MHz and record 028 at 135 MHz, 2.3:
+runs 029 and 030).
+
+| Target of 2.3 | Limit | 2.2 | 2.3 | Source |
+|---|---|---|---|---|
+| Setup, function mode, slow corner, 7.407 ns | at least 0 | +0.132 ns (2.2's layout at 7.407 ns, own timing) | +0.224 ns | sign-off slack |
+| Setup floor, paths not from an SRAM output | at least +0.15 ns | +0.157 ns (own timing at 7.407 ns) | +0.452 ns, no SRAM read under +0.15 ns either | `make fast-check-floor` |
+| Crossings and reset inputs | `set_max_delay` at most 7.0 ns | 8.0 ns in the shared files | 7.0 ns, worst slack +4.25 ns | sign-off sdc and exceptions, `make fast-check-constraints` |
+| `core_clk` minimum period of the views, slow | at most 7.407 ns | 7.348 ns | 7.178 ns | `make fast-check-min-period` |
+| Sign-off power | goal `power_mw` at most 62.5 | 53.92 at 120 MHz | 58.83 at 135 MHz | sign-off goals |
+| Idle ratio at 135 MHz | at most 15% | 5.70% at 120 MHz | 5.56% (2.364 mW over 42.483 mW) | own check, bench at 7.407 ns |
+| Abstract | equal to 2.2's | | equal in size, pins, shapes, layers and obstructions | `make fast-check-pins` |
 
 In 1.0 the worst function-mode setup paths at the slow corner are SRAM
 reads of the eye loop into its read-modify-write (`u_eye_ram1` to
