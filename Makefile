@@ -350,9 +350,11 @@ signoff:
 
 signoff-sources: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(ECO2)/synth/batten_sqm.v $(LP_SRC)/design.json $(FAST_DESIGN)
 
-# $(call signoff_line,NAME,TARGETS): the releases of one line in turn
+# $(call signoff_line,NAME,TARGETS): the releases of one line in turn.
+# Each release runs serially, as it would alone: some of its checks only
+# look for the files of the check before them.
 signoff_line = @failed=0; for target in $(2); do \
-	    $(MAKE) --no-print-directory $$target || failed=1; \
+	    $(MAKE) --no-print-directory -j1 $$target || failed=1; \
 	done > build/signoff/$(1).log 2>&1; echo $$failed > build/signoff/$(1).status; \
 	echo "$(1) ended with status $$failed"
 

@@ -391,11 +391,12 @@ S5  The clock-tree, power, timing-group and          These scripts and the view 
                                                      ``handoff_top_sdc``.
 S6  Views whose ``core_clk`` minimum period lies     The minimum period of every 2.3 Liberty      ``make fast-check-min-period`` (the
     above 7.407 ns hand the chip top a violation.    view is checked against 7.407 ns.            views held to 7.0 ns must fail)
-S7  Releases built side by side read the same        Shared sources are written first, each line  ``make signoff`` of run 030
-    stamps and may write the same run record, and a  of releases then runs in its own folders, a
-    stamp rename can race.                           stamp is written under a name of its own
-                                                     and renamed into place, and the sign-off
-                                                     runs take turns.
+S7  Releases built side by side read the same        Shared sources are written first, each line  ``make signoff`` of run 031. The
+    stamps and may write the same run record, a      of releases then runs in its own folders     first side-by-side run (030) found
+    stamp rename can race, and a release's checks    and each release serially (make -j1), a      the turn fault: ECO 1's read-in
+    that only look for the files of the check        stamp is written under a name of its own     failing cases ran before its read-in
+    before them run out of turn under the parallel   and renamed into place, and the sign-off     check
+    make.                                            runs take turns.
 S8  The placement estimate of the SRAM clock wires   Listed as open. The skew meets the limit     own clock-tree check on 2.3 (record
     reads the lead of ``u_fft_ram0`` 0.14 ns short   with no margin, and the routed leads stay    029)
     of the routed one, because its gate stands 330   in the window, so the lead settings of 2.2

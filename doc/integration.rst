@@ -439,3 +439,9 @@ slow corner that does not start at an SRAM output pin keeps at least
 change. The worst path is a read of ``u_eye_ram0`` into its
 ``read_data_q`` at +0.224 ns, and the worst path that does not start at a
 macro is in the butterfly's multipliers at +0.452 ns.
+
+A 2.3 block draws more power than 2.2 in proportion to its clock
+(record 029): at 135 MHz its standard cells draw 2.364 mW in idle and
+42.483 mW in the workload run, against 2.161 and 37.931 mW for 2.2 at
+120 MHz, and the sign-off run's own figure is 58.83 mW, against 53.92 mW.
+The chip's supply and its power budget must allow for that.
