@@ -224,3 +224,47 @@ the same build was made again after the constraint files became settings
 equal run 026's byte for byte, its GDS in content, and its views file for
 file. The trial with the tree builder's skew limit at 0 was run in a
 build folder of its own.
+
+7. Runs 030 to 032
+==================
+
+Run 030 was the first ``make signoff SIGNOFF_FLAGS=--record`` to build the
+releases in three lines side by side, from a clean clone of commit
+a1ea386. All six sign-off runs passed, but the make ended with status 2:
+under the parallel make, the read-in check's failing cases of ECO 1 and
+ECO 2 ran before the read-in check had written its results::
+
+    run make handoff-check first
+    make[3]: *** [Makefile:295: test-handoff-check] Error 1
+
+Each release of a line now runs serially (review S7). Run 031 is the same
+command on commit 3a5c6b0, and it ended with status 0 after 104 minutes.
+Its verdict lines read::
+
+    SIGNOFF PASS batten_sqm: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS batten_sqm-eco1: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS batten_sqm_compact: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS batten_sqm_compact-eco2: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS batten_sqm_compact-lp: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS batten_sqm_fast: 30 passed; not applicable: frozen, levels, faults, record
+
+The own checks of 2.3 in the same run read::
+
+    check_clock_tree: PASS core_clk/skew (0.600 ns, limit 0.600 ns)
+    idle_ratio: PASS 0.0556, limit 0.1500
+    check_setup_floor: worst SRAM read 0.224 ns (u_eye_ram0.g_deep.u_macro/A_DOUT[7] -> u_eye_ram0.read_data_q[7]$_DFF_P_/D)
+    check_setup_floor: 0 SRAM reads under 0.150 ns, closed to a metal-only change
+    formal-lp-gates: PASS
+    formal-survivor103: PASS
+    compare_lef_pins: PASS 125 signal pins and 2 supply pins alike, size 1862.88 x 1330.56 um
+    handoff_timing: PASS within 0.1 ns of sign-off and 0.25 ns of the flat port timing
+
+The final layouts of 1.0 to 2.2 in runs 030 and 031 equal run 026's, and
+the 2.3 layout of both equals this record's, file for file
+(scripts/compare_builds.py). The rows of ``runs/signoff.csv`` for 1.0 to
+2.2 are unchanged by run 031, which added those of 2.3. Run 032 applied
+the release bars to the 2.3 configuration on run 031's build in
+13 minutes, with nothing open::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS batten_sqm_fast: 31 passed; not applicable: frozen, levels, faults

@@ -65,7 +65,35 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 026   ECO 2 on 026's compact        sign-off, PASS   +1.104       0           +0.057        0          0      1,684,117 (72 %)
 026   2.2, clean checkout           sign-off, PASS   +1.067       0           +0.056        1 track    0      1,680,467 (72 %)
 027   release bars, 2.2 of 026      release, PASS    +1.067       0           +0.056        1 track    0      1,680,467 (72 %)
+028   2.2 of 026 at 7.407 ns        timing only      +0.132       0           --            --         --     1,680,467 (72 %)
+029   2.3, working build            sign-off, FAIL   +0.224       0           +0.042        1 track    0      1,681,938 (72 %)
+030   all six, side by side         make, FAIL       +0.224       0           +0.042        1 track    0      1,681,938 (72 %)
+031   1.0 again, clean checkout     sign-off, PASS   +1.122       0           +0.038        0          0      1,677,850 (59 %)
+031   ECO 1 on 031's 1.0 database   sign-off, PASS   +1.094       0           +0.038        0          0      1,678,217 (59 %)
+031   compact, clean checkout       sign-off, PASS   +1.138       0           +0.057        0          0      1,684,117 (72 %)
+031   ECO 2 on 031's compact        sign-off, PASS   +1.104       0           +0.057        0          0      1,684,117 (72 %)
+031   2.2, clean checkout           sign-off, PASS   +1.067       0           +0.056        1 track    0      1,680,467 (72 %)
+031   2.3, clean checkout           sign-off, PASS   +0.224       0           +0.042        1 track    0      1,681,938 (72 %)
+032   release bars, 2.3 of 031      release, PASS    +0.224       0           +0.042        1 track    0      1,681,938 (72 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
+
+Runs 028 to 031 make release 2.3. Run 028 times run 026's final 2.2
+layout at 7.407 ns with 2.3's constraints and counts the failing and near
+endpoints by class, with the project's own timer (record 028). Run 029 is
+the first 2.3 layout on the working build, with a whole sign-off that
+failed ``rebuilt`` and ``record`` alone, since views/2.3 and the
+configuration's rows did not exist yet, and every own check
+(record 029). Run 030 was the first ``make signoff`` from a clean
+checkout (commit a1ea386) to build three lines of releases side by side.
+All six sign-off runs ended in ``SIGNOFF PASS``, but the make failed,
+since under the parallel make the read-in check's failing cases of ECO 1
+and ECO 2 ran before the read-in check itself (review S7). Its layouts
+equal run 026's and run 029's file for file. Run 031 is the same
+``make signoff`` on commit 3a5c6b0, which runs each release serially, and
+run 032 applies the release bars to the 2.3 configuration on its build.
+The 1.0 to 2.2 layouts of run 031 equal run 026's, and its 2.3 layout
+equals run 029's, file for file (scripts/compare_builds.py). Run 031 took
+104 minutes.
 
 Runs 024 to 027 make release 2.2. Run 024 measures 2.1's power by group
 and unit on run 022's layout (record 024). Run 025 is the trial layouts
@@ -135,13 +163,16 @@ Record                              Subject
 ``018_compact_signoff.rst``         closure of the compact layout, runs 018 to 020, figures against 1.1
 ``021_eco2_change_list.rst``        ECO 2's change list, spares, estimates and route goal, before the first route
 ``022_eco2_signoff.rst``            ECO 2's route, frozen figures, masks, runs 021 to 023, figures against 2.0
+``024_power_analysis.rst``          2.1's standard-cell power by group and unit, the changes chosen for 2.2
+``025_lp_signoff.rst``              2.2's trial layouts, power by group and unit, closure, runs 025 to 027
+``028_fast_timing_before.rst``      2.2 timed at 135 MHz by class, the changes named before the first 2.3 layout
+``029_fast_signoff.rst``            2.3's layout, closure by class, tree, hold buffers, power at 135 MHz, runs 029 to 032
 ==================================  ==================================================
 
 The figures of each complete sign-off run are kept in ``signoff.csv``,
-which the sign-off command writes. The file now holds those of run 022 for
-all four configurations. The 1.0 rows are equal to those of runs 010, 013,
-015 and 019, the ECO rows to those of runs 013, 015 and 019, the compact
-rows to those of runs 018 and 019, and the ECO 2 rows to those of run 021.
-The release runs 016, 020 and 023 matched the rows of their
-configurations. Run 021 failed only ``record``, since ``signoff.csv`` had
-no row of ECO 2 yet.
+which the sign-off command writes. The file now holds those of run 031 for
+all six configurations. The rows of 1.0 to 2.1 are equal to those of runs
+022 and 026, and the 2.2 rows to those of run 026. The release runs 016,
+020, 023, 027 and 032 matched the rows of their configurations. Runs 021,
+025 and 029 failed ``record``, since ``signoff.csv`` had no row of the new
+configuration yet.

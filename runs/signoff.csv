@@ -84,3 +84,20 @@ batten_sqm_compact-lp,setup_slack_ns,1.06662
 batten_sqm_compact-lp,synth_cells,28548
 batten_sqm_compact-lp,timed_endpoints,24727
 batten_sqm_compact-lp,wire_length_um,2.12266e+06
+batten_sqm_fast,bench_frame_cycles,3748
+batten_sqm_fast,bench_power_from_ns,37749
+batten_sqm_fast,bench_power_to_ns,204359
+batten_sqm_fast,cell_area_um2,658077
+batten_sqm_fast,core_area_um2,2.34235e+06
+batten_sqm_fast,die_area_um2,2.47867e+06
+batten_sqm_fast,die_aspect,1.40007
+batten_sqm_fast,excepted_endpoints,198
+batten_sqm_fast,exceptions,10
+batten_sqm_fast,hold_slack_ns,0.041932
+batten_sqm_fast,max_delays_ns,7
+batten_sqm_fast,period_ns,7.407
+batten_sqm_fast,power_mw,58.8294
+batten_sqm_fast,setup_slack_ns,0.224266
+batten_sqm_fast,synth_cells,28539
+batten_sqm_fast,timed_endpoints,24727
+batten_sqm_fast,wire_length_um,2.16604e+06

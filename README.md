@@ -10,7 +10,7 @@ samples by Welch averaging of Hann-windowed 512-point FFT frames. A host
 controls it and reads its results through an AXI4-Stream packet port. It
 is one flat hard macro on IHP SG13G2 with eight SRAM macros.
 
-![Routed layout of release 2.3, the 135 MHz grade of 2.2 in the 2.0 outline, runs 030 and 031](doc/images/layout_2_3.png)
+![Routed layout of release 2.3, the 135 MHz grade of 2.2 in the 2.0 outline, runs 031 and 032](doc/images/layout_2_3.png)
 
 **Status: releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3, each signed off.** Six
 releases stand side by side, and one `make signoff` rebuilds and signs off
@@ -55,24 +55,25 @@ all six.
   `doc/integration.rst`, section 13, records 028 and 029).
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-912c45e (run 026) rebuilt release 1.0 to GDS and signed it off, made
+3a5c6b0 (run 031) rebuilt release 1.0 to GDS and signed it off, made
 ECO 1 on its final database and signed it off, laid out the compact
 derivative and signed it off, made ECO 2 on the compact final database
-and signed it off, and laid out 2.2 and signed it off with
-`signoff/batten_sqm_compact_lp.toml`: `SIGNOFF PASS` for all five (30, 31, 30, 31
-and 30 checks passed). Every own check passed on each layout, the read-in check
-of each set of hand-off views included, and each failed on its bad input.
-`signoff run --release` of the 2.2 configuration on the same build then
-passed with nothing open (run 027). The 1.0, 1.1, 2.0 and 2.1 layouts of
-run 026 equal those of run 022 (scripts/compare_builds.py).
-`signoff/pending` is empty. The figures in this file come from runs 010
-(1.0), 015 (1.1), 019 (2.0), 022 (2.1) and 026 (2.2) unless a row says
-otherwise; the 2.2 power by group and unit comes from run 025 on the
-working build, whose 2.2 layout run 026 rebuilt file for file. The commits
-after 912c45e change documents, records, `runs/signoff.csv`, the picture
-of the fold's gated branch and the target that draws it. Records 024 (2.1's
-power by cause and the changes chosen) and 025 (trial layouts, power by
-group and unit, closure, runs 025 to 027) give 2.2's runs.
+and signed it off, laid out 2.2 and signed it off, and laid out 2.3 and
+signed it off with `signoff/batten_sqm_fast.toml`, in three lines side by
+side: `SIGNOFF PASS` for all six (30, 31, 30, 31, 30 and 30 checks passed). Every own
+check passed on each layout, the read-in check of each set of hand-off
+views included, and each failed on its bad input. `signoff run --release`
+of the 2.3 configuration on the same build then passed with nothing open
+(run 032). The 1.0, 1.1, 2.0, 2.1 and 2.2 layouts of run 031 equal those
+of run 026 (scripts/compare_builds.py). `signoff/pending` is empty. The
+figures in this file come from runs 010 (1.0), 015 (1.1), 019 (2.0), 022
+(2.1), 026 (2.2) and 031 (2.3) unless a row says otherwise; the 2.3 power
+by group and unit and its timing by class come from run 029 on the
+working build, whose 2.3 layout run 031 rebuilt file for file. The
+commits after 3a5c6b0 change documents, records and `runs/signoff.csv`.
+Records 028 (2.2 at 135 MHz by class, before any change) and 029 (layout,
+closure by class, power at 135 MHz, runs 029 to 032) give 2.3's runs, and
+records 024 and 025 give 2.2's.
 
 ![The fold unit's gated clock branch below u_gate_fold (green), from the trunk to the fold's gate, its two SRAM wrappers' gates and their registers in the chip-domain channel, run 025](doc/images/lp_fold_branch.png)
 
@@ -81,14 +82,15 @@ group and unit, closure, runs 025 to 027) give 2.2's runs.
 ## Targets and results
 
 The targets of the specification are compared with the measured results
-of the five releases in the following table. Release 1.0 is run 010 on
+of the six releases in the following table. Release 1.0 is run 010 on
 commit d99c474, release 1.1 run 015 on commit 0880a0b, release 2.0 run
-019 on commit ebca159, release 2.1 run 022 on commit 8449d3c, and release
-2.2 run 026 on commit 912c45e, which also signed 1.0 to 2.1 off again with
-the same figures. The 2.2 targets of its own (power, setup floor) follow
-the table.
+019 on commit ebca159, release 2.1 run 022 on commit 8449d3c, release 2.2
+run 026 on commit 912c45e, which also signed 1.0 to 2.1 off again with
+the same figures, and release 2.3 run 031 on commit 3a5c6b0, which signed
+1.0 to 2.2 off again on the same layouts. The targets of 2.2 and 2.3 of
+their own follow the table.
 
-| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | 2.0 (run 019) | 2.1 (run 022) | 2.2 (run 026) | 2.3 (run 030) | Source |
+| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | 2.0 (run 019) | 2.1 (run 022) | 2.2 (run 026) | 2.3 (run 031) | Source |
 |---|---|---|---|---|---|---|---|---|
 | Core clock at the slow corner, function mode | 120 MHz (8.333 ns), 135 MHz (7.407 ns) in 2.3, setup slack at least 0 | +1.122 ns | +1.094 ns | +1.138 ns | +1.104 ns | +1.067 ns | +0.224 ns at 7.407 ns | sign-off slack |
 | Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | +0.038 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.066 ns (fast) | +0.042 ns (fast) | sign-off slack |
@@ -131,7 +133,7 @@ following table (2.1: runs 022 and 024, 2.2: runs 025 and 026).
 
 The targets of release 2.3 of its own are compared with 2.2 in the
 following table (2.2: run 026 at 120 MHz and record 028 at 135 MHz, 2.3:
-runs 029 and 030).
+runs 029 and 031).
 
 | Target of 2.3 | Limit | 2.2 | 2.3 | Source |
 |---|---|---|---|---|
@@ -151,8 +153,11 @@ read data into the write data of the other fold bank (+1.138 ns). In 2.1
 it is the command decoder's address into `u_packet.u_dump.dump_active`
 (+1.104 ns), which the new wire of `_00710_` beside its net `_00722_`
 slowed by 0.14 ns, and the fold loop is unchanged. In 2.2 it is a read of
-`u_fold_ram1` into its `read_data_q` (+1.067 ns). The records 013, 018,
-022 and 025 give the paths and the figures per mode and corner.
+`u_fold_ram1` into its `read_data_q` (+1.067 ns). In 2.3 it is a read of
+`u_eye_ram0` into its `read_data_q` (+0.224 ns at 7.407 ns), and the worst
+path that does not start at a macro is in the butterfly's multipliers
+(+0.452 ns). The records 013, 018, 022, 025 and 029 give the paths and the
+figures per mode and corner.
 
 ## Open items
 
@@ -171,9 +176,40 @@ mutants 28 and 107 of version 3 are proved equivalent with the fold's
 inputs driven by the code NCO and the epoch control (`make
 formal-mutants-v3`, `doc/verification.rst`, section 9), and bench patch 05
 checks the draining bound with the transform busy at the end of
-accumulation (section 8).
+accumulation (section 8). The 135 MHz grade 2.3 is closed with its
+review (section 8), timing by class before any change (record 028),
+layout, sign-off and release bars (029 to 032). Of the items carried from
+2.2, the five unit gates are now proved (`make formal-lp-gates`), survivor
+103 is proved at the core side of `u_packet` but for one step (`make
+formal-survivor103`), and the rise of the other hold buffers in 2.2 is
+traced to the command decoder's gate (record 029).
 
 Open, or not checked, with the reason:
+
+- The 2.3 core clock skew is 0.600 ns, on the 0.6-ns limit with no
+  margin. The gate of `u_fft_ram0` stands 330 um from its macro in 2.3,
+  and the tree stage's placement estimate of the wire from the lead
+  buffer to the macro's clock pin is about 0.2 ns slower than the routed
+  wire, so that macro's lead reads 0.353 ns at the tree stage and 0.491 ns
+  routed (`doc/design_review.rst`, S8). The 2.2 lead settings were kept,
+  since every routed lead stays in its window.
+- The 2.3 insertion delay is 2.375 ns against 1.958 ns in 2.2: the tree is
+  three levels deeper at the new placement. A trial without skew on
+  purpose built the same layout (record 029).
+- Survivor 103's proof leaves one step to an argument: that no unit uses
+  the dump's write data while `mem_write` is 0, which rests on no epoch
+  writing a memory during a dump (`doc/verification.rst`, section 11.2).
+  The unit-gate proofs hold by construction of the enables, so only their
+  failing case exercises the design's reachable states (section 11.1).
+- The project's own timing by class reads recovery 0.3 ns later than the
+  sign-off timer (record 028), for a cause not found. The setup-floor check
+  reads the sign-off run's own slacks instead.
+- The 2.3 workload frame period is 3,748 cycles against 3,758 at 120 MHz,
+  and the cause of the difference was not examined.
+- No dedicated placement step puts the first register of each SRAM read
+  at the macro's pins. The timing-driven placement at 7.407 ns left no
+  buffer in any read and the registers 27 to 50 um from their pins on
+  average, but one `u_fold_ram0` register 144 um away (record 029).
 
 - DRC ran the kit's main deck. The extra rules are left out of a design of
   over 10,000 cells, at a release too, and the density rules were not
@@ -194,13 +230,12 @@ Open, or not checked, with the reason:
   within its group of units, and mutant 4 in part. The proof of mutant 97
   is undecided, so `make formal-mutants` fails and is not part of
   `make signoff`. See `doc/verification.rst`, sections 3 to 5.
-- In 2.1 the mutants leave 28 of 30 and 16 of 20 caught, and in 2.2 the
-  same. Survivors 28 and 107 of 2.1 (29 and 109 of 2.2's draw) are proved
+- In 2.1 the mutants leave 28 of 30 and 16 of 20 caught, and in 2.2 and
+  2.3 the same. Survivors 28 and 107 of 2.1 (29 and 109 of 2.2's draw) are proved
   equivalent by `make formal-mutants-v3`, which the sign-off command does
-  not read, so they stay among its survivors. Survivor 103 of 2.2's draw,
-  the command decoder's `data` loading whenever its new gate opens, rests
-  on an argument (`doc/verification.rst`, section 10). `make
-  formal-mutants-v3` runs in `make signoff`, not in CI, and the setups of
+  not read, so they stay among its survivors, as does survivor 103 (see
+  above). `make formal-mutants-v3`, `make formal-lp-gates` and `make
+  formal-survivor103` run in `make signoff`, not in CI, and the setups of
   mutants 5, 97 and 101 were not run on version 3.
 - The version 3 held runs compare the dumps with the bench's NCO walk and
   a reference epoch, and they were compared with the model once, outside
@@ -208,17 +243,16 @@ Open, or not checked, with the reason:
   is part of the 2.2 bench, and the 2.1 configuration keeps the version 3
   bench without it.
 - The proof of the clock-gate patch against version 3 bypasses the five
-  unit gates ahead of SRAM clock pins, which the checker cannot pair; RTL
-  assertions in every bench run stand in for them, so those five gates
-  are checked on the bench's runs, not proved (`doc/specification.rst`,
-  section 16.2).
+  unit gates ahead of SRAM clock pins, which the checker cannot pair. A
+  property proof on the patched RTL (`make formal-lp-gates`) and the RTL
+  assertions in every bench run cover them instead.
 - The 2.2 core clock skew is 0.557 ns against the 0.6-ns limit (0.487 ns
   in 2.1), since the unit gates add a gate ahead of each SRAM wrapper's
   branch; the trials reached 0.624 ns before the closer branch balance
   aim (record 025).
 - Downsizing on paths with slack above the setup floor and operand
-  isolation were not tried for 2.2, since the clock gates alone met the
-  power targets (record 025, section 5).
+  isolation were not tried for 2.2 or 2.3, since the clock gates alone met
+  the power targets (record 025, section 5).
 - The by-group figures of 2.1's power (record 024) were completed while
   the first 2.2 layouts ran; the changes were chosen from the walk of
   2.1's ungated tree before the patch was written.
@@ -288,10 +322,18 @@ For 2.2 it runs the lock, design, bench, coverage and mutant checks on the
 2.2 sources (`make lp-bench`) and `make lp-ci`: the 2.2 flow through
 placement with its floorplan check and failing case, the proof of the
 clock-gate patch against version 3, and the unit-gate assertions' failing
-case. `.ci/run` took 12 minutes 48 seconds on a clean clone of commit 9a1fe8b with an
-empty `HOME` (10 passed, 0 failed).
+case. For 2.3 it runs the same checks on the 2.2 sources at 7.407 ns
+(`make fast-bench`) and `make fast-ci`: the comparison of the grade's
+constraint files with the shared ones and its failing cases, the 2.3 flow
+through placement with its floorplan check and failing case, and the
+early sign-off of the grade. CI_FIGURE
 
-`make signoff` rebuilds every stage of 1.0 from a clean checkout to GDS
+`make signoff` first writes the sources that several releases read, then
+builds three lines of releases side by side, each release after the one
+that it is made from: 1.0 and then ECO 1, 2.0 and then ECO 2, and 2.2 and
+then 2.3. Each line's output goes to `build/signoff/LINE.log` and is
+printed when all three have ended, and the sign-off runs take turns,
+since each may write the run record. For 1.0 it rebuilds every stage from a clean checkout to GDS
 and the hand-off views, runs the whole sign-off, the project's own checks
 (`scripts/checks.mk`) and the read-in check of the views, and each of them
 again on a bad input, where it must fail. It then runs `make eco-signoff`,
@@ -316,19 +358,30 @@ patch `lowpower/patches/01_clock_gates.patch` to a copy of its own, lays
 views and spare table into `build/lp/handoff/`, and runs its whole
 sign-off and every own check, the proofs of the patch, the unit-gate
 assertions' failing case, `make formal-mutants-v3` and the pin comparison
-with 2.1 included. Each sign-off run counts only when its verdict line is
+with 2.1 included. Last it runs `make fast-signoff`, which lays the 2.2
+sources out at 7.407 ns with the grade's settings (`fast/`) and its own
+constraint files, writes its views and spare table into
+`build/fast/handoff/`, and runs its whole sign-off and every own check,
+the constraint comparison, the setup floor, the views' minimum period,
+the proofs of the unit gates and of survivor 103, the pin comparison with
+2.2 and the read-in check at 135 MHz included. Each sign-off run counts only when its verdict line is
 `SIGNOFF PASS` (`scripts/signoff_verdict.py`), since an OPEN verdict also
-exits 0, and `make signoff` passes only when all five do and every check
-passes. Run 026 took 148 minutes on 8 cores. `make signoff SIGNOFF_FLAGS=--record`
+exits 0, and `make signoff` passes only when all six do and every check
+passes. Run 031 took 104 minutes with the three lines side by side on the
+machine's 15 cores (run 026, five releases one after another, took 148).
+`make signoff SIGNOFF_FLAGS=--record`
 also writes the runs' figures to `runs/signoff.csv`. `make handoff`,
 `make eco-handoff`, `make compact-handoff`, `make eco2-handoff` and
-`make lp-handoff` write the views, and `make release-views`, `make eco-release-views`,
+`make lp-handoff` and `make fast-handoff` write the views, and `make release-views`, `make eco-release-views`,
 `make compact-release-views`, `make eco2-release-views` and
-`make lp-release-views` copy the LEF and Liberty views into `views/`,
+`make lp-release-views` and `make fast-release-views` copy the LEF and Liberty views into `views/`,
 `views/1.1/`, `views/2.0/` (with the spare table), `views/2.1/` (with the
-marked spare table and the changed masks) and `views/2.2/` (with the spare
-table). `make lp-power` gives the idle and workload power of 2.1 and 2.2
-by group and unit side by side. `doc/integration.rst`
+marked spare table and the changed masks), `views/2.2/` and `views/2.3/`
+(with their spare tables). `make lp-power` gives the idle and workload
+power of 2.1 and 2.2 by group and unit side by side, and `make
+fast-power` that of 2.2 at 120 MHz and 2.3 at 135 MHz. `make
+fast-timing-before` and `make fast-timing-classes` count the failing and
+near endpoints by class at 7.407 ns on the 2.2 and 2.3 layouts. `doc/integration.rst`
 says how the chip reads them in. `make compact-plan` prints the compact
 floorplan's derivation, and `make compact-probe` the figures by which
 floorplans were compared (record 017).
@@ -354,14 +407,15 @@ tools, their versions and the step each one runs are described in
 | `rtl/` | the RTL, one module per file |
 | `model/` | the bit-exact reference model and the table generator |
 | `tb/`, `tests/` | the top-level testbench and its generated cases |
-| `constraints/` | constraints by mode |
-| `flow/` | one layout script per stage, shared by 1.0, the compact derivative and 2.2 |
+| `constraints/` | constraints by mode, and the 135 MHz grade's own clock and port files |
+| `flow/` | one layout script per stage, shared by 1.0, the compact derivative, 2.2 and 2.3 |
 | `scripts/` | the project's own checks |
-| `formal/` | proofs of the surviving mutants |
-| `views/`, `views/1.1/`, `views/2.0/`, `views/2.1/`, `views/2.2/` | the LEF and Liberty views of releases 1.0 to 2.2, written by the `release-views` targets, the spare tables of 2.0, 2.1 and 2.2, and the changed masks of 2.1 |
+| `formal/` | proofs of the surviving mutants and of the 2.2 unit gates |
+| `views/`, `views/1.1/`, `views/2.0/`, `views/2.1/`, `views/2.2/`, `views/2.3/` | the LEF and Liberty views of releases 1.0 to 2.3, written by the `release-views` targets, the spare tables of 2.0 to 2.3, and the changed masks of 2.1 |
 | `eco/` | ECO 1 and ECO 2: the patches, the netlist difference, ECO 2's change list, and the ECOs' layout scripts |
 | `compact/` | the compact derivative: its settings, floorplan plan, comparison scripts and make targets |
 | `lowpower/` | release 2.2: the clock-gate patch, its settings, make targets and the picture of a gated branch |
+| `fast/` | release 2.3: its settings, design description writer and make targets |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures |
 | `tools/` | the tool layer |
