@@ -398,14 +398,28 @@ test-signoff-verdict:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Each check runs even when an earlier one fails; the last line counts them
-CI_CHECKS := bench eco-bench eco2-bench lp-bench fast-bench timing equivalence early check-floorplan compact-ci lp-ci fast-ci
+# Each check runs even when an earlier one fails; the last line counts them.
+# The sources that several checks read are written first, then the sign-off
+# bench checks and the layout checks run as two lines side by side, each
+# check serially and into a log of its own, and the logs are printed in
+# order.
+CI_BENCH  := bench eco-bench eco2-bench lp-bench fast-bench
+CI_LAYOUT := timing equivalence early check-floorplan compact-ci lp-ci fast-ci
+CI_CHECKS := $(CI_BENCH) $(CI_LAYOUT)
+CI_LOGS   := build/ci
+
+.PHONY: ci-line-bench ci-line-layout
 
 ci:
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j1 signoff-sources > $(CI_LOGS)/sources.log 2>&1 \
+	    || { cat $(CI_LOGS)/sources.log; echo "the shared sources could not be written"; exit 1; }
+	@$(MAKE) --no-print-directory -j2 ci-line-bench ci-line-layout
 	@passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	    echo "=== $$check"; \
-	    if $(MAKE) --no-print-directory $$check; then \
+	    cat $(CI_LOGS)/$$check.log; \
+	    if [ "$$(cat $(CI_LOGS)/$$check.status 2>/dev/null)" = 0 ]; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); echo "=== $$check FAILED"; \
@@ -413,3 +427,16 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# $(call ci_line,CHECKS): each check in turn, with its log and exit status
+ci_line = @for check in $(1); do \
+	    rm -f $(CI_LOGS)/$$check.status; \
+	    $(MAKE) --no-print-directory -j1 $$check > $(CI_LOGS)/$$check.log 2>&1; \
+	    echo $$? > $(CI_LOGS)/$$check.status; \
+	done
+
+ci-line-bench:
+	$(call ci_line,$(CI_BENCH))
+
+ci-line-layout:
+	$(call ci_line,$(CI_LAYOUT))
