@@ -400,21 +400,22 @@ test-signoff-verdict:
 
 # Each check runs even when an earlier one fails; the last line counts them.
 # The sources that several checks read are written first, then the sign-off
-# bench checks and the layout checks run as two lines side by side, each
+# bench checks (in two lines) and the layout checks run side by side, each
 # check serially and into a log of its own, and the logs are printed in
 # order.
-CI_BENCH  := bench eco-bench eco2-bench lp-bench fast-bench
-CI_LAYOUT := timing equivalence early check-floorplan compact-ci lp-ci fast-ci
-CI_CHECKS := $(CI_BENCH) $(CI_LAYOUT)
-CI_LOGS   := build/ci
+CI_BENCH    := bench eco-bench eco2-bench
+CI_BENCH_V3 := lp-bench fast-bench
+CI_LAYOUT   := timing equivalence early check-floorplan compact-ci lp-ci fast-ci
+CI_CHECKS   := $(CI_BENCH) $(CI_BENCH_V3) $(CI_LAYOUT)
+CI_LOGS     := build/ci
 
-.PHONY: ci-line-bench ci-line-layout
+.PHONY: ci-line-bench ci-line-bench-v3 ci-line-layout
 
 ci:
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory -j1 signoff-sources > $(CI_LOGS)/sources.log 2>&1 \
 	    || { cat $(CI_LOGS)/sources.log; echo "the shared sources could not be written"; exit 1; }
-	@$(MAKE) --no-print-directory -j2 ci-line-bench ci-line-layout
+	@$(MAKE) --no-print-directory -j3 ci-line-bench ci-line-bench-v3 ci-line-layout
 	@passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	    echo "=== $$check"; \
@@ -437,6 +438,9 @@ ci_line = @for check in $(1); do \
 
 ci-line-bench:
 	$(call ci_line,$(CI_BENCH))
+
+ci-line-bench-v3:
+	$(call ci_line,$(CI_BENCH_V3))
 
 ci-line-layout:
 	$(call ci_line,$(CI_LAYOUT))
