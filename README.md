@@ -3,12 +3,12 @@
 Batten-SQM is the chip-domain and spectral analyzer of a GNSS
 signal-quality monitor for GPS, GLONASS and SBAS L1 signals. It takes two
 complex 8-bit samples a cycle from the front end at 120 MHz (135 MHz in
-release 2.3), removes the
-carrier, folds the samples onto the chips of the spreading code, collects
-eye statistics over the chip, and estimates the spectrum of the raw
-samples by Welch averaging of Hann-windowed 512-point FFT frames. A host
-controls it and reads its results through an AXI4-Stream packet port. It
-is one flat hard macro on IHP SG13G2 with eight SRAM macros.
+release 2.3), removes the carrier, folds the samples onto the chips of the
+spreading code, collects eye statistics over the chip, and estimates the
+spectrum of the raw samples by Welch averaging of Hann-windowed 512-point
+FFT frames. A host controls it and reads its results through an
+AXI4-Stream packet port. It is one flat hard macro on IHP SG13G2 with
+eight SRAM macros.
 
 ![Routed layout of release 2.3, the 135 MHz grade of 2.2 in the 2.0 outline, runs 031 and 032](doc/images/layout_2_3.png)
 
@@ -70,7 +70,8 @@ figures in this file come from runs 010 (1.0), 015 (1.1), 019 (2.0), 022
 (2.1), 026 (2.2) and 031 (2.3) unless a row says otherwise; the 2.3 power
 by group and unit and its timing by class come from run 029 on the
 working build, whose 2.3 layout run 031 rebuilt file for file. The
-commits after 3a5c6b0 change documents, records and `runs/signoff.csv`.
+commits after 3a5c6b0 change documents, records, `runs/signoff.csv` and
+the way `make ci` runs its checks (three lines side by side).
 Records 028 (2.2 at 135 MHz by class, before any change) and 029 (layout,
 closure by class, power at 135 MHz, runs 029 to 032) give 2.3's runs, and
 records 024 and 025 give 2.2's.
@@ -326,7 +327,12 @@ case. For 2.3 it runs the same checks on the 2.2 sources at 7.407 ns
 (`make fast-bench`) and `make fast-ci`: the comparison of the grade's
 constraint files with the shared ones and its failing cases, the 2.3 flow
 through placement with its floorplan check and failing case, and the
-early sign-off of the grade. CI_FIGURE
+early sign-off of the grade. `make ci` writes the sources that several
+checks read first, then runs the sign-off bench checks (in two lines) and
+the layout checks side by side, each check into its own log under
+`build/ci/`, and prints the logs in order with the count. `.ci/run` took
+8 minutes 52 seconds on a clean clone of commit 107771c with an empty
+`HOME` (12 passed, 0 failed).
 
 `make signoff` first writes the sources that several releases read, then
 builds three lines of releases side by side, each release after the one
