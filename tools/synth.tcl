@@ -14,6 +14,11 @@ set macros {
     RM_IHPSG13_2P_512x32_c2_bm_bist
 }
 
+# A derivative with other memories names them in SYNTH_EXTRA_MACROS
+if {[info exists ::env(SYNTH_EXTRA_MACROS)]} {
+    lappend macros {*}$::env(SYNTH_EXTRA_MACROS)
+}
+
 set_thread_count 8
 
 # ----------------------------------------------------------------------------
