@@ -162,7 +162,7 @@ Address  Name                  Type  Reset        Content
 0x0003   ``CARR_PHASE``        RW    0            Carrier phase of the epoch's first sample
 0x0004   ``CODE_RATE_LO``      RW    0            Code phase increment per sample, bits 31:0, 2^-38 chip units
 0x0005   ``CODE_RATE_HI``      RW    0            Code phase increment, bits 35:32 in register bits 3:0
-0x0006   ``CODE_LEN``          RW    1023         Code length in chips, 1 to 1,023
+0x0006   ``CODE_LEN``          RW    1023         Code length in chips, 1 to 1,023 (1 to 2,047 in version 4)
 0x0007   ``CODE_PHASE``        RW    0            Code phase of the epoch's first sample: chip in bits 31:22,
                                                   fraction bits 37:16 in bits 21:0
 0x0008   ``PERIODS``           RW    2048         Code periods to accumulate, 1 to 2,048
@@ -171,19 +171,27 @@ Address  Name                  Type  Reset        Content
 0x000B   ``EPOCH_START``       RO    0            ``VALID_COUNT`` of the last epoch's first cycle
 0x000C   ``EPOCH_PERIODS``     RO    0            Whole code periods accumulated by the last or running epoch
 0x000D   ``EPOCH_FRAMES``      RO    0            Frames added into the Welch sums by the last or running epoch
+0x000E   ``CODE_PHASE_HI``     RW    0            Version 4: chip bit 10 of the epoch's first sample in bit 0
+0x000F   ``SIGN_PATTERN``      RW    0            Version 4: period signs in bits 19:0 (section 6.4)
 =======  ====================  ====  ===========  ==========================================================
 
 ``ID`` reads 0x5351_4D01 in release 1.0 (version 1), 0x5351_4D02 in
 releases 1.1 and 2.0 (version 2) and 0x5351_4D03 in releases 2.1, 2.2
-and 2.3 (version 3). Versions 1 and 2 differ only in the outcome of a ``STOP``
+and 2.3 (version 3), and 0x5351_4D04 in release 3.0 (version 4). Versions 1 and 2 differ only in the outcome of a ``STOP``
 that is decoded after the epoch's last sample, and versions 2 and 3 only
 in how draining ends when no valid cycle follows that sample
-(section 7.1).
+(section 7.1). Version 4 holds codes of up to 2,047 chips in 2,048 fold
+bins and adds ``CODE_PHASE_HI`` and ``SIGN_PATTERN``. Its other
+differences from version 3 are listed in doc/specification.rst,
+section 18.2. In versions 1 to 3, 0x000E and 0x000F are unlisted
+addresses.
 
 A write to an unlisted address or to a read-only register is refused with
 ``BAD_ADDRESS``. The checks are made in the order address, busy, value. A write of a value outside the legal range (``CODE_LEN``
 0 or above 1,023, ``PERIODS`` 0 or above 2,048, ``CODE_RATE_HI`` above 15)
-is refused with ``BAD_VALUE``.
+is refused with ``BAD_VALUE``. In version 4 ``CODE_LEN`` may be up to
+2,047, and a write of ``CODE_PHASE_HI`` above 1 or of ``SIGN_PATTERN``
+above 0xF_FFFF is refused with ``BAD_VALUE``.
 
 6.1 STATUS
 ----------
@@ -211,8 +219,8 @@ core reset. A flag is set only when a clamp changes a result.
 -----------------------------------
 
 While an epoch is running (``STATE`` 1 to 5), writes to ``CODE_LEN``,
-``CODE_PHASE``, ``CARR_PHASE``, ``PERIODS`` and ``START_COUNT`` are
-refused with ``BUSY``. Writes to ``CARR_FREQ``, ``CODE_RATE_LO`` and
+``CODE_PHASE``, ``CARR_PHASE``, ``PERIODS``, ``START_COUNT``,
+``CODE_PHASE_HI`` and ``SIGN_PATTERN`` are refused with ``BUSY``. Writes to ``CARR_FREQ``, ``CODE_RATE_LO`` and
 ``CODE_RATE_HI`` are accepted at once and read back at once. The carrier
 and code NCOs take the new increments:
 
@@ -251,6 +259,31 @@ GPS C/A, 1.023 Mchip/s      LO 0x45D6_3886, HI 0             LO 0x3E13_C077, HI 
 GLONASS C/A, 0.511 Mchip/s  LO 0x22E2_5F4D, HI 0             LO 0x1F02_1BD3, HI 0
 ==========================  ===============================  ===============================
 
+Release 3.0 runs at 120 MHz. For BeiDou B1I (2.046 Mchip/s, ``CODE_LEN``
+2,046) the host writes ``CODE_RATE_LO`` 0x8BAC_710D and ``CODE_RATE_HI``
+0, and the carrier words of the table, for example ``CARR_FREQ``
+0x0001_5D86 for +5 kHz and 0xFFFE_A27A for -5 kHz.
+
+6.4 Period signs
+----------------
+
+In version 4 the fold negates every sample of the periods whose bit of
+``SIGN_PATTERN`` is 1. Period 0 is the epoch's first accumulated period,
+which begins at its first code wrap, and period k takes bit k mod 20.
+The eye statistics and the spectrum take the samples unchanged. The B1I
+signals of MEO and IGSO satellites multiply each 1-ms period by one chip
+of the 20-bit Neumann-Hoffman code (0, 0, 0, 0, 0, 1, 0, 0, 1, 1, 0, 1,
+0, 1, 0, 0, 1, 1, 1, 0), so a host that starts the epoch with ``AT_COUNT``
+at a Neumann-Hoffman code boundary and writes ``SIGN_PATTERN`` 0x7_2B20
+folds coherently over any number of periods. A pattern of 0 folds as
+versions 1 to 3 do.
+
+The pattern cannot remove data that is not known ahead. The B1I signals of
+GEO satellites carry 500-bit/s data without a Neumann-Hoffman code, so
+their epochs of more than two periods lose amplitude where a data bit
+changes, and GPS and SBAS epochs of more than 20 periods lose amplitude
+at the 50-bit/s data edges in the same way.
+
 7. Epochs
 =========
 
@@ -260,8 +293,8 @@ following table.
 ==============  =====================================================================
 State           Action
 ==============  =====================================================================
-clearing        512 cycles. Every fold, eye and Welch word is written with 0.
-                Skipped when ``KEEP`` is 1.
+clearing        512 cycles (1,024 in version 4). Every fold, eye and Welch word
+                is written with 0. Skipped when ``KEEP`` is 1.
 armed           Waits for the first valid cycle, or, with ``AT_COUNT`` at 1, for the
                 valid cycle whose index equals ``START_COUNT``. In that cycle the
                 NCOs take ``CARR_PHASE`` and ``CODE_PHASE``, and its index is stored
@@ -282,6 +315,20 @@ A ``START`` while an epoch is running is refused with ``BUSY``. A
 ``START`` with ``KEEP`` at 1 skips the sweep, so the new epoch adds to the
 existing sums. This continues an earlier epoch, or tests a memory preset
 with ``LOAD``.
+
+An ``AT_COUNT`` epoch starts at ``START_COUNT`` only if the valid cycle
+with that index comes in the armed state. A ``START`` is decoded at the
+8th or 9th rising edge of ``core_clk`` after the rising edge of
+``fabric_clk`` that transfers its beat, as a ``STOP`` is (section 7.1),
+and ``STATE`` reads clearing from the decode edge. With ``smp_valid`` at
+1 throughout and ``KEEP`` at 0, ``START_COUNT`` must be at least the
+index of the sample pair taken at the decode edge plus 1,025 in version
+4 (513 in versions 1 to 3). Counted from the pair taken at the first
+``core_clk`` edge after the transfer, a lead of 1,033 pairs (521 in
+versions 1 to 3) always suffices. With ``KEEP`` at 1 there is no sweep,
+and ``START_COUNT`` need only be at least the index of the pair taken at
+the decode edge. A ``START_COUNT`` that passes during the sweep is met again only
+when ``VALID_COUNT`` wraps, after 2^32 valid cycles (35.8 s at 120 MHz).
 
 7.1 Stop
 --------
@@ -457,7 +504,8 @@ a word that the dump has not read.
 ======  ==============  =====  =====================================================
 Memory  Content         Words  Order and format
 ======  ==============  =====  =====================================================
-0       Fold sums       2,048  For bin 0 to 1,023: I sum, then Q sum (signed 32-bit)
+0       Fold sums       2,048  For bin 0 to 1,023: I sum, then Q sum (signed 32-bit).
+                               Version 4: 4,096 words, for bin 0 to 2,047
 1       Eye counts, 0   512    Index = level x 16 + chip phase (lane 0)
 2       Eye counts, 1   512    The same for lane 1
 3       Snapshot        512    Cycle 0 to 511: {Q1, I1, Q0, I0}, 8 bits each
