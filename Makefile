@@ -42,6 +42,7 @@ include eco/eco2.mk
 include lowpower/lowpower.mk
 include formal/lp_formal.mk
 include fast/fast.mk
+include long/long.mk
 
 all: timing
 
@@ -329,7 +330,8 @@ test-handoff-check:
 signoff_pass = flock build/signoff/.turn timeout 18000 signoff run $(1) --out $(2) -j $(THREADS) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
 	status=$$?; cat $(2).log; python3 scripts/signoff_verdict.py $(2).log $$status
 
-# Releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3; each must end in SIGNOFF PASS.
+# Releases 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 and 3.0; each must end in SIGNOFF
+# PASS.
 # The sources that several releases read are written first. Three lines of
 # releases are then built side by side, each release after the one that it
 # is made from, and each line's output is kept in its own log and printed
@@ -348,7 +350,8 @@ signoff:
 	done; \
 	test $$failed -eq 0
 
-signoff-sources: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(ECO2)/synth/batten_sqm.v $(LP_SRC)/design.json $(FAST_DESIGN)
+signoff-sources: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(ECO2)/synth/batten_sqm.v $(LP_SRC)/design.json $(FAST_DESIGN) \
+                 $(LONG_DESIGN)
 
 # $(call signoff_line,NAME,TARGETS): the releases of one line in turn.
 # Each release runs serially, as it would alone: some of its checks only
@@ -367,7 +370,7 @@ signoff-line-2.0:
 	$(call signoff_line,$@,compact-signoff eco2-signoff)
 
 signoff-line-2.2:
-	$(call signoff_line,$@,lp-signoff fast-signoff)
+	$(call signoff_line,$@,lp-signoff fast-signoff long-signoff)
 
 # Release 1.0: layout, views, the sign-off run, every own check
 signoff-first: $(FLOW)/final/batten_sqm.def $(FLOW)/final/batten_sqm.png
@@ -405,8 +408,9 @@ test-signoff-verdict:
 # order.
 CI_BENCH    := bench eco-bench eco2-bench
 CI_BENCH_V3 := lp-bench fast-bench
-CI_LAYOUT   := timing equivalence early check-floorplan compact-ci lp-ci fast-ci
-CI_CHECKS   := $(CI_BENCH) $(CI_BENCH_V3) $(CI_LAYOUT)
+CI_BENCH_V4 := long-bench
+CI_LAYOUT   := timing equivalence early check-floorplan compact-ci lp-ci fast-ci long-ci
+CI_CHECKS   := $(CI_BENCH) $(CI_BENCH_V3) $(CI_BENCH_V4) $(CI_LAYOUT)
 CI_LOGS     := build/ci
 
 .PHONY: ci-line-bench ci-line-bench-v3 ci-line-layout
@@ -440,7 +444,7 @@ ci-line-bench:
 	$(call ci_line,$(CI_BENCH))
 
 ci-line-bench-v3:
-	$(call ci_line,$(CI_BENCH_V3))
+	$(call ci_line,$(CI_BENCH_V3) $(CI_BENCH_V4))
 
 ci-line-layout:
 	$(call ci_line,$(CI_LAYOUT))

@@ -119,10 +119,92 @@ puts [format "place: %d front-end cells, %.0f um2, in the column %.2f-%.2f x %.2
     [expr {double($south) / $dbu}] [expr {double($north) / $dbu}]]
 
 # ----------------------------------------------------------------------------
+# SRAM gates and read registers at their pins
+# ----------------------------------------------------------------------------
+
+# Where the settings ask, each SRAM wrapper's clock gate stands in the
+# third row beyond the keep-out on its macro's pin side, in line with its
+# clock pins, and the read registers of the listed macros stand in the
+# first two rows there, each in line with its output pin. The registers
+# are held through global placement and legalized with every other cell.
+# The gates stay fixed to the end, because the tree builder moves a free
+# gate towards the registers of its branch, hundreds of um from its macro.
+proc place_at_pin {inst macro x row} {
+    global block dbu macro_halo
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set box  [$macro getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    if {[$macro getOrient] in {R0 MY}} {
+        set rows [expr {int(floor(double([$box yMin] - $halo - [$core yMin]) / [$site getHeight])) - 1 - $row}]
+    } else {
+        set rows [expr {int(ceil(double([$box yMax] + $halo - [$core yMin]) / [$site getHeight])) + $row}]
+    }
+    set sites [expr {round(($x - [[$inst getMaster] getWidth] / 2.0 - [$core xMin]) / [$site getWidth])}]
+    set y [expr {[$core yMin] + $rows * [$site getHeight]}]
+    foreach db_row [$block getRows] {
+        if {[[$db_row getBBox] yMin] == $y} {
+            $inst setOrient [$db_row getOrient]
+        }
+    }
+    $inst setLocation [expr {[$core xMin] + $sites * [$site getWidth]}] $y
+    $inst setPlacementStatus FIRM
+}
+
+set gates  {}
+set pinned {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    if {$sram_gate_reach ne ""} {
+        set xs {}
+        foreach pin $sram_clock_pins {
+            set iterm [$macro findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lassign [$iterm getAvgXY] found x y
+                lappend xs $x
+                set gate [[driver_of [$iterm getNet]] getInst]
+            }
+        }
+        if {[llength $xs]} {
+            if {[[$gate getMaster] getName] ne $clock_gate_cell} {
+                error "place: the clock pins of [$macro getName] hang from [$gate getName], not a clock gate"
+            }
+            place_at_pin $gate $macro [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] 2
+            lappend gates $gate
+        }
+    }
+    if {[lindex [split [$macro getName] .] 0] ni $sram_read_registers} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        regexp {\[([0-9]+)\]} [[$iterm getMTerm] getName] whole bit
+        lassign [$iterm getAvgXY] found x y
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[$sink isInputSignal] && [[[$sink getInst] getMaster] getName] in $scan_twins} {
+                place_at_pin [$sink getInst] $macro $x [expr {$bit % 2}]
+                lappend pinned [$sink getInst]
+            }
+        }
+    }
+}
+if {[llength $gates] || [llength $pinned]} {
+    puts "place: [llength $gates] SRAM wrapper gates fixed and [llength $pinned] read registers held at their pins"
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -virtual_cts -density $place_density
+
+foreach inst $pinned {
+    $inst setPlacementStatus PLACED
+}
 
 # The region ends with global placement. Repair and clock buffers join no
 # group, and detailed placement would push those of the front end out of

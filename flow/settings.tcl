@@ -145,6 +145,15 @@ set front_density    0.50
 set front_east_macros  {}
 set front_south_macros {}
 
+# Distance in um within which each SRAM wrapper's clock gate is placed
+# beside its macro's clock pins and held by the floorplan check (none: the
+# gates are placed freely and their distances only reported)
+set sram_gate_reach {}
+
+# Macros whose read registers are placed at their output pins, with no
+# cell ahead of them, as the floorplan check holds (none)
+set sram_read_registers {}
+
 # Spare cells made after global placement: groups of cells, and where they
 # go (none here)
 set spare_groups 0

@@ -183,6 +183,103 @@ foreach blockage [$block getBlockages] {
 verdict band_blockage [expr {$blocked >= [llength [lsearch -all -index 1 [lmap {n r o x y} $macro_plan {list $n $r}] upper]]}] "$blocked placement blockages"
 
 # ----------------------------------------------------------------------------
+# SRAM wrapper gates
+# ----------------------------------------------------------------------------
+
+# The clock gate that each SRAM clock pin hangs from, through the lead
+# buffers of the tree, and its distance from the pin, on a placed layout.
+# It is judged where the settings give a reach, and reported for every
+# other layout. The read registers of the macros that the settings list
+# must each take their output pin's net straight, with no cell ahead.
+if {$stage eq "placed"} {
+    foreach {name row orient rule neighbour} $macro_plan {
+        if {![dict exists $macro_inst $name]} {
+            continue
+        }
+        set inst [dict get $macro_inst $name]
+        set farthest 0.0
+        set faults {}
+        set text {}
+        foreach pin $sram_clock_pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok pin_x pin_y
+            set net [$iterm getNet]
+            set gate "NULL"
+            for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+                set driver [driver_of $net]
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set source [$driver getInst]
+                set master [[$source getMaster] getName]
+                if {$master eq $clock_gate_cell} {
+                    set gate $source
+                    break
+                }
+                if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master]} {
+                    break
+                }
+                set net [[$source findITerm A] getNet]
+            }
+            if {$gate eq "NULL"} {
+                lappend faults "$pin hangs from no clock gate"
+                continue
+            }
+            set box [$gate getBBox]
+            set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)}]]
+            set farthest [expr {max($farthest, $distance)}]
+            lappend text [format "%s %.1f um from %s" [plain_name [$gate getName]] $distance $pin]
+        }
+        set detail [join [concat $text $faults] ", "]
+        if {$detail eq ""} {
+            continue
+        }
+        if {$sram_gate_reach eq ""} {
+            puts "check_floorplan: REPORT gate_distance/$name ($detail)"
+        } else {
+            verdict gate_distance/$name [expr {![llength $faults] && $farthest <= $sram_gate_reach}] \
+                "$detail, at most $sram_gate_reach um"
+        }
+    }
+
+    foreach {name row orient rule neighbour} $macro_plan {
+        if {$name ni $sram_read_registers || ![dict exists $macro_inst $name]} {
+            continue
+        }
+        set inst [dict get $macro_inst $name]
+        set pins 0
+        set farthest 0.0
+        set ahead {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            incr pins
+            lassign [$iterm getAvgXY] ok pin_x pin_y
+            foreach sink [[$iterm getNet] getITerms] {
+                if {![$sink isInputSignal]} {
+                    continue
+                }
+                set cell [$sink getInst]
+                if {[[$cell getMaster] getName] ni $scan_twins} {
+                    lappend ahead "[[$iterm getMTerm] getName] to [plain_name [$cell getName]]"
+                    continue
+                }
+                set box [$cell getBBox]
+                set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)}]]
+                set farthest [expr {max($farthest, $distance)}]
+            }
+        }
+        verdict read_registers/$name [expr {$pins > 0 && ![llength $ahead]}] \
+            [format "%d output pins, registers at most %.1f um away, %d through another cell %s" \
+                $pins $farthest [llength $ahead] [lrange $ahead 0 2]]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,154 @@
+# ============================================================================
+# batten_sqm_long.toml   Sign-off configuration of release 3.0 (long code)
+# ============================================================================
+
+include = "signoff/batten_sqm_long.limits.toml"
+name    = "batten_sqm_long"
+design  = "build/long/design.json"
+
+# The die is about 3 mm2 and the gate-level runs are long: every tool's
+# time-out is doubled
+patience = 2
+
+# Version 4, the 2.2 sources with 2,048 fold bins in two 1024x64 banks,
+# laid out in an outline of its own
+[vars]
+layout = "build/long/flow/final/batten_sqm"
+
+[files]
+synth = "build/long/flow/synth/batten_sqm.v"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mode_func.sdc", "constraints/clocks_func.sdc", "constraints/ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mode_shift.sdc", "constraints/clocks_shift.sdc", "constraints/ports.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# The tester drives and samples the scan ports against the core clock
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# In shift mode the functional ports keep their function-mode budgets, so
+# that every endpoint stays timed
+[[timing.port]]
+name     = ["smp_*"]
+modes    = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name      = ["s_axis_*", "m_axis_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps every flip-flop for its scan twin and stitches the chains after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the fabric clock to the core clock"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "each reset is released through the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift"]
+reason = "test_mode holds every internal reset inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.second", "u_fabric_reset_sync.second"]
+reason = "each side learns of the other side's reset through a two-stage synchronizer and never uses it as a reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_packet.u_command_fifo.write_gray", "u_packet.u_command_fifo.read_gray",
+          "u_packet.u_response_fifo.write_gray", "u_packet.u_response_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers through four flip-flop stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_packet.u_command_fifo.g_word[*].word_data", "u_packet.u_response_fifo.g_word[*].word_data"]
+reason = "FIFO words are read only behind the synchronized write pointer, which they lead by a whole cycle of the writing clock"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The block has over 10,000 cells, so the kit's extra rules are left to the
+# release run, as they are there
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Release views
+# ----------------------------------------------------------------------------
+
+# The LEF and Liberty views of the 3.0 layout, committed by make long-release-views
+[[rebuilt]]
+committed = "views/3.0/*.lef"
+built     = "build/long/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/3.0/*.lib"
+built     = "build/long/handoff/*.lib"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# 2.2's 53.92 mW (run 026), and 5% for the larger fold banks and the tree
+# of the new outline
+[[goal]]
+figure = "power_mw"
+max    = 56.6
