@@ -318,17 +318,18 @@ with ``LOAD``.
 
 An ``AT_COUNT`` epoch starts at ``START_COUNT`` only if the valid cycle
 with that index comes in the armed state. A ``START`` is decoded at the
-8th or 9th rising edge of ``core_clk`` after the rising edge of
+8th, 9th or 10th rising edge of ``core_clk`` after the rising edge of
 ``fabric_clk`` that transfers its beat, as a ``STOP`` is (section 7.1),
-and ``STATE`` reads clearing from the decode edge. With ``smp_valid`` at
+and ``STATE`` reads clearing (armed with ``KEEP``) from the decode edge. With ``smp_valid`` at
 1 throughout and ``KEEP`` at 0, ``START_COUNT`` must be at least the
 index of the sample pair taken at the decode edge plus 1,025 in version
 4 (513 in versions 1 to 3). Counted from the pair taken at the first
-``core_clk`` edge after the transfer, a lead of 1,033 pairs (521 in
+``core_clk`` edge after the transfer, a lead of 1,034 pairs (522 in
 versions 1 to 3) always suffices. With ``KEEP`` at 1 there is no sweep,
-and ``START_COUNT`` need only be at least the index of the pair taken at
-the decode edge. A ``START_COUNT`` that passes during the sweep is met again only
-when ``VALID_COUNT`` wraps, after 2^32 valid cycles (35.8 s at 120 MHz).
+and ``START_COUNT`` must be at least the index of the pair taken at the
+decode edge plus 1. A ``START_COUNT`` that passes during the sweep is met
+again only when ``VALID_COUNT`` wraps, after 2^32 valid cycles (35.8 s at
+120 MHz).
 
 7.1 Stop
 --------
@@ -417,14 +418,16 @@ refused with ``BUSY`` in version 2, and a ``STOP`` is answered
 ``NOT_RUNNING`` in version 3 and ``OK`` in version 2. Sums, flags and
 counters do not differ.
 
-A ``STOP`` is decoded at the 8th rising edge of ``core_clk`` after the
-rising edge of ``fabric_clk`` that transfers its beat, or at the 9th, as
-the command FIFO's synchronizer resolves. This holds when the command FIFO
-holds no other beat and the previous command has been answered. The host
-can therefore place a ``STOP`` against E at the ports. A ``STOP`` whose
-beat is transferred so that E is the 9th ``core_clk`` edge after it, or a
-later one, always acts. One for which E is the 7th edge or an earlier one
-never does. Where E is the 8th edge, either outcome can occur.
+A ``STOP`` is decoded at the 8th or 9th rising edge of ``core_clk`` after
+the rising edge of ``fabric_clk`` that transfers its beat, as the command
+FIFO's synchronizer resolves, and at the 10th when the transfer falls
+less than 1.67 ns (the difference of the two clock periods) before a
+``core_clk`` edge. This holds when the command FIFO holds no other beat
+and the previous command has been answered. The host can therefore place
+a ``STOP`` against E at the ports. A ``STOP`` whose beat is transferred so
+that E is the 10th ``core_clk`` edge after it, or a later one, always
+acts. One for which E is the 7th edge or an earlier one never does. Where
+E is the 8th or the 9th edge, either outcome can occur.
 
 7.2 Snapshots and frames
 ------------------------
