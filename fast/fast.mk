@@ -72,23 +72,29 @@ fast-bench: $(FAST_DESIGN)
 # Timing by class
 # ----------------------------------------------------------------------------
 
-# $(call timing_classes,DEF,SPEF,FOLDER): failing and near setup endpoints
-# by class at 7.407 ns, with the grade's constraints
-timing_classes = @mkdir -p $(3) && FLOW_BUILD=$(FAST_FLOW) FLOW_SETTINGS=$(FAST_SETTINGS) \
+# $(call timing_classes,DEF,SPEF,FOLDER[,FLOW,SETTINGS]): failing and near
+# setup endpoints by class, with the constraints of the settings (the
+# grade's by default). The slow corner's parasitics are those that the
+# sign-off run extracts, since the flow's own file has nominal wire
+# capacitance and reads wire-heavy paths up to 0.5 ns early.
+timing_classes = @test -f $(2) || { echo "no parasitics $(2): run the sign-off run of the layout first"; exit 1; }; \
+	mkdir -p $(3) && FLOW_BUILD=$(or $(4),$(FAST_FLOW)) FLOW_SETTINGS=$(or $(5),$(FAST_SETTINGS)) \
 	CHECK_DEF=$(1) CHECK_PARASITICS=$(2) CHECK_REPORT=$(3)/classes.txt \
 	$(call layout_check,scripts/timing_classes.tcl,$(3)/classes.log) \
 	|| { grep -E 'Error|error' $(3)/classes.log; exit 1; }; cat $(3)/classes.txt
+
+SIGNOFF_SLOW_SPEF = build/signoff/$(1)/parasitics/slow_1p08V_125C.spef
 
 # The final 2.2 layout (the one in build/lp) timed at 7.407 ns, before any
 # change
 fast-timing-before: $(LP_SRC)/design.json
 	@test -f $(LP_FLOW)/final/batten_sqm.def || { echo "no final 2.2 layout in $(LP_FLOW): run make lp-flow"; exit 1; }
-	$(call timing_classes,$(LP_FLOW)/final/batten_sqm.def,$(LP_FLOW)/final/batten_sqm.spef,$(FAST)/before)
+	$(call timing_classes,$(LP_FLOW)/final/batten_sqm.def,$(call SIGNOFF_SLOW_SPEF,lp),$(FAST)/before)
 
 # The grade's final layout by class
 fast-timing-classes: $(FAST_DESIGN)
 	@test -f $(FAST_FLOW)/final/batten_sqm.def || { echo "no final 2.3 layout in $(FAST_FLOW): run make fast-flow"; exit 1; }
-	$(call timing_classes,$(FAST_FLOW)/final/batten_sqm.def,$(FAST_FLOW)/final/batten_sqm.spef,$(FAST)/classes)
+	$(call timing_classes,$(FAST_FLOW)/final/batten_sqm.def,$(call SIGNOFF_SLOW_SPEF,fast),$(FAST)/classes)
 
 # ----------------------------------------------------------------------------
 # The grade's constraint files against the shared ones

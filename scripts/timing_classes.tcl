@@ -37,7 +37,12 @@ set report_file [require_env CHECK_REPORT]
 set near        [expr {[info exists ::env(CHECK_NEAR)] ? $::env(CHECK_NEAR) : 0.3}]
 
 read_layout slow $def $parasitics
+
+# Port budgets count from the built tree's mean arrival, as in sign-off, and
+# the parasitics are read again once the constraints have set the corner
+set ::clock_tree_built 1
 read_constraints [list constraints/mode_func.sdc $func_clocks $func_ports]
+read_spef $parasitics
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
