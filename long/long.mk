@@ -10,7 +10,7 @@
 
 .PHONY: long-source long-plan long-synth long-place long-flow long-tree long-probe long-bench long-check-floorplan \
         long-check-final long-check-floor test-long-check-floor long-handoff long-release-views long-checks \
-        long-signoff long-ci long-power
+        long-signoff long-ci long-power long-timing-classes long-read-paths
 
 LONG          := build/long
 LONG_SRC      := $(LONG)/src
@@ -110,6 +110,23 @@ long-probe: $(LONG_DESIGN)
 	@$(long_check) CHECK_STAGE=placed CHECK_DEF=$(LONG_FLOW)/detail_place/detail_place.def \
 	    $(call layout_check,scripts/check_floorplan.tcl,$(LONG_PROBE)/floorplan.log); \
 	    grep -E 'gate_distance|read_registers' $(LONG_PROBE)/floorplan.log; tail -1 $(LONG_PROBE)/floorplan.log
+
+# Every fold read path with its wire, lead and slack: on the legal
+# placement with ideal clocks, and on the tree with propagated clocks, both
+# with wires estimated from the placement
+LONG_READS = $(LONG)/read_paths
+
+long-read-paths: $(LONG_DESIGN)
+	@mkdir -p $(LONG_READS)
+	@$(long_check) CHECK_DEF=$(LONG_FLOW)/detail_place/detail_place.def CHECK_PARASITICS=placement \
+	    CHECK_WRAPPERS="u_fold_ram0 u_fold_ram1" CHECK_REPORT=$(LONG_READS)/placed.txt \
+	    $(call layout_check,scripts/sram_read_paths.tcl,$(LONG_READS)/placed.log) \
+	    || { grep -E 'Error' $(LONG_READS)/placed.log; exit 1; }
+	@$(long_check) CHECK_DEF=$(LONG_FLOW)/cts/cts.def CHECK_PARASITICS=placement CHECK_PROPAGATED=1 \
+	    CHECK_WRAPPERS="u_fold_ram0 u_fold_ram1" CHECK_REPORT=$(LONG_READS)/tree.txt \
+	    $(call layout_check,scripts/sram_read_paths.tcl,$(LONG_READS)/tree.log) \
+	    || { grep -E 'Error' $(LONG_READS)/tree.log; exit 1; }
+	@grep '^sram_read_paths' $(LONG_READS)/placed.log $(LONG_READS)/tree.log
 
 # The version 4 bench with the patched RTL, as CI runs it
 long-bench: $(LONG_DESIGN)
@@ -225,11 +242,20 @@ long-signoff: $(LONG_DESIGN)
 	$(MAKE) --no-print-directory -k long-checks || failed=1; \
 	test $$failed -eq 0
 
+# The final layout by class, on the parasitics of its sign-off run
+LONG_SIGNOFF_OUT ?= long
+
+long-timing-classes: $(LONG_DESIGN)
+	@test -f $(LONG_FLOW)/final/batten_sqm.def || { echo "no final 3.0 layout in $(LONG_FLOW): run make long-flow"; exit 1; }
+	$(call timing_classes,$(LONG_FLOW)/final/batten_sqm.def,$(call SIGNOFF_SLOW_SPEF,$(LONG_SIGNOFF_OUT)),$(LONG)/classes,$(LONG_FLOW),$(LONG_SETTINGS))
+
 # Continuous integration: the derivative through placement, its floorplan
-# check with the failing cases, and the early sign-off run
+# check with the failing cases, the equivalence of the placed netlist
+# with the RTL and the early sign-off run
 long-ci: $(LONG_DESIGN)
 	@failed=0; \
 	$(MAKE) --no-print-directory long-check-floorplan || failed=1; \
+	$(call long_make,equivalence) || failed=1; \
 	$(call long_make,early) || failed=1; \
 	test $$failed -eq 0
 
