@@ -407,3 +407,45 @@ S9  The routed repair of 2.3 resized chain 1's scan  The tracer passes every dri
     check's chain tracer passed only the cell of     end to end by the scan check and by          its gate, which must fail
     the setting, so it failed a chain that shifts.   sign-off.
 ==  ===============================================  ===========================================  ====================================
+
+9. Long-code derivative
+=======================
+
+Release 3.0 (doc/specification.rst, section 18) holds 2,048 fold bins in
+two 1024x64 banks and adds a period sign pattern, at 120 MHz in a new
+outline. The cases of the following table were found by reading the plan
+of the derivative. The bench runs are those of doc/verification.rst,
+section 12, and records 033 to 035 are in runs/.
+
+===  ==============================================  ============================================  ====================================
+Id   Case that can fail                              Fix or reason                                 Test or run
+===  ==============================================  ============================================  ====================================
+L1   An 11-bit chip index in ``CODE_PHASE``'s        ``CODE_PHASE`` keeps the layout of version    ``same_counter`` and every locked run
+     fields reads version 3's word 0x07BF_FFFF as    3, and ``CODE_PHASE_HI`` holds chip bit 10.   on version 4; ``long_code`` (start
+     chip 61, so the same-counter case                                                             near chip 2,045)
+     accumulates nothing in 4,000 cycles.
+L2   A fold lead of 0.50 ns with a spread of the     The fold leads stay within 2.2's, and the     the own clock-tree check and the
+     rest of the tree of 0.09 to 0.16 ns takes the   read margin comes from the read registers     setup of the sign-off run on 3.0;
+     skew over 0.6 ns.                               at the macro pins, fixed by the place step.   ``make long-read-paths`` (record 034)
+L3   A B1I epoch of 20 periods sums to 4/20 of the   ``SIGN_PATTERN`` negates the samples of the   ``period_signs`` (0x7_2B20, bit-exact
+     coherent amplitude, since each period carries   periods whose bit is 1. The interface         to the model) and the locked runs
+     one Neumann-Hoffman chip.                       states the loss of GEO data and of GPS        with the pattern at 0
+                                                     epochs beyond 20 periods.
+L4   12-bit word counts wrap a 4,096-word fold       13-bit counts in the decoder and the dump     ``long_dump``
+     dump to 0.                                      sequencer
+L5   ``CODE_LEN`` 1,024, fold ``LOAD`` to words      The specification lists every changed         the bench patch, each change named
+     2,048 to 4,095 and the new addresses change     behaviour (V1 to V11), and the bench patch    (doc/verification.rst, section 12);
+     three locked checks.                            changes exactly those expectations.           the locked bench on versions 1 to 3
+L6   A die goal of 2,860,000 um2 leaves 0.2% over    The goal is 2,880,000 um2.                    ``die_area_um2`` and ``die_aspect``
+     the estimate, less than version 4 adds.                                                       of the sign-off run
+L7   2.0's rows in the new core load each channel    The FFT banks stand side by side in the       record 033 (three arrangements at
+     and the front-end column to about 69%.          middle band and the fold row starts east of   placement and global route)
+                                                     a column that reaches the south edge.
+L8   The longer sweep moves an ``AT_COUNT`` start    The interface gives the lead: 1,025 pairs     ``at_count_lead``
+     by 512 cycles, so version 3's lead misses the   from the decode edge.
+     count and waits 35.8 s.
+L9   Bins 1,024 to 2,047 are zero only after a       Stated in the specification (V6).             ``long_dump``
+     clearing sweep.
+L10  A start chip at or above ``CODE_LEN`` counts    Listed as changed behaviour (V7).             ``start_chip``
+     to 2,047 before it rolls over.
+===  ==============================================  ============================================  ====================================

@@ -445,3 +445,40 @@ A 2.3 block draws more power than 2.2 in proportion to its clock
 42.483 mW in the workload run, against 2.161 and 37.931 mW for 2.2 at
 120 MHz, and the sign-off run's own figure is 58.83 mW, against 53.92 mW.
 The chip's supply and its power budget must allow for that.
+
+14. Release 3.0, the long-code derivative
+=========================================
+
+Release 3.0 carries version 4 of the function (doc/specification.rst,
+section 18): codes of up to 2,047 chips in 2,048 fold bins on two 1024x64
+banks, and a period sign pattern for the BeiDou B1I Neumann-Hoffman code.
+It runs at 120 MHz with 2.2's clocks, resets, scan mode, port budgets and
+pin names, edges and layers, in a new outline with the pins at new
+places. ``make long-handoff`` builds the views into
+``build/long/handoff/``, and the LEF, the Liberty views and the spare
+table are committed in ``views/3.0/``. What changes for the host is given
+in the following table.
+
+==============================  ==============================================
+Item                            Change from version 3
+==============================  ==============================================
+``ID``                          0x5351_4D04
+``CODE_LEN``                    1 to 2,047
+``CODE_PHASE_HI`` (0x000E)      Chip bit 10 of the start phase, 0 for a start
+                                chip below 1,024
+``SIGN_PATTERN`` (0x000F)       The 20 period signs. It must be written 0 for
+                                signals without a Neumann-Hoffman code, and
+                                0x7_2B20 for B1I of MEO and IGSO satellites
+                                with the epoch started at a code boundary.
+Fold dump                       4,096 words, for bins 0 to 2,047. A host must
+                                take the word count from the header.
+Clearing sweep                  1,024 cycles, so an ``AT_COUNT`` start needs
+                                a lead of at least 1,025 pairs from its decode
+                                edge (doc/interface.rst, section 7)
+==============================  ==============================================
+
+A host of version 3 runs unchanged on version 4 if it reads the fold dump
+by its header count, starts its epochs with ``AT_COUNT`` and the longer
+lead, and never relied on ``BAD_ADDRESS`` for 0x000E and 0x000F or on
+``BAD_VALUE`` for a ``CODE_LEN`` above 1,023. Every other difference is
+listed in doc/specification.rst, section 18.2.
