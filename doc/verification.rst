@@ -677,3 +677,256 @@ unit's own write during a dump would store the mutant's value. That rests
 on the argument of section 3 for mutant 101, that no epoch writes a
 memory during a dump. No legal stimulus at the ports was found that tells
 the mutant apart, so it has no bench test.
+
+12. Version 4 (release 3.0)
+===========================
+
+The bench of version 4 is the 2.2 bench with
+long/patches/02_version4_bench.patch, which the copy of the 3.0 sources
+applies after the RTL patch of version 4. The patch changes the bench, the
+model, the case generator and the file list of the bench (the model of the
+1024x64 fold macro), and carries the nine files that
+``python3 tests/gen_cases.py`` writes for version 4. The generator writes
+the case files of version 3 byte-equal to those of tests/cases. Every
+expectation of the patch comes from doc/specification.rst, section 18, and
+doc/interface.rst.
+
+The bench reads its case files from the copy, build/long/src/tests/cases,
+or from the folder that ``+cases=DIR`` names. A design description holds at
+most twelve runs, so a ``+test`` entry may name several runs separated by
+commas. They run one after another in one simulation, each from a
+power-on with the host's settings at their start values.
+
+12.1 Model
+----------
+
+``EpochConfig`` takes the version, ``CODE_PHASE_HI`` and ``SIGN_PATTERN``.
+Version 4 has an 11-bit chip index, 2,048 bins and a fold dump of 4,096
+words, accepts ``CODE_LEN`` up to 2,047, and negates the fold's samples of
+period k when bit k mod 20 of the pattern is 1, period 0 being the first
+accumulated one. A start chip at or above ``CODE_LEN`` counts up to 2,047
+and rolls over to 0 without a code wrap. Versions 1 to 3 keep their
+results, and the 15 earlier tests of model/test_model.py pass unchanged.
+The tests that the patch adds are given in the following table.
+
+==========================  ====================================================================
+Test                        What it shows
+==========================  ====================================================================
+``long_equals_version_3``   With a code of up to 1,023 chips and the pattern at 0, version 4
+                            gives every result of version 3 and 0 in bins 1,024 to 2,047
+``long_code_by_hand``       ``CODE_LEN`` 2,047 from chip 2,046 at an eighth of a chip a sample:
+                            eight samples in each bin up to 2,046, none in 2,047, dump order
+``long_start_chip``         Start chip 700 of a 511-chip code wraps 1,024 chips later than in
+                            version 3
+``long_period_signs``       Each period's sign against a walk of the code NCO of its own, with
+                            wraps between the lanes. Eye and Welch sums ignore the signs, and the
+                            opposite pattern negates the fold
+``long_registers``          Register statuses, reset values, ``ID``, ``LOAD`` and ``DUMP``
+                            formats of version 4
+==========================  ====================================================================
+
+12.2 Changed expectations
+-------------------------
+
+The changes of the following table are the only ones to the checks of the
+twelve runs of version 3, and each changed line carries its number in a
+comment. Cases V7 to V10 reach no check of these runs, because every epoch
+there starts with its chip below ``CODE_LEN`` and with the stream held at
+its first pair, or with ``KEEP``.
+
+===  =========================  ================================================  ================================================
+No.  Run                        Version 3                                         Version 4
+===  =========================  ================================================  ================================================
+V1   ``idle``, ``packets``,     ``ID`` reads 0x5351_4D03                          ``ID`` reads 0x5351_4D04
+     ``reset_core``,
+     ``resets_together``
+V2   ``packets``                ``REG_WRITE`` and ``REG_READ`` of 0x000E and      Written with 0 and read back as 0
+                                0x000F answered ``BAD_ADDRESS``
+V3   ``packets``                ``CODE_LEN`` 1,024 refused with ``BAD_VALUE``,    Taken, and ``CODE_LEN`` reads 1,024 at both
+                                ``CODE_LEN`` reads 341 at both later reads        later reads
+V4   every run with a fold      Header count 2,048 and 2,048 words                Header count 4,096 and 4,096 words. The
+     dump (all but ``idle``,                                                      ``LOAD`` loop of ``packets`` reaches fold
+     ``reset_core`` and                                                           words 2,048, 4,094 and 4,095
+     ``resets_together``)
+V5   ``packets``                ``LOAD`` of fold words 2,048 and 4,095 refused    Served, and the dump reads 1 at both words
+                                with ``BAD_ADDRESS``
+V6   every fold dump            No such words                                     Words 2,048 to 4,095 read 0 after a clearing
+                                                                                  sweep, otherwise what a ``LOAD`` or the last
+                                                                                  dump left
+V11  ``dump_start``,            The held ``DUMP`` ahead of ``START`` reads        It reads 4,096 words before the sweep. The
+     ``stop_cases``             2,048 words before the sweep. Watchdog of         watchdog of ``stop_cases`` is 7,500 us
+                                ``stop_cases`` 5,000 us
+===  =========================  ================================================  ================================================
+
+Every version 3 case file stays valid, because the first 2,048 words of
+the fold are those of version 3. The runs take longer with the longer
+dumps and sweeps. ``stop_cases`` ends at 5,670 us of simulated time in
+place of 3,851 us, and the others by at most 87 us.
+
+12.3 Runs of version 4
+----------------------
+
+The runs that the patch adds are given in the following table, with the
+simulated time and the wall time of each run alone in the sign-off
+command's build of the bench, which varies by up to half with the load of
+the machine. The design description of 3.0 (build/long/design.json) keeps
+twelve entries, so these six runs follow ``clipped`` in its entry, which
+takes about 6 s in the bench item of ``make long-bench``. The workload
+entry holds the workload alone, because the power check takes its
+activity.
+
+====================  ============================================================  ==========  =======
+Run                   Checks                                                        Simulated   Time
+====================  ============================================================  ==========  =======
+``long_code``         One B1I period (2,046 chips, ``CODE_RATE_LO`` 0x8BAC_710D)    1,328 us    2.2 s
+                      from chip 2,045 (``CODE_PHASE_HI`` 1), 33 frames, then one
+                      period of ``CODE_LEN`` 2,047 from chip 2,046. Every result
+                      bit-exact to the model, bins above 1,023 filled in both
+                      banks (V3, V4, V6)
+``start_chip``        ``CODE_LEN`` 511 from chip 700, bit-exact, with ``STATE``     227 us      0.3 s
+                      read 200 pairs before and after the first wrap (V7)
+``period_signs``      45 periods of a 63-chip code that carries the                 1,435 us    2.4 s
+                      Neumann-Hoffman signs (stream_signs.hex), folded with
+                      ``SIGN_PATTERN`` 0x7_2B20, with 0 and with the opposite
+                      pattern, then 22 periods of 2,046 chips with 0x7_2B20.
+                      Every result bit-exact
+``long_registers``    ``ID``, reset values, read-back of both new registers,        32 us       0.1 s
+                      ``CODE_LEN`` 2,047 taken and 2,048 refused,
+                      ``CODE_PHASE_HI`` 2 and ``SIGN_PATTERN`` 0x10_0000 refused
+                      with ``BAD_VALUE``, both refused with ``BUSY`` in clearing
+                      and armed, kept by a fabric reset, cleared by a core reset
+                      (V1 to V3)
+``long_dump``         Dump of 4,096 words after a sweep, ``LOAD`` of 46 fold        468 us      0.8 s
+                      words up to 4,095, a ``KEEP`` epoch that leaves them,
+                      another sweep, and a ``START`` queued behind a stalled
+                      fold dump of 316 loaded words (V4 to V6, V11)
+``at_count_lead``     Starts with the stream running, in each fifth of the core     483 us      0.5 s
+                      period: the first pair without ``AT_COUNT``, then with
+                      ``AT_COUNT`` the shortest lead from the decode edge and
+                      one pair less, 1,034 pairs and the longest lead that
+                      always misses, and with ``KEEP`` the pair after the
+                      decode edge's and the decode edge's own (V8 to V10)
+====================  ============================================================  ==========  =======
+
+In ``period_signs`` the coherent pattern folds the code with a
+correlation of 2,169,691, the pattern of 0 with 650,005 (near the 13/45
+to which the 45 signs add up) and the opposite pattern with exactly the
+negated sums. The 2,046-chip periods run at the highest rate, 4,092
+cycles a period, to keep the run short. A run at the B1I rate over more
+than 20 periods would take 2.4 million cycles and was not made.
+
+In ``at_count_lead`` each ``START`` is transferred at a chosen fifth of the
+core period before a core edge, 2% of the period clear of the fifth's
+bounds, and a lead is counted from the pair taken at the first core edge
+after the transfer. The epoch without ``AT_COUNT`` must take its first pair
+1,025 pairs after the pair of a decode edge that the interface allows. Its
+decode edge chooses the next leads of the fifth (the shortest lead from
+that edge and one pair less), but the expected outcome of every start
+comes from the allowed edges alone, as the following table gives in pairs.
+
+=================  ===========  ===================  ===============  ===============  ============  ============
+Fifth              Decode edge  First pair without   ``AT_COUNT``     ``AT_COUNT``     ``KEEP``      ``KEEP``
+                                ``AT_COUNT``         starts           misses           starts        misses
+=================  ===========  ===================  ===============  ===============  ============  ============
+0 (under 1.67 ns)  10th         1,034                1,034 or more    1,033 or fewer   10 or more    9 or fewer
+1 to 4             8th or 9th   1,032 or 1,033       1,033 or more    1,031 or fewer   9 or more     7 or fewer
+=================  ===========  ===================  ===============  ===============  ============  ============
+
+A lead of 1,032 pairs in fifths 1 to 4, or of 8 with ``KEEP``, may start
+or miss, and the run accepts either and names the outcome in its log. An
+epoch that misses must leave ``STATE`` armed with no flag set and
+``EPOCH_START`` unchanged, and is then stopped. One that starts must give
+``EPOCH_START`` equal to ``START_COUNT`` and one whole period.
+
+12.4 Results
+------------
+
+Every run but ``at_count_lead`` passes on the version 4 RTL, in the
+simulator and in the sign-off command (``make long-bench`` and a
+configuration with the version 4 runs). The same-counter and idle runs
+stay bit-exact. On the version 3 RTL the patched bench fails every run,
+and each run first fails at a changed check: an ``ID`` read,
+``CODE_LEN`` 1,024, a new register or a fold header of 2,048 words.
+
+``start_chip`` expects the reading of case V7 and of section 3.2 of the
+specification, in which the rollover is not a code wrap, and the RTL agrees
+with it. The sentence of section 18.1 that names the rollover as the
+epoch's first code wrap reads otherwise.
+
+``at_count_lead`` fails three checks. The interface places the decode of
+a ``START`` on the 8th or 9th core edge after its transfer and gives 1,033
+pairs from the first edge as a lead that always suffices. With the
+transfer less than a fifth of a core period (1.67 ns) before a core edge,
+the epoch without ``AT_COUNT`` takes its first pair 1,034 pairs after the
+first edge's, and a lead of 1,033 pairs misses, as the following lines of
+the run show.
+
+::
+
+    BENCH FAIL epoch without AT_COUNT: first pair 1034 after the first edge's, expected 1032 or 1033
+    BENCH FAIL lead of 1033 pairs: STATUS 00000002 with VALID_COUNT 7613 past START_COUNT 6939, expected started
+    BENCH FAIL KEEP, lead of 8 pairs: STATUS 00000002 with VALID_COUNT 23501 past START_COUNT 22857, expected started
+
+In the other four fifths the first pair is 1,033 pairs after the first
+edge's, 1,033 is the shortest lead and 1,032 misses, with ``STATE`` still
+armed and ``EPOCH_START`` unchanged until a ``STOP``. With ``KEEP`` the pair
+of the decode edge that the rule of 1,025 pairs gives misses, and the next
+pair is the earliest. The version 3 RTL gives the same pattern, with a
+first pair 522 pairs after the first edge's in the first fifth and 521 in
+the others, so the difference lies in the interface text of versions 1 to
+3 as well. The change of version 4, 512 pairs in every fifth, holds.
+
+12.5 Coverage and mutants
+-------------------------
+
+The sign-off command's figures on the version 4 RTL are given in the
+following table. Its coverage and mutants need every run to pass, so they
+were also taken with the five passing version 4 runs after ``clipped`` in
+one entry.
+
+=====================================  ==================  ===================  ===========  ===========
+Runs                                   Lines               Branches             Whole draw   Control
+=====================================  ==================  ===================  ===========  ===========
+the twelve runs (``make long-bench``)  99.74% (2266/2272)  98.64% (1667/1690)   29 of 30     16 of 20
+with ``long_code`` to ``long_dump``    99.74% (2266/2272)  98.88% (1671/1690)   29 of 30     16 of 20
+=====================================  ==================  ===================  ===========  ===========
+
+Only the version 4 runs reach the negated lane sums of the fold (four
+branches). Both draws leave the survivors of the following table.
+
+====  =============================================  ====================================================
+No.   Mutant                                         Status
+====  =============================================  ====================================================
+5     ``u_packet.u_dump.mem_active`` never reset     Version 3's mutant 4 (sections 3 and 4). The dump
+                                                     sequencer differs only in its 13-bit word count
+95    ``u_control.drain_count`` never reset          Version 3's mutant 94 (section 3). Every entry into
+                                                     draining still loads it with 16
+99    ``~epoch_active`` stuck at 0 in the            Version 3's mutant 97 (section 3), on an unchanged
+      transform's clear                              transform
+104   ``data_taken`` stuck at 1 in the command       Release 2.2's survivor 103 (section 11.2). Its five
+      decoder                                        setups, run on the version 4 RTL with
+                                                     ``formal/lp_formal.py --rtl build/long/src/rtl``,
+                                                     give the verdicts of 2.2: ``survivor103_packet``
+                                                     proved in 6 s, the four others fail as they must
+110   the first six terms of the fold's ``busy``     Version 3's mutant 107 (section 9). The signs
+      stuck at 0                                     (``fe_negate``) change only the values of the lane
+                                                     sums, so the guard of section 9 stands. The setups of
+                                                     section 9 do not carry over: formal/scopes_v3.v
+                                                     leaves the fold's new input ``fe_negate``
+                                                     unconnected, ``drain_guard_v3`` is undecided after
+                                                     600 s (bounded to step 87), and ``mutant107_v3``
+                                                     fails its base case on two register lemmas
+====  =============================================  ====================================================
+
+No run catches these mutants, and none is expected to: each is equivalent
+at the ports for the reason given. Survivor 110 needs a group of version 4
+to be proved.
+
+12.6 Not checked
+----------------
+
+- The sign pattern over more than 20 periods at the B1I rate.
+- ``at_count_lead`` at a transfer that coincides with a core edge, where
+  the synchronizer's resolution decides.
+- The version 4 runs from random and all-ones start states, and on the
+  netlists.

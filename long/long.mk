@@ -10,7 +10,7 @@
 
 .PHONY: long-source long-plan long-synth long-place long-flow long-tree long-probe long-bench long-check-floorplan \
         long-check-final long-check-floor test-long-check-floor long-handoff long-release-views long-checks \
-        long-signoff long-ci long-power long-timing-classes long-read-paths
+        long-signoff long-ci long-power long-timing-classes long-read-paths long-read-paths-final
 
 LONG          := build/long
 LONG_SRC      := $(LONG)/src
@@ -25,8 +25,10 @@ LONG_PATCHES  := $(LP_PATCHES) long/patches/01_version4.patch long/patches/02_ve
 # The fold banks' macro, beside the four of the earlier releases
 LONG_MACRO    := RM_IHPSG13_1P_1024x64_c2_bm_bist
 
-# Bench runs of version 4, taken with those of version 3
-LONG_TESTS    :=
+# Bench runs of version 4. A design description holds at most twelve
+# entries, so they run after clipped in its entry, each from a power-on.
+# The workload entry stays alone, because power takes its activity.
+LONG_TESTS    := clipped,long_code,start_chip,period_signs,long_registers,long_dump,at_count_lead
 
 # Macro arrangement of the settings file, for a trial in a folder of its
 # own (empty: the chosen one)
@@ -127,6 +129,16 @@ long-read-paths: $(LONG_DESIGN)
 	    $(call layout_check,scripts/sram_read_paths.tcl,$(LONG_READS)/tree.log) \
 	    || { grep -E 'Error' $(LONG_READS)/tree.log; exit 1; }
 	@grep '^sram_read_paths' $(LONG_READS)/placed.log $(LONG_READS)/tree.log
+
+# The same on the final layout, with the parasitics of its sign-off run
+long-read-paths-final: $(LONG_DESIGN)
+	@mkdir -p $(LONG_READS)
+	@$(long_check) CHECK_DEF=$(LONG_FLOW)/final/batten_sqm.def \
+	    CHECK_PARASITICS=$(call SIGNOFF_SLOW_SPEF,$(LONG_SIGNOFF_OUT)) CHECK_PROPAGATED=1 \
+	    CHECK_WRAPPERS="u_fold_ram0 u_fold_ram1" CHECK_REPORT=$(LONG_READS)/final.txt \
+	    $(call layout_check,scripts/sram_read_paths.tcl,$(LONG_READS)/final.log) \
+	    || { grep -E 'Error' $(LONG_READS)/final.log; exit 1; }
+	@grep '^sram_read_paths' $(LONG_READS)/final.log
 
 # The version 4 bench with the patched RTL, as CI runs it
 long-bench: $(LONG_DESIGN)
