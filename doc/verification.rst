@@ -841,40 +841,34 @@ epoch that misses must leave ``STATE`` armed with no flag set and
 12.4 Results
 ------------
 
-Every run but ``at_count_lead`` passes on the version 4 RTL, in the
-simulator and in the sign-off command (``make long-bench`` and a
-configuration with the version 4 runs). The same-counter and idle runs
+Every run passes on the version 4 RTL, in the simulator and in the
+sign-off command (``make long-bench``). The same-counter and idle runs
 stay bit-exact. On the version 3 RTL the patched bench fails every run,
 and each run first fails at a changed check: an ``ID`` read,
 ``CODE_LEN`` 1,024, a new register or a fold header of 2,048 words.
 
 ``start_chip`` expects the reading of case V7 and of section 3.2 of the
-specification, in which the rollover is not a code wrap, and the RTL agrees
-with it. The sentence of section 18.1 that names the rollover as the
-epoch's first code wrap reads otherwise.
+specification, in which the rollover is not a code wrap, and the RTL
+agrees with it.
 
-``at_count_lead`` fails three checks. The interface places the decode of
-a ``START`` on the 8th or 9th core edge after its transfer and gives 1,033
-pairs from the first edge as a lead that always suffices. With the
-transfer less than a fifth of a core period (1.67 ns) before a core edge,
-the epoch without ``AT_COUNT`` takes its first pair 1,034 pairs after the
-first edge's, and a lead of 1,033 pairs misses, as the following lines of
-the run show.
-
-::
+``at_count_lead`` first ran against the earlier interface text, which
+placed the decode of a ``START`` on the 8th or 9th core edge after its
+transfer and gave 1,033 pairs from the first edge as a lead that always
+suffices. With the transfer less than 1.67 ns before a core edge the
+decode fell on the 10th edge, in version 3 as in version 4, and the run
+failed three checks::
 
     BENCH FAIL epoch without AT_COUNT: first pair 1034 after the first edge's, expected 1032 or 1033
     BENCH FAIL lead of 1033 pairs: STATUS 00000002 with VALID_COUNT 7613 past START_COUNT 6939, expected started
     BENCH FAIL KEEP, lead of 8 pairs: STATUS 00000002 with VALID_COUNT 23501 past START_COUNT 22857, expected started
 
-In the other four fifths the first pair is 1,033 pairs after the first
-edge's, 1,033 is the shortest lead and 1,032 misses, with ``STATE`` still
-armed and ``EPOCH_START`` unchanged until a ``STOP``. With ``KEEP`` the pair
-of the decode edge that the rule of 1,025 pairs gives misses, and the next
-pair is the earliest. The version 3 RTL gives the same pattern, with a
-first pair 522 pairs after the first edge's in the first fifth and 521 in
-the others, so the difference lies in the interface text of versions 1 to
-3 as well. The change of version 4, 512 pairs in every fifth, holds.
+The interface was corrected for every version (sections 7 and 7.1: the
+10th edge in that window, a lead of 1,034 pairs, and the decode edge's
+pair plus 1 with ``KEEP``), and the run was rewritten to the corrected
+text. It now passes. The same window reaches the decode of a ``STOP``.
+The locked bench accepts either outcome of a ``STOP`` only with E on the
+8th edge, and its placements were not examined for the window, so the
+10th-edge case of a ``STOP`` is not checked.
 
 12.5 Coverage and mutants
 -------------------------
@@ -903,26 +897,172 @@ No.   Mutant                                         Status
                                                      draining still loads it with 16
 99    ``~epoch_active`` stuck at 0 in the            Version 3's mutant 97 (section 3), on an unchanged
       transform's clear                              transform
-104   ``data_taken`` stuck at 1 in the command       Release 2.2's survivor 103 (section 11.2). Its five
-      decoder                                        setups, run on the version 4 RTL with
-                                                     ``formal/lp_formal.py --rtl build/long/src/rtl``,
-                                                     give the verdicts of 2.2: ``survivor103_packet``
-                                                     proved in 6 s, the four others fail as they must
-110   the first six terms of the fold's ``busy``     Version 3's mutant 107 (section 9). The signs
-      stuck at 0                                     (``fe_negate``) change only the values of the lane
-                                                     sums, so the guard of section 9 stands. The setups of
-                                                     section 9 do not carry over: formal/scopes_v3.v
-                                                     leaves the fold's new input ``fe_negate``
-                                                     unconnected, ``drain_guard_v3`` is undecided after
-                                                     600 s (bounded to step 87), and ``mutant107_v3``
-                                                     fails its base case on two register lemmas
+104   ``data_taken`` stuck at 1 in the command       Release 2.2's survivor 103 (section 11.2), proved
+      decoder                                        on version 4 groups (section 12.6)
+110   the first six terms of the fold's ``busy``     Version 3's mutant 107 (section 9), proved with a
+      stuck at 0                                     drain guard of version 4 (section 12.6)
 ====  =============================================  ====================================================
 
 No run catches these mutants, and none is expected to: each is equivalent
-at the ports for the reason given. Survivor 110 needs a group of version 4
-to be proved.
+at the ports for the reason given.
 
-12.6 Not checked
+12.6 Survivors of version 4
+---------------------------
+
+The sign-off command's draw on the version 4 RTL leaves five survivors.
+Each is covered as the following table states.
+
+====  =============================================  ===============================================
+No.   Mutant                                         Covered on version 4 by
+====  =============================================  ===============================================
+5     ``u_packet.u_dump.mem_active`` never reset     Command group proved apart from the first cycle
+                                                     of a reset, fold side by the argument of
+                                                     section 3
+95    ``u_control.drain_count`` never reset          Argument of section 3
+99    ``~epoch_active`` stuck at 0 in the            Argument of section 3, proof undecided
+      transform's clear
+104   ``data_taken`` stuck at 1 in the command       Proved for the core side of ``u_packet`` as in
+      decoder                                        section 11.2
+110   the first six terms of the fold's ``busy``     Proved equivalent with the drain guard of
+      stuck at 0                                     section 9
+====  =============================================  ===============================================
+
+The arguments rest on RTL that version 4 changes little. ``sqm_transform.v``
+is that of 2.2. ``sqm_control.v`` differs only in the width and the last
+address of the clearing sweep, and ``sqm_dump_sequencer.v`` only in its
+13-bit word counts. The drain count of survivor 95 is read only while
+draining, and every entry into draining still loads it with 16. The clear
+that survivor 99 removes still meets an empty transform, because draining
+still ends only after the units have been idle for seven cycles and each
+epoch still clears the transform at its start. Neither argument reads the
+sweep or the word count, so both carry over unchanged.
+
+``make formal-long`` (formal/long_formal.mk) runs the checks on the
+version 4 sources that ``make long-source`` writes into build/long/src,
+and writes the setups into build/formal_long. The harness, the reset rule,
+the multiclock model, the solver limits and the verdicts are those of
+sections 4.1 and 11.2. The target fails when a check ends otherwise than
+expected, and an undecided proof always counts as a failure. Two checks
+run at once (``FORMAL_LONG_JOBS``), so that no more than four threads are
+used when an induction runs its base case and its step as two processes.
+
+Survivor 104 is checked by the five setups of section 11.2.
+formal/long_formal.py takes them from formal/lp_formal.py and builds them
+on the groups of formal/scopes_lp_v4.v. The groups of 2.2 do not fit
+version 4. Their 12-bit word count drops the top bit of the decoder's
+13-bit count, so that a fold dump of 4,096 words reaches the dump
+sequencer as 0 words, and they leave ``CODE_PHASE_HI`` and
+``SIGN_PATTERN`` unconnected and ``CODE_LEN`` at 10 bits. The verdicts of
+those setups, which an earlier scratch run gave, therefore did not prove
+survivor 104.
+
+Survivor 110 is checked by the guard and the shadow of section 9 on the
+groups ``formal_drain_guard_v4`` and ``formal_drain_free_v4`` of
+formal/scopes_v4.v, with setups in formal/mutants.py and the cuts of
+section 9.1. The groups connect ``fe_negate`` from the code NCO to the
+fold, the control's ``scan_en``, ``CODE_PHASE_HI`` and ``SIGN_PATTERN``,
+which are free register values, and the 11-bit chip indices, the 10-bit
+clearing address and the 11-bit ``CODE_LEN``. The fold takes the core
+clock, since the fold unit gate's enable equals the fold's own gate
+enable. The version 3 groups fail on version 4 for a reason besides
+``fe_negate``. They leave the ``scan_en`` input that the 2.2 clock gates
+added to ``sqm_control`` open, so each control's gates get a free input of
+their own, and the two register lemmas that fail in the base case of
+``mutant107_v3`` are the enables of ``u_gate`` and ``u_count_gate``.
+
+The command group of survivor 5 (``mutant4`` and ``mutant4_after_reset``
+of formal/formal.mk) does not run on version 4, nor on 2.2. The decoder
+and the dump sequencer have clock gates there, and the group of
+formal/scopes.v runs in the single-clock mode, which stops with
+``derived clocks are only supported with clk2fflogic``.
+``formal_command_v4`` of formal/scopes_v4.v connects both gate clocks to
+the core clock, since the packet unit gate is open whenever
+``word_load`` is, carries the 13-bit word count and runs in the multiclock
+mode. The induction depth is 8, twice that of section 4, since a step is
+half a core cycle.
+
+The checks of ``make formal-long`` are given in the following table, with
+the figures of one run on the version 4 RTL of commit 3baf528 with two
+checks at once. The target took 2 min 29 s and ended with ``formal-long:
+PASS``. A step is half a core cycle.
+
+=================================  ========  ====================================  ===========  ==============  ==================================  ========
+Check                              Survivor  Kind and group                        Solver       Depth           Verdict                             Time
+=================================  ========  ====================================  ===========  ==============  ==================================  ========
+``survivor104_packet``             104       miter, ``formal_packet_core``,        smtbmc z3    12-induction    proved                              6 s
+                                             write data compared for writes
+                                             only, lemmas of section 11.2
+``survivor104_decoder``            104       miter, ``formal_decoder``             abc pdr      unbounded       differs in step 1                   2 s
+``survivor104_dump``               104       miter, ``formal_packet_core``         abc pdr      unbounded       differs in step 13: raw write       56 s
+                                                                                                                data
+``survivor104_stuck_low``          none      as ``survivor104_packet``, the        smtbmc z3    12-induction    base case fails in step 11          6 s
+                                             condition stuck at 0
+``survivor104_stuck_low_outputs``  none      as ``survivor104_stuck_low``,         abc pdr      unbounded       differs in step 13                  33 s
+                                             without the lemmas
+``drain_guard_v4``                 none      guard, ``formal_drain_guard_v4``      abc pdr      unbounded       proved                              13 s
+``mutant110_v4``                   110       shadow, ``formal_drain_free_v4``,     smtbmc z3    4-induction     proved                              2 s
+                                             guard assumed, register lemmas
+``drain_guard_v4_short``           none      as ``drain_guard_v4``, drain of one   abc pdr,     unbounded,      differs in step 47                  2 s, 7 s
+                                             cycle                                 smtbmc z3    then 120 steps
+``mutant110_v4_unguarded``         110       shadow, ``formal_drain_free_v4``      abc pdr      unbounded       differs in step 89                  85 s
+``mutant5_v4``                     5         miter, ``formal_command_v4``          abc pdr      unbounded       differs in step 49:                 47 s
+                                                                                                                ``mem_active`` in the first cycle
+                                                                                                                of a reset
+``mutant5_v4_after_reset``         5         as ``mutant5_v4``, compared as        smtbmc z3    8-induction     proved                              4 s
+                                             ``mutant4_after_reset``
+=================================  ========  ====================================  ===========  ==============  ==================================  ========
+
+Every check gives the verdict that its setup gave on 1.0, 2.2 or
+version 3. Survivor 104 equals the design at the outputs of the core side
+of ``u_packet``, and survivor 110 changes no output, since the guard holds
+in the design. In ``mutant110_v4_unguarded`` the fold is busy while the
+design's control drains with ``drain_count`` at 0, and the shadow control
+settles and goes idle while the design still drains. In ``drain_guard_v4_short`` the model
+checker found the counterexample in 2 s, but its replay stopped on
+``dump_active``, an input that the model had dropped, so the bounded check
+gives the trace, as in section 9.2. The times of the slower checks vary
+with the load. In a run with four checks at once, ``mutant5_v4`` took
+133 s and ``mutant110_v4_unguarded`` 121 s.
+
+The setups of formal/formal.mk that cover survivors 5 and 99 were also run
+once on the version 4 RTL with ``formal/mutants.py --rtl
+build/long/src/rtl``, four at once. Their verdicts are given in the
+following table.
+
+=======================  ========  ==============================================  ==========
+Setup                    Survivor  Verdict                                         Time
+=======================  ========  ==============================================  ==========
+``mutant4``              5         error, the group needs the multiclock mode      1 s
+``mutant4_after_reset``  5         error, as ``mutant4``                           1 s
+``mutant4_fold``         5         differs in step 3, as in section 4.2            9 s
+``mutant97``             99        undecided, bounded check passes 80 steps        602 s, 264 s
+=======================  ========  ==============================================  ==========
+
+``mutant4_fold`` runs the group of formal/scopes.v, with the 512-word
+wrappers, bank addresses cut to 9 bits and ``accum_ended`` and
+``fe_negate`` open, so it only shows the request that the SRAM pin
+registers carry out in the reset. The 1,024-word wrapper has the same pin
+registers, so the argument of section 3 stands for the fold side of
+survivor 5. ``mutant97`` leaves the control's ``scan_en`` and
+``accum_closing`` and the code NCO's new inputs open, which only adds
+behaviour, and its 10-bit ``CODE_LEN`` holds the code below 1,024 chips.
+As in 1.0 it reaches too few cycles for a snapshot, so survivor 99 rests
+on its argument. The four setups are not part of ``make formal-long``.
+The first two are replaced there by ``mutant5_v4`` and
+``mutant5_v4_after_reset``, and ``mutant97`` cannot be decided within the
+limit.
+
+The following was not run or stays open:
+
+- A fold group of version 4 for survivor 5, which needs a cut model of the
+  1024x64 macro.
+- Any formal check of survivor 95, and a decided proof of survivor 99.
+- The step of survivor 104 that section 11.2 leaves to the argument of
+  section 3, that no unit uses ``mem_write_data`` while ``mem_write`` is 0.
+- The sign-off command was not run again, so the five mutants stay among
+  its survivors. None of these checks runs in CI.
+
+12.7 Not checked
 ----------------
 
 - The sign pattern over more than 20 periods at the B1I rate.

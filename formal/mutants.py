@@ -92,6 +92,10 @@ MUTATIONS = {
     ],
 }
 
+# The draw of version 4 numbers mutants 4 and 107 as 5 and 110
+MUTATIONS["5_v4"] = MUTATIONS["4"]
+MUTATIONS["110_v4"] = MUTATIONS["107"]
+
 # ----------------------------------------------------------------------------
 # Setups
 # ----------------------------------------------------------------------------
@@ -279,6 +283,41 @@ SETUPS.update({
         **V3),
 })
 
+# ----------------------------------------------------------------------------
+# Version 4 setups
+# ----------------------------------------------------------------------------
+
+# The guard and the shadow of version 3, and the command group of mutant 4,
+# on the version 4 sources (the 2.2 sources with
+# long/patches/01_version4.patch). Their groups connect the control's
+# scan_en, the period signs, CODE_PHASE_HI, SIGN_PATTERN and the wider chip
+# indices, clearing address, CODE_LEN and word count. The command group has
+# the clock gates of 2.2, so it runs in the multiclock mode.
+V4 = dict(scope_files=["scopes_v4.v"], version=4, multiclock=True, depth=120)
+
+SETUPS.update({
+    "drain_guard_v4": dict(
+        mutant=None, scope="formal_drain_guard_v4", mode="single", expect="pass",
+        cuts=GUARD_CUTS, internal=GUARD_WIRES, invariants=GUARD.format(check="assert"), **V4),
+    "drain_guard_v4_short": dict(
+        mutant=None, scope="formal_drain_guard_v4", mode="single", expect="fail",
+        design_edits=SHORT_DRAIN, cuts=GUARD_CUTS, internal=GUARD_WIRES,
+        invariants=GUARD.format(check="assert"), **V4),
+    "mutant110_v4": dict(
+        mutant="110_v4", scope="formal_drain_free_v4", mode="shadow", shadow="control", expect="pass",
+        induction=4, lemmas={}, internal=GUARD_WIRES, invariants=GUARD.format(check="assume"), **V4),
+    "mutant110_v4_unguarded": dict(
+        mutant="110_v4", scope="formal_drain_free_v4", mode="shadow", shadow="control", expect="fail",
+        **V4),
+    "mutant5_v4": dict(
+        mutant="5_v4", scope="formal_command_v4", mode="miter", expect="fail",
+        environment=COMMAND_ENVIRONMENT, compare=REGISTER_WRITE, **V4),
+    "mutant5_v4_after_reset": dict(
+        mutant="5_v4", scope="formal_command_v4", mode="miter", expect="pass",
+        environment=COMMAND_ENVIRONMENT, induction=8,
+        lemmas=SETUPS["mutant4_after_reset"]["lemmas"], compare=SETUPS["mutant4_after_reset"]["compare"], **V4),
+})
+
 # The shadow sequencer and its check, placed after the design's own
 SHADOW_ANCHOR = "        .issue_index            (issue_index)\n    );\n"
 
@@ -319,7 +358,7 @@ def replace_once(text, old, new, where):
 
 def rename_modules(text):
     text = re.sub(r"\b(sqm_\w+|batten_sqm)\b", r"\1_mutant", text)
-    return re.sub(r"\b(formal_(command|epoch|fold_banks))\b", r"\1_mutant", text)
+    return re.sub(r"\b(formal_(command|epoch|fold_banks|drain_guard|drain_free)\w*)\b", r"\1_mutant", text)
 
 
 def write_sources(setup, work):
@@ -340,7 +379,8 @@ def write_sources(setup, work):
         return
 
     if setup["mode"] == "miter":
-        for source in sorted(RTL.glob("*.v")) + [FORMAL / "scopes.v"]:
+        scopes = [FORMAL / name for name in ["scopes.v"] + setup.get("scope_files", [])]
+        for source in sorted(RTL.glob("*.v")) + scopes:
             text = source.read_text()
             for name, old, new in edits:
                 if name == source.name:
@@ -403,7 +443,7 @@ def write_sources(setup, work):
 
 def scope_ports(scope):
     text = (FORMAL / "scopes.v").read_text() + (FORMAL / "shadows.v").read_text()
-    text += (FORMAL / "scopes_v3.v").read_text()
+    text += (FORMAL / "scopes_v3.v").read_text() + (FORMAL / "scopes_v4.v").read_text()
     body = re.search(rf"module {scope} \((.*?)\);", text, re.S).group(1)
     ports = []
     for direction, width, name in re.findall(
@@ -787,8 +827,10 @@ def main():
         if name not in SETUPS:
             sys.exit(f"mutants.py: unknown setup {name}")
         setup = SETUPS[name]
-        if setup.get("version") == 3 and "accum_ended" not in (RTL / "sqm_fold.v").read_text():
-            sys.exit(f"mutants.py: {name} needs the version 3 RTL, and {RTL} is not")
+        fold = (RTL / "sqm_fold.v").read_text()
+        found = 4 if "fe_negate" in fold else 3 if "accum_ended" in fold else None
+        if "version" in setup and setup["version"] != found:
+            sys.exit(f"mutants.py: {name} needs the version {setup['version']} RTL, and {RTL} is not")
         work = arguments.build / name
         write_sources(setup, work)
         write_harness(name, setup, work)

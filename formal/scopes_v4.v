@@ -1,0 +1,556 @@
+// ============================================================================
+// scopes_v4.v   Fold busy shadows and command group, version 4
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Epoch control, fold and shadow control, NCO outputs free
+// ----------------------------------------------------------------------------
+
+// The fold copy gives busy_mutant, its busy as the mutant computes it, and
+// a second epoch control runs on that busy. The code NCO is left out, and
+// its outputs, the period signs among them, are free inputs. The fold takes
+// clk without the fold unit gate of batten_sqm, whose enable equals the
+// fold's own gate enable.
+module formal_drain_free_v4 (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        in_valid,
+    input  wire        cmd_start,
+    input  wire        cmd_start_at_count,
+    input  wire        cmd_start_keep,
+    input  wire        cmd_stop,
+    input  wire [31:0] start_count,
+    input  wire        dump_active,
+    input  wire        first_wrap_seen,
+    input  wire        accum_ended,
+    input  wire        accum_closing,
+    input  wire        eye_busy,
+    input  wire        transform_busy,
+    input  wire        frame_added,
+    input  wire        eye_saturated,
+    input  wire        welch_saturated,
+    input  wire        fe_valid,
+    input  wire [1:0]  fe_accumulate,
+    input  wire [1:0]  fe_first,
+    input  wire [10:0] fe_bin0,
+    input  wire [10:0] fe_bin1,
+    input  wire [1:0]  fe_negate,
+    input  wire [11:0] fe_i0,
+    input  wire [11:0] fe_q0,
+    input  wire [11:0] fe_i1,
+    input  wire [11:0] fe_q1,
+    input  wire        mem_active,
+    input  wire [2:0]  mem_select,
+    input  wire        mem_request,
+    input  wire        mem_write,
+    input  wire [11:0] mem_index,
+    input  wire [31:0] mem_write_data,
+    input  wire [63:0] bank0_read_data,
+    input  wire [63:0] bank1_read_data
+);
+
+    // ------------------------------------------------------------------------
+    // Design
+    // ------------------------------------------------------------------------
+
+    wire [2:0]  state;
+    wire [31:0] status;
+    wire [31:0] valid_count;
+    wire [31:0] epoch_start_index;
+    wire [31:0] epoch_frames;
+    wire        epoch_start;
+    wire        nco_load;
+    wire        stop_at_wrap;
+    wire        stop_now;
+    wire        clear_active;
+    wire [9:0]  clear_address;
+    wire        unit_en;
+    wire        epoch_active;
+
+    wire        fold_busy;
+    wire        fold_busy_mutant;
+    wire        fold_saturated;
+
+    wire [31:0] mem_read_data;
+    wire        bank0_enable;
+    wire        bank0_read;
+    wire        bank0_write;
+    wire [9:0]  bank0_address;
+    wire [63:0] bank0_write_data;
+    wire [63:0] bank0_write_mask;
+    wire        bank1_enable;
+    wire        bank1_read;
+    wire        bank1_write;
+    wire [9:0]  bank1_address;
+    wire [63:0] bank1_write_data;
+    wire [63:0] bank1_write_mask;
+
+    sqm_control u_control (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .in_valid           (in_valid),
+        .cmd_start          (cmd_start),
+        .cmd_start_at_count (cmd_start_at_count),
+        .cmd_start_keep     (cmd_start_keep),
+        .cmd_stop           (cmd_stop),
+        .start_count        (start_count),
+        .dump_active        (dump_active),
+        .first_wrap_seen    (first_wrap_seen),
+        .accum_ended        (accum_ended),
+        .accum_closing      (accum_closing),
+        .fold_busy          (fold_busy),
+        .eye_busy           (eye_busy),
+        .transform_busy     (transform_busy),
+        .frame_added        (frame_added),
+        .fold_saturated     (fold_saturated),
+        .eye_saturated      (eye_saturated),
+        .welch_saturated    (welch_saturated),
+        .state              (state),
+        .status             (status),
+        .valid_count        (valid_count),
+        .epoch_start_index  (epoch_start_index),
+        .epoch_frames       (epoch_frames),
+        .epoch_start        (epoch_start),
+        .nco_load           (nco_load),
+        .stop_at_wrap       (stop_at_wrap),
+        .stop_now           (stop_now),
+        .clear_active       (clear_active),
+        .clear_address      (clear_address),
+        .unit_en            (unit_en),
+        .epoch_active       (epoch_active)
+    );
+
+    sqm_fold u_fold (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (scan_en),
+        .unit_en          (unit_en),
+        .epoch_active     (epoch_active),
+        .accum_ended      (accum_ended),
+        .fe_valid         (fe_valid),
+        .fe_accumulate    (fe_accumulate),
+        .fe_first         (fe_first),
+        .fe_bin0          (fe_bin0),
+        .fe_bin1          (fe_bin1),
+        .fe_negate        (fe_negate),
+        .fe_i0            (fe_i0),
+        .fe_q0            (fe_q0),
+        .fe_i1            (fe_i1),
+        .fe_q1            (fe_q1),
+        .clear_active     (clear_active),
+        .clear_address    (clear_address),
+        .mem_active       (mem_active),
+        .mem_select       (mem_select),
+        .mem_request      (mem_request),
+        .mem_write        (mem_write),
+        .mem_index        (mem_index),
+        .mem_write_data   (mem_write_data),
+        .mem_read_data    (mem_read_data),
+        .saturated        (fold_saturated),
+        .busy             (fold_busy),
+        .busy_mutant      (fold_busy_mutant),
+        .bank0_enable     (bank0_enable),
+        .bank0_read       (bank0_read),
+        .bank0_write      (bank0_write),
+        .bank0_address    (bank0_address),
+        .bank0_write_data (bank0_write_data),
+        .bank0_write_mask (bank0_write_mask),
+        .bank0_read_data  (bank0_read_data),
+        .bank1_enable     (bank1_enable),
+        .bank1_read       (bank1_read),
+        .bank1_write      (bank1_write),
+        .bank1_address    (bank1_address),
+        .bank1_write_data (bank1_write_data),
+        .bank1_write_mask (bank1_write_mask),
+        .bank1_read_data  (bank1_read_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Shadow control
+    // ------------------------------------------------------------------------
+
+    wire [2:0]  shadow_state;
+    wire [31:0] shadow_status;
+    wire [31:0] shadow_valid_count;
+    wire [31:0] shadow_epoch_start_index;
+    wire [31:0] shadow_epoch_frames;
+    wire        shadow_epoch_start;
+    wire        shadow_nco_load;
+    wire        shadow_stop_at_wrap;
+    wire        shadow_stop_now;
+    wire        shadow_clear_active;
+    wire [9:0]  shadow_clear_address;
+    wire        shadow_unit_en;
+    wire        shadow_epoch_active;
+
+    sqm_control u_control_shadow (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .in_valid           (in_valid),
+        .cmd_start          (cmd_start),
+        .cmd_start_at_count (cmd_start_at_count),
+        .cmd_start_keep     (cmd_start_keep),
+        .cmd_stop           (cmd_stop),
+        .start_count        (start_count),
+        .dump_active        (dump_active),
+        .first_wrap_seen    (first_wrap_seen),
+        .accum_ended        (accum_ended),
+        .accum_closing      (accum_closing),
+        .fold_busy          (fold_busy_mutant),
+        .eye_busy           (eye_busy),
+        .transform_busy     (transform_busy),
+        .frame_added        (frame_added),
+        .fold_saturated     (fold_saturated),
+        .eye_saturated      (eye_saturated),
+        .welch_saturated    (welch_saturated),
+        .state              (shadow_state),
+        .status             (shadow_status),
+        .valid_count        (shadow_valid_count),
+        .epoch_start_index  (shadow_epoch_start_index),
+        .epoch_frames       (shadow_epoch_frames),
+        .epoch_start        (shadow_epoch_start),
+        .nco_load           (shadow_nco_load),
+        .stop_at_wrap       (shadow_stop_at_wrap),
+        .stop_now           (shadow_stop_now),
+        .clear_active       (shadow_clear_active),
+        .clear_address      (shadow_clear_address),
+        .unit_en            (shadow_unit_en),
+        .epoch_active       (shadow_epoch_active)
+    );
+
+    formal_shadow_check u_shadow_check (
+        .expected ({108'd0, state, status, valid_count, epoch_start_index, epoch_frames, epoch_start,
+                    nco_load, stop_at_wrap, stop_now, clear_active, clear_address, unit_en, epoch_active}),
+        .actual   ({108'd0, shadow_state, shadow_status, shadow_valid_count, shadow_epoch_start_index,
+                    shadow_epoch_frames, shadow_epoch_start, shadow_nco_load, shadow_stop_at_wrap,
+                    shadow_stop_now, shadow_clear_active, shadow_clear_address, shadow_unit_en,
+                    shadow_epoch_active})
+    );
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Epoch control, code NCO and fold
+// ----------------------------------------------------------------------------
+
+// The code NCO drives the fold and the control as in batten_sqm, so that
+// accum_ended, accum_closing, first_wrap_seen and the sample bundle with its
+// period signs are the NCO's own. CODE_PHASE_HI and SIGN_PATTERN are free
+// like the other register values.
+module formal_drain_guard_v4 (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        in_valid,
+    input  wire        cmd_start,
+    input  wire        cmd_start_at_count,
+    input  wire        cmd_start_keep,
+    input  wire        cmd_stop,
+    input  wire [31:0] start_count,
+    input  wire        dump_active,
+    input  wire        eye_busy,
+    input  wire        transform_busy,
+    input  wire        frame_added,
+    input  wire        eye_saturated,
+    input  wire        welch_saturated,
+    input  wire [35:0] code_rate,
+    input  wire [10:0] code_len,
+    input  wire [31:0] code_phase,
+    input  wire        code_phase_high,
+    input  wire [19:0] sign_pattern,
+    input  wire [11:0] periods,
+    input  wire [11:0] fe_i0,
+    input  wire [11:0] fe_q0,
+    input  wire [11:0] fe_i1,
+    input  wire [11:0] fe_q1,
+    input  wire        mem_active,
+    input  wire [2:0]  mem_select,
+    input  wire        mem_request,
+    input  wire        mem_write,
+    input  wire [11:0] mem_index,
+    input  wire [31:0] mem_write_data,
+    input  wire [63:0] bank0_read_data,
+    input  wire [63:0] bank1_read_data
+);
+
+    wire [2:0]  state;
+    wire [31:0] status;
+    wire [31:0] valid_count;
+    wire [31:0] epoch_start_index;
+    wire [31:0] epoch_frames;
+    wire        epoch_start;
+    wire        nco_load;
+    wire        stop_at_wrap;
+    wire        stop_now;
+    wire        clear_active;
+    wire [9:0]  clear_address;
+    wire        unit_en;
+    wire        epoch_active;
+
+    wire        incr_take;
+    wire        first_wrap_seen;
+    wire        accum_ended;
+    wire        accum_closing;
+    wire [11:0] period_count;
+    wire        fe_valid;
+    wire [1:0]  fe_accumulate;
+    wire [1:0]  fe_first;
+    wire [10:0] fe_bin0;
+    wire [10:0] fe_bin1;
+    wire [1:0]  fe_negate;
+    wire [3:0]  fe_phase0;
+    wire [3:0]  fe_phase1;
+
+    wire        fold_busy;
+    wire        fold_saturated;
+
+    wire [31:0] mem_read_data;
+    wire        bank0_enable;
+    wire        bank0_read;
+    wire        bank0_write;
+    wire [9:0]  bank0_address;
+    wire [63:0] bank0_write_data;
+    wire [63:0] bank0_write_mask;
+    wire        bank1_enable;
+    wire        bank1_read;
+    wire        bank1_write;
+    wire [9:0]  bank1_address;
+    wire [63:0] bank1_write_data;
+    wire [63:0] bank1_write_mask;
+
+    sqm_control u_control (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .in_valid           (in_valid),
+        .cmd_start          (cmd_start),
+        .cmd_start_at_count (cmd_start_at_count),
+        .cmd_start_keep     (cmd_start_keep),
+        .cmd_stop           (cmd_stop),
+        .start_count        (start_count),
+        .dump_active        (dump_active),
+        .first_wrap_seen    (first_wrap_seen),
+        .accum_ended        (accum_ended),
+        .accum_closing      (accum_closing),
+        .fold_busy          (fold_busy),
+        .eye_busy           (eye_busy),
+        .transform_busy     (transform_busy),
+        .frame_added        (frame_added),
+        .fold_saturated     (fold_saturated),
+        .eye_saturated      (eye_saturated),
+        .welch_saturated    (welch_saturated),
+        .state              (state),
+        .status             (status),
+        .valid_count        (valid_count),
+        .epoch_start_index  (epoch_start_index),
+        .epoch_frames       (epoch_frames),
+        .epoch_start        (epoch_start),
+        .nco_load           (nco_load),
+        .stop_at_wrap       (stop_at_wrap),
+        .stop_now           (stop_now),
+        .clear_active       (clear_active),
+        .clear_address      (clear_address),
+        .unit_en            (unit_en),
+        .epoch_active       (epoch_active)
+    );
+
+    sqm_code_nco u_code_nco (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .unit_en         (unit_en),
+        .epoch_active    (epoch_active),
+        .epoch_start     (epoch_start),
+        .in_valid        (in_valid),
+        .nco_load        (nco_load),
+        .code_rate       (code_rate),
+        .code_len        (code_len),
+        .code_phase      (code_phase),
+        .code_phase_high (code_phase_high),
+        .sign_pattern    (sign_pattern),
+        .periods         (periods),
+        .stop_at_wrap    (stop_at_wrap),
+        .stop_now        (stop_now),
+        .incr_take       (incr_take),
+        .first_wrap_seen (first_wrap_seen),
+        .accum_ended     (accum_ended),
+        .accum_closing   (accum_closing),
+        .period_count    (period_count),
+        .fe_valid        (fe_valid),
+        .fe_accumulate   (fe_accumulate),
+        .fe_first        (fe_first),
+        .fe_bin0         (fe_bin0),
+        .fe_bin1         (fe_bin1),
+        .fe_negate       (fe_negate),
+        .fe_phase0       (fe_phase0),
+        .fe_phase1       (fe_phase1)
+    );
+
+    sqm_fold u_fold (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (scan_en),
+        .unit_en          (unit_en),
+        .epoch_active     (epoch_active),
+        .accum_ended      (accum_ended),
+        .fe_valid         (fe_valid),
+        .fe_accumulate    (fe_accumulate),
+        .fe_first         (fe_first),
+        .fe_bin0          (fe_bin0),
+        .fe_bin1          (fe_bin1),
+        .fe_negate        (fe_negate),
+        .fe_i0            (fe_i0),
+        .fe_q0            (fe_q0),
+        .fe_i1            (fe_i1),
+        .fe_q1            (fe_q1),
+        .clear_active     (clear_active),
+        .clear_address    (clear_address),
+        .mem_active       (mem_active),
+        .mem_select       (mem_select),
+        .mem_request      (mem_request),
+        .mem_write        (mem_write),
+        .mem_index        (mem_index),
+        .mem_write_data   (mem_write_data),
+        .mem_read_data    (mem_read_data),
+        .saturated        (fold_saturated),
+        .busy             (fold_busy),
+        .bank0_enable     (bank0_enable),
+        .bank0_read       (bank0_read),
+        .bank0_write      (bank0_write),
+        .bank0_address    (bank0_address),
+        .bank0_write_data (bank0_write_data),
+        .bank0_write_mask (bank0_write_mask),
+        .bank0_read_data  (bank0_read_data),
+        .bank1_enable     (bank1_enable),
+        .bank1_read       (bank1_read),
+        .bank1_write      (bank1_write),
+        .bank1_address    (bank1_address),
+        .bank1_write_data (bank1_write_data),
+        .bank1_write_mask (bank1_write_mask),
+        .bank1_read_data  (bank1_read_data)
+    );
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Command decoder and memory dump
+// ----------------------------------------------------------------------------
+
+// formal_command of scopes.v with the clock gates of 2.2 and the 13-bit
+// word count. In sqm_packet both gate clocks come from the packet unit gate,
+// which is open whenever word_load is, so here they are the core clock.
+module formal_command_v4 (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        fabric_in_reset,
+    input  wire        command_empty,
+    input  wire [32:0] command_data,
+    input  wire        response_full,
+    input  wire [4:0]  response_level,
+    input  wire [2:0]  state,
+    input  wire [31:0] register_read_data,
+    input  wire [31:0] fold_mem_data,
+    input  wire [31:0] eye_mem_data,
+    input  wire [31:0] snapshot_mem_data,
+    input  wire [31:0] welch_mem_data,
+    output wire        decoder_load,
+    output wire        dump_load,
+    output wire        command_read,
+    output wire        response_write,
+    output wire [32:0] response_data,
+    output wire        cmd_start,
+    output wire        cmd_start_at_count,
+    output wire        cmd_start_keep,
+    output wire        cmd_stop,
+    output wire        register_write,
+    output wire [3:0]  register_address,
+    output wire [31:0] register_write_data,
+    output wire        dump_active,
+    output wire        mem_active,
+    output wire [2:0]  mem_select,
+    output wire        mem_request,
+    output wire        mem_write,
+    output wire [11:0] mem_index,
+    output wire [31:0] mem_write_data
+);
+
+    wire        memory_start;
+    wire        memory_load;
+    wire [2:0]  memory_number;
+    wire [11:0] memory_first_index;
+    wire [12:0] memory_word_count;
+    wire [31:0] memory_load_data;
+    wire        memory_word_valid;
+    wire [31:0] memory_word;
+    wire        memory_transfer_done;
+
+    sqm_command_decoder u_decoder (
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .gate_clk             (clk),
+        .scan_en              (scan_en),
+        .word_load            (decoder_load),
+        .fabric_in_reset      (fabric_in_reset),
+        .command_empty        (command_empty),
+        .command_data         (command_data),
+        .command_read         (command_read),
+        .response_full        (response_full),
+        .response_write       (response_write),
+        .response_data        (response_data),
+        .state                (state),
+        .cmd_start            (cmd_start),
+        .cmd_start_at_count   (cmd_start_at_count),
+        .cmd_start_keep       (cmd_start_keep),
+        .cmd_stop             (cmd_stop),
+        .register_write       (register_write),
+        .register_address     (register_address),
+        .register_write_data  (register_write_data),
+        .register_read_data   (register_read_data),
+        .memory_start         (memory_start),
+        .memory_load          (memory_load),
+        .memory_number        (memory_number),
+        .memory_first_index   (memory_first_index),
+        .memory_word_count    (memory_word_count),
+        .memory_load_data     (memory_load_data),
+        .memory_active        (mem_active),
+        .memory_word_valid    (memory_word_valid),
+        .memory_word          (memory_word),
+        .memory_transfer_done (memory_transfer_done)
+    );
+
+    sqm_dump_sequencer u_dump (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .gate_clk          (clk),
+        .scan_en           (scan_en),
+        .word_load         (dump_load),
+        .abort             (fabric_in_reset),
+        .start             (memory_start),
+        .load              (memory_load),
+        .memory            (memory_number),
+        .first_index       (memory_first_index),
+        .word_count        (memory_word_count),
+        .load_data         (memory_load_data),
+        .response_level    (response_level),
+        .response_write    (response_write),
+        .word_valid        (memory_word_valid),
+        .word_data         (memory_word),
+        .transfer_done     (memory_transfer_done),
+        .dump_active       (dump_active),
+        .mem_active        (mem_active),
+        .mem_select        (mem_select),
+        .mem_request       (mem_request),
+        .mem_write         (mem_write),
+        .mem_index         (mem_index),
+        .mem_write_data    (mem_write_data),
+        .fold_mem_data     (fold_mem_data),
+        .eye_mem_data      (eye_mem_data),
+        .snapshot_mem_data (snapshot_mem_data),
+        .welch_mem_data    (welch_mem_data)
+    );
+
+endmodule
