@@ -2,7 +2,7 @@
 # long_formal.mk   Proofs of the version 4 survivors
 # ============================================================================
 
-.PHONY: formal-long formal-setups-long
+.PHONY: formal-long formal-setups-long survivor104-probe
 
 FORMAL_LONG_BUILD := build/formal_long
 
@@ -35,3 +35,9 @@ formal-long: formal-setups-long
 	    cat $(FORMAL_LONG_BUILD)/summary.txt; \
 	    if [ $$status -ne 0 ]; then echo "formal-long: FAIL"; exit 1; fi; \
 	    echo "formal-long: PASS"
+
+# The step of survivor 104 that the proof leaves, as survivor103-probe
+# checks it for 2.2, on the version 4 runs and case files
+survivor104-probe: $(LONG_DESIGN)
+	$(call dump_write_probe,survivor104-probe,$(LONG_SRC),$(LONG_RTL),$(PROBE_RUNS) long_code start_chip \
+	    period_signs long_registers long_dump at_count_lead,+cases=$(LONG_SRC)/tests/cases,build/survivor104_probe)

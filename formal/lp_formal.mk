@@ -2,7 +2,7 @@
 # lp_formal.mk   Proofs of the low-power respin
 # ============================================================================
 
-.PHONY: formal-lp-gates formal-survivor103
+.PHONY: formal-lp-gates formal-survivor103 survivor103-probe
 
 FORMAL_LP_BUILD := build/formal_lp
 FORMAL_LP_JOBS  ?= 3
@@ -30,3 +30,49 @@ formal-lp-gates: $(LP_SRC)/design.json
 formal-survivor103: $(LP_SRC)/design.json
 	python3 formal/lp_formal.py --rtl $(LP_SRC)/rtl $(FORMAL_LP_BUILD) $(FORMAL_LP_SURVIVOR)
 	@$(call lp_prove,formal-survivor103,$(FORMAL_LP_SURVIVOR))
+
+# ----------------------------------------------------------------------------
+# Survivors 103 and 104: the step that the proof leaves
+# ----------------------------------------------------------------------------
+
+# No unit that the dump port selects for a read writes its memory. The
+# bench's runs with formal/dump_write_probe.sv as top, then stop_cases on a
+# copy whose decoder takes a DUMP while an epoch runs, which must fail.
+# survivor103-probe runs the 2.2 sources and survivor104-probe those of
+# version 4, with its own runs and case files.
+PROBE_RUNS := workload same_counter idle fold_nco stop_cases reset_core reset_fabric resets_together \
+              dump_start saturation packets clipped
+
+# $(call probe_files,SOURCES,RTL): the simulator's file list of a copy
+probe_files = { sed 's|\$$PDK_ROOT|$(PDK_ROOT)|' $(1)/tb/files.f; printf '%s\n' $(2) \
+	$(1)/tb/sqm_axis_check.sv $(1)/tb/sqm_tb.sv formal/dump_write_probe.sv; }
+
+# $(call dump_write_probe,NAME,SOURCES,RTL,RUNS,PLUSARGS,FOLDER)
+define dump_write_probe
+	@rm -rf $(6) && mkdir -p $(6)/broken
+	@$(call probe_files,$(2),$(3)) > $(6)/files.f
+	@printf '%s\n' $(4) | xargs -P 3 -I{} sh -c \
+	    '$(call simulate,dump_write_probe,$(6)/files.f,+test={} $(5),$(6)/{}.log)'; \
+	failed=0; \
+	for run in $(4); do \
+	    line=$$(grep -h '^PROBE' $(6)/$$run.log); \
+	    if grep -q 'BENCH PASS' $(6)/$$run.log && echo "$$line" | grep -q 'violations 0$$'; then \
+	        echo "$$run: $$line"; \
+	    else \
+	        echo "$$run: FAIL $$line"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+	@cp -r $(2)/rtl $(2)/tb $(6)/broken/
+	@sed -i '/OPCODE_DUMP:/,/OPCODE_LOAD:/{/else if (running)/{N;d}}' $(6)/broken/rtl/sqm_command_decoder.v
+	@test $$(grep -c 'execute_status = STATUS_BUSY' $(6)/broken/rtl/sqm_command_decoder.v) -eq 3
+	@$(call probe_files,$(6)/broken,$(patsubst $(2)/%,$(6)/broken/%,$(3))) > $(6)/broken/files.f
+	@$(call simulate,dump_write_probe,$(6)/broken/files.f,+test=stop_cases $(5),$(6)/broken/stop_cases.log) || true
+	@if grep -q 'violations 0$$' $(6)/broken/stop_cases.log || ! grep -q '^PROBE' $(6)/broken/stop_cases.log; then \
+	    echo "the probe passed a decoder that takes a DUMP during an epoch"; exit 1; fi
+	@grep -h '^PROBE' $(6)/broken/stop_cases.log
+	@echo "$(1): PASS, and the copy that takes a DUMP during an epoch fails"
+endef
+
+survivor103-probe: $(LP_SRC)/design.json
+	$(call dump_write_probe,survivor103-probe,$(LP_SRC),$(LP_RTL),$(PROBE_RUNS),,build/survivor103_probe)
