@@ -414,8 +414,9 @@ S9  The routed repair of 2.3 resized chain 1's scan  The tracer passes every dri
 Release 3.0 (doc/specification.rst, section 18) holds 2,048 fold bins in
 two 1024x64 banks and adds a period sign pattern, at 120 MHz in a new
 outline. The cases of the following table were found by reading the plan
-of the derivative. The bench runs are those of doc/verification.rst,
-section 12, and records 033 to 035 are in runs/.
+of the derivative (L1 to L10) and while making it (L11 to L14). The bench
+runs are those of doc/verification.rst, section 12, and records 033 to
+035 are in runs/.
 
 ===  ==============================================  ============================================  ====================================
 Id   Case that can fail                              Fix or reason                                 Test or run
@@ -448,4 +449,20 @@ L9   Bins 1,024 to 2,047 are zero only after a       Stated in the specification
      clearing sweep.
 L10  A start chip at or above ``CODE_LEN`` counts    Listed as changed behaviour (V7).             ``start_chip``
      to 2,047 before it rolls over.
+L11  The tree builder moves a free SRAM wrapper      The place stage fixes each wrapper gate       ``gate_distance`` of the floorplan
+     gate towards its registers: five of eight       beside its macro's clock pins                 check, judged for 3.0, and
+     stood 109 to 532 um from their macros in the    (``sram_gate_reach``).                        ``make long-check-floorplan`` (a gate
+     first 3.0 build, as ``u_fft_ram0``'s did in                                                   moved 200 um must fail)
+     2.3.
+L12  A ``START`` or ``STOP`` transferred less than   The interface gives the 10th edge in that     ``at_count_lead`` in each fifth of
+     1.67 ns before a core edge is decoded at the    window and a lead of 1,034 pairs, for every   the core period
+     10th edge, not the 8th or 9th that the          version.
+     interface gave, so a lead of 1,033 misses.
+L13  The own timing by class read the flow's         The script reads the sign-off run's           ``make long-timing-classes``; the
+     nominal parasitics and ideal port budgets,      extraction and the built tree's port          2.3 layout of run 031 read again
+     0.31 ns early on 2.3's recovery and 2.3 ns      budgets.                                      with sign-off's figures (record 035)
+     early on its sample port.
+L14  The 2.2 formal groups carry a 12-bit dump       Groups of version 4 widths                    ``make formal-long``
+     word count, so a proof of survivor 104 on       (formal/scopes_lp_v4.v, scopes_v4.v).
+     them reads a 4,096-word dump as 0 words.
 ===  ==============================================  ============================================  ====================================

@@ -1,11 +1,12 @@
 # ============================================================================
-# hold_buffer_ends.tcl   Hold buffers that reach neither SRAM nor scan pins
+# hold_buffer_ends.tcl   Hold buffers by kind and by the register reached
 # ============================================================================
 
-# Counts the hold buffers (hold<N>) whose chain ends at neither an SRAM pin
-# nor only at scan inputs, the "other" kind of the power report, by the unit
-# of the register at the end of the chain and by the clock gate that clocks
-# that register (the first gate found upstream of its clock pin, or "free").
+# Counts the hold buffers (hold<N>) by kind: a chain that reaches an SRAM
+# pin, one that ends only at scan inputs, and the others. The others are
+# also counted by the unit of the register at the end of the chain and by
+# the clock gate that clocks that register (the first gate found upstream
+# of its clock pin, or "free").
 
 source scripts/layout_views.tcl
 
@@ -78,6 +79,8 @@ proc clock_gate {instance} {
 array set by_unit {}
 array set by_gate {}
 set total 0
+set sram_kind 0
+set scan_kind 0
 foreach instance [$block getInsts] {
     if {![is_hold $instance]} {
         continue
@@ -93,7 +96,12 @@ foreach instance [$block getInsts] {
             incr scan
         }
     }
-    if {$sram || ([llength $ends] && $scan == [llength $ends])} {
+    if {$sram} {
+        incr sram_kind
+        continue
+    }
+    if {[llength $ends] && $scan == [llength $ends]} {
+        incr scan_kind
         continue
     }
     incr total
@@ -110,6 +118,8 @@ foreach instance [$block getInsts] {
 }
 
 set handle [open $report_file w]
+puts $handle "hold buffers on SRAM pins: $sram_kind"
+puts $handle "hold buffers between scan neighbours: $scan_kind"
 puts $handle "hold buffers of the other kind: $total"
 puts $handle ""
 puts $handle [format "%-36s %6s" "unit of the register reached" buffers]
