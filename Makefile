@@ -408,8 +408,8 @@ test-signoff-verdict:
 # check serially and into a log of its own, and the logs are printed in
 # order.
 CI_BENCH    := bench eco-bench eco2-bench
-CI_BENCH_V3 := lp-bench fast-bench
-CI_BENCH_V4 := long-bench
+CI_BENCH_V3 := lp-bench fast-bench survivor103-probe
+CI_BENCH_V4 := long-bench survivor104-probe
 CI_LAYOUT   := timing equivalence early check-floorplan compact-ci lp-ci fast-ci long-ci
 CI_CHECKS   := $(CI_BENCH) $(CI_BENCH_V3) $(CI_BENCH_V4) $(CI_LAYOUT)
 CI_LOGS     := build/ci

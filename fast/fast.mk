@@ -241,6 +241,7 @@ fast-checks: $(FAST_DESIGN)
 	$(call fast_make,equivalence) || failed=1; \
 	$(MAKE) --no-print-directory formal-lp-gates || failed=1; \
 	$(MAKE) --no-print-directory formal-survivor103 || failed=1; \
+	$(MAKE) --no-print-directory survivor103-probe || failed=1; \
 	$(MAKE) --no-print-directory fast-check-pins || failed=1; \
 	$(MAKE) --no-print-directory fast-check-min-period || failed=1; \
 	$(call fast_make,-k handoff-check test-handoff-check HANDOFF_VIEWS=$(FAST_HANDOFF) \

@@ -240,6 +240,7 @@ long-checks: $(LONG_DESIGN)
 	$(MAKE) --no-print-directory long-check-final || failed=1; \
 	$(call long_make,equivalence) || failed=1; \
 	$(MAKE) --no-print-directory formal-long || failed=1; \
+	$(MAKE) --no-print-directory survivor104-probe || failed=1; \
 	$(call long_make,-k handoff-check test-handoff-check HANDOFF_VIEWS=$(LONG_HANDOFF) \
 	    HANDOFF_CHECK=$(LONG)/handoff_check SIGNOFF_REPORT=build/signoff/long/report.json) || failed=1; \
 	test $$failed -eq 0
