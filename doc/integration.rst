@@ -477,6 +477,38 @@ Clearing sweep                  1,024 cycles, so an ``AT_COUNT`` start needs
                                 edge (doc/interface.rst, section 7)
 ==============================  ==============================================
 
+What changes for the chip's top is given in the following table.
+
+==============================  ==============================================
+Item                            Change from 2.2
+==============================  ==============================================
+Outline                         2,000.16 x 1,428.84 um (2,857,909 um2), in
+                                place of 1,862.88 x 1,330.56 um
+Pins                            The same names, edges, layers and budgets at
+                                new places: the sample bus on the west edge,
+                                the packet port on the north edge over the
+                                gap between the snapshot and Welch memories
+``batten_sqm.lef``              A new abstract with the new size, pins and
+                                obstructions (``views/3.0/``)
+``batten_sqm_CORNER.lib``       The same pins. The ``core_clk`` minimum period
+                                is 7.939 ns at the slow corner (7.348 ns in
+                                2.2), 4.928 ns at the typical and 3.275 ns at
+                                the fast corner, since the fold's 1024x64
+                                read is the longest path.
+Clocks, resets, scan, budgets   Those of 2.2, at 120 MHz
+Power                           52.51 mW in the sign-off run (53.92 in 2.2).
+                                Its standard cells draw 2.246 mW in idle and
+                                40.595 mW in the workload run (2.161 and
+                                37.931 mW in 2.2), record 035.
+``spares.txt``                  The 32 groups at their new places, with the
+                                spare flops' gate
+==============================  ==============================================
+
+The chip's top must place 3.0 anew, since its outline and pins differ
+from 2.2's, and time it with the 3.0 Liberty views. The read-in check
+(section 8) runs on the 3.0 views at a top of two blocks at 120 MHz with
+the same parts, tolerances and failing cases (``make long-checks``).
+
 A host of version 3 runs unchanged on version 4 if it reads the fold dump
 by its header count, starts its epochs with ``AT_COUNT`` and the longer
 lead, and never relied on ``BAD_ADDRESS`` for 0x000E and 0x000F or on

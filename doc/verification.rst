@@ -676,7 +676,23 @@ dump port selects the unit, and the macro stores it only on a write, so a
 unit's own write during a dump would store the mutant's value. That rests
 on the argument of section 3 for mutant 101, that no epoch writes a
 memory during a dump. No legal stimulus at the ports was found that tells
-the mutant apart, so it has no bench test.
+the mutant apart, so it has no bench test at the ports.
+
+The step is checked in every bench run instead. ``make survivor103-probe``
+runs the twelve runs of 2.2 with formal/dump_write_probe.sv as the top,
+which instantiates the bench unchanged and fails a run in which a unit
+that the dump port selects for a read (``mem_active`` at 1 and
+``mem_write`` at 0) writes its memory: the fold's two banks, both eye
+lanes, the snapshot and the Welch memory, for their own updates and
+sweeps. Every run passed with no violation, ten of them with a dump (7,096
+to 182,707 dump cycles a run). On a copy whose decoder takes a ``DUMP``
+while an epoch runs, ``stop_cases`` gives 477 violations, and the target
+requires that failure. The probe checks the bench's stimulus only, so the
+step is tested, not proved. A property check of the whole top with the
+model checker (the setup of the unit-gate proofs) found no failure to
+step 41 and no proof within 40 minutes, and an induction with the lemmas
+that a dump implies an idle epoch and an idle epoch empty pipelines was
+not tried.
 
 12. Version 4 (release 3.0)
 ===========================
@@ -1057,8 +1073,12 @@ The following was not run or stays open:
 - A fold group of version 4 for survivor 5, which needs a cut model of the
   1024x64 macro.
 - Any formal check of survivor 95, and a decided proof of survivor 99.
-- The step of survivor 104 that section 11.2 leaves to the argument of
-  section 3, that no unit uses ``mem_write_data`` while ``mem_write`` is 0.
+- A proof of the step of survivor 104 that section 11.2 leaves to the
+  argument of section 3, that no unit uses ``mem_write_data`` while
+  ``mem_write`` is 0. ``make survivor104-probe`` checks it in the eighteen
+  runs of version 4, as ``make survivor103-probe`` does for 2.2, and fails
+  on the decoder that takes a ``DUMP`` during an epoch (1,321 violations in
+  ``stop_cases``).
 - The sign-off command was not run again, so the five mutants stay among
   its survivors. None of these checks runs in CI.
 

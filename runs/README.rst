@@ -75,7 +75,23 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 031   2.2, clean checkout           sign-off, PASS   +1.067       0           +0.056        1 track    0      1,680,467 (72 %)
 031   2.3, clean checkout           sign-off, PASS   +0.224       0           +0.042        1 track    0      1,681,938 (72 %)
 032   release bars, 2.3 of 031      release, PASS    +0.224       0           +0.042        1 track    0      1,681,938 (72 %)
+033   3.0, arrangement F            global route     +0.086       0           not timed     0          --     1,876,596 (69 %)
+033   3.0, arrangement E            global route     -0.697       -0.697      not timed     5 tracks   --     1,878,539 (69 %)
+033   3.0, arrangement D            global route     -0.166       -1.730      not timed     2 tracks   --     1,878,594 (69 %)
+034   3.0 F, whole flow, trial      sign-off, FAIL   +0.399       0           +0.063        1 track    0      1,918,529 (71 %)
+035   3.0, working build            sign-off, FAIL   +0.399       0           +0.063        1 track    0      1,918,529 (71 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
+
+Runs 033 to 035 are the first runs of release 3.0. Run 033 compares three
+arrangements of the new outline at legal placement (ideal clocks) and
+global route, from one synthesis of version 4 (record 033). Run 034 is
+the whole flow of arrangement F with a trial sign-off, which failed
+``rebuilt`` and ``record`` alone, since views/3.0 and the configuration's
+row did not exist yet (record 034). Run 035 is ``make long-signoff`` on
+the working build with the twelve bench entries of version 4 and the
+committed views: 30 checks passed and ``record`` failed, since the run was
+not recorded (record 035). The recorded run and the release bars of 3.0
+belong to the clean-checkout ``make signoff`` of all seven releases.
 
 Runs 028 to 031 make release 2.3. Run 028 times run 026's final 2.2
 layout at 7.407 ns with 2.3's constraints and counts the failing and near
@@ -167,6 +183,9 @@ Record                              Subject
 ``025_lp_signoff.rst``              2.2's trial layouts, power by group and unit, closure, runs 025 to 027
 ``028_fast_timing_before.rst``      2.2 timed at 135 MHz by class, the changes named before the first 2.3 layout
 ``029_fast_signoff.rst``            2.3's layout, closure by class, tree, hold buffers, power at 135 MHz, runs 029 to 032
+``033_long_floorplan.rst``          3.0's outline and three arrangements at placement and global route
+``034_long_first_layout.rst``       3.0's first layout: fold read paths, tree leads and levels, the trial sign-off
+``035_long_signoff.rst``            3.0's sign-off on the working build, timing by class, hold buffers, power beside 2.2
 ==================================  ==================================================
 
 The figures of each complete sign-off run are kept in ``signoff.csv``,

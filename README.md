@@ -1,7 +1,8 @@
 # Batten-SQM
 
 Batten-SQM is the chip-domain and spectral analyzer of a GNSS
-signal-quality monitor for GPS, GLONASS and SBAS L1 signals. It takes two
+signal-quality monitor for GPS, GLONASS and SBAS L1 signals, and in
+release 3.0 for BeiDou B1I too. It takes two
 complex 8-bit samples a cycle from the front end at 120 MHz (135 MHz in
 release 2.3), removes the carrier, folds the samples onto the chips of the
 spreading code, collects eye statistics over the chip, and estimates the
@@ -10,11 +11,13 @@ FFT frames. A host controls it and reads its results through an
 AXI4-Stream packet port. It is one flat hard macro on IHP SG13G2 with
 eight SRAM macros.
 
-![Routed layout of release 2.3, the 135 MHz grade of 2.2 in the 2.0 outline, runs 031 and 032](doc/images/layout_2_3.png)
+![Routed layout of release 3.0, the long-code derivative with two 1024x64 fold banks in its own outline, runs 034 and 035](doc/images/layout_3_0.png)
 
-**Status: releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3, each signed off.** Six
-releases stand side by side, and one `make signoff` rebuilds and signs off
-all six.
+**Status: releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3, each signed off;
+release 3.0 laid out and passing every sign-off check but the run record
+on the working build (run 035).** The recorded sign-off of 3.0 from a
+clean checkout, in one `make signoff` of all seven releases, and its
+release run are still to be made, so 3.0 is not yet signed off.
 
 - Release 1.0 is the block as first laid out, at 53% starting
   utilization.
@@ -53,6 +56,14 @@ all six.
   with every crossing and reset input bounded at 7.0 ns, and the 120 MHz
   releases keep theirs unchanged (`doc/specification.rst`, section 17,
   `doc/integration.rst`, section 13, records 028 and 029).
+- Release 3.0, `batten_sqm_long`, carries version 4 of the function for
+  BeiDou B1I: codes of up to 2,047 chips in 2,048 fold bins on two 1024x64
+  banks, a 20-bit period sign pattern that removes the Neumann-Hoffman
+  code, and `ID` 0x5351_4D04 (`doc/specification.rst`, section 18,
+  `doc/interface.rst`, sections 6.4 and 7). Every other unit, port, clock
+  and target of 2.2 stays, at 120 MHz, in a new outline of
+  2,000.16 x 1,428.84 um (2,857,909 um2) with its pins at new places
+  (`doc/integration.rst`, section 14, records 033 to 035).
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 3a5c6b0 (run 031) rebuilt release 1.0 to GDS and signed it off, made
@@ -74,7 +85,10 @@ commits after 3a5c6b0 change documents, records, `runs/signoff.csv` and
 the way `make ci` runs its checks (three lines side by side).
 Records 028 (2.2 at 135 MHz by class, before any change) and 029 (layout,
 closure by class, power at 135 MHz, runs 029 to 032) give 2.3's runs, and
-records 024 and 025 give 2.2's.
+records 024 and 025 give 2.2's. The 3.0 figures come from run 035,
+`make long-signoff` on the working build of commit 0abca67, whose layout
+is run 034's, built from commit 3baf528 (no later commit changes an input
+of its stages); records 033 to 035 give 3.0's runs.
 
 ![The fold unit's gated clock branch below u_gate_fold (green), from the trunk to the fold's gate, its two SRAM wrappers' gates and their registers in the chip-domain channel, run 025](doc/images/lp_fold_branch.png)
 
@@ -88,37 +102,39 @@ commit d99c474, release 1.1 run 015 on commit 0880a0b, release 2.0 run
 019 on commit ebca159, release 2.1 run 022 on commit 8449d3c, release 2.2
 run 026 on commit 912c45e, which also signed 1.0 to 2.1 off again with
 the same figures, and release 2.3 run 031 on commit 3a5c6b0, which signed
-1.0 to 2.2 off again on the same layouts. The targets of 2.2 and 2.3 of
-their own follow the table.
+1.0 to 2.2 off again on the same layouts. Release 3.0 is run 035 on the
+working build of commit 0abca67, a sign-off that passed every check but
+the run record, since it was not recorded. The targets of 2.2, 2.3 and 3.0
+of their own follow the table.
 
-| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | 2.0 (run 019) | 2.1 (run 022) | 2.2 (run 026) | 2.3 (run 031) | Source |
-|---|---|---|---|---|---|---|---|---|
-| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), 135 MHz (7.407 ns) in 2.3, setup slack at least 0 | +1.122 ns | +1.094 ns | +1.138 ns | +1.104 ns | +1.067 ns | +0.224 ns at 7.407 ns | sign-off slack |
-| Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | +0.038 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.066 ns (fast) | +0.042 ns (fast) | sign-off slack |
-| Setup and hold, shift mode, every corner | at least 0 | setup +7.267 ns, hold +0.064 ns (fast) | setup +7.263 ns, hold +0.064 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | setup +6.959 ns, hold +0.056 ns (fast) | setup +6.088 ns, hold +0.069 ns (fast) | sign-off slack |
-| Fabric clock | 100 MHz, setup slack at least 0 | met | met | met | met | met | met | sign-off slack |
-| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.534 ns | 0.534 ns | 0.487 ns | 0.487 ns | 0.557 ns | 0.600 ns | own check |
-| Core clock insertion delay | at most 2.7 ns | 1.833 ns | 1.833 ns | 1.687 ns | 1.687 ns | 1.958 ns | 2.375 ns | own check |
-| SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.31 to 0.37 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.32 to 0.35 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.354 to 0.468 ns (own check, judged) | 0.342 to 0.491 ns (own check, judged) | flow |
-| Port skew of port registers | at most 0.5 ns | 0.156 ns | 0.156 ns | 0.095 ns | 0.095 ns | 0.097 ns | 0.125 ns | sign-off clocks |
-| Sample bus input delay, west | 3.3 ns | met | met | met | met | met | met | sign-off sdc and slack |
-| Packet port input and output delay, north | 5.0 ns | met | met | met | met | met | met | sign-off sdc and slack |
-| Die outline | 1.0 and 1.1: 2,053.44 x 1,466.64 um within 0.5%; 2.0 to 2.3: at most 2,490,000 um2 | 3,011,657 um2, aspect 1.400 | the same | 1,862.88 x 1,330.56 um, 2,478,674 um2, aspect 1.400 | the same as 2.0 | the 2.0 outline, 2,478,674 um2 | the 2.0 outline, 2,478,674 um2 | sign-off goals |
-| Utilization at the floorplan | 53% (1.0, 1.1), 65% (2.0, 2.1), the 2.0 core (2.2, 2.3) | 53.13% | the same floorplan | 65.13% with the planned spares | the same floorplan | the 2.0 core, 65.16% with the planned spares | the 2.0 core, 65.14% with the planned spares | own floorplan check |
-| Signal layers | Metal1 to Metal5 | passed | passed | passed | passed | passed | passed | sign-off routing |
-| Static IR drop on each rail | at most 3% | 0.113% on VDD (1.36 mV), 0.076% on VSS (0.92 mV) | the same | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | 0.130% on VDD (1.56 mV), 0.074% on VSS (0.89 mV) | 0.148% on VDD (1.78 mV), 0.079% on VSS (0.95 mV) | sign-off ir |
-| Standard-cell idle power over workload | at most 15% | 9.3% (3.797 mW over 40.766 mW) | 9.3% (3.809 mW over 40.775 mW) | 11.2% (4.623 mW over 41.185 mW) | 11.2% (4.628 mW over 41.192 mW) | 5.7% (2.161 mW over 37.931 mW) | 5.6% (2.364 mW over 42.483 mW, at 135 MHz) | own check |
-| Power, workload | none | 57.1 mW | 57.1 mW | 57.7 mW | 57.7 mW | 53.9 mW | 58.8 mW | sign-off power |
-| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 | 3,758 | 3,758 | 3,758 | 3,758 | 3,748 | sign-off goals |
-| Same-counter run | bit-exact | passed | passed | passed | passed | passed | passed | bench same_counter |
-| Outputs after reset, final netlist | none unknown | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | own four-state check |
-| Cells | about 31,000 | 28,437 (flat synthesis) | 28,546 in the synthesis of the patched RTL; the ECO adds 72 cells to the 1.0 layout and removes 29 | 28,502 in synthesis, 36,633 placed, 416 of them spare | 28,339 in the synthesis of the version 3 RTL (reference only); the layout keeps 2.0's 36,633 cells, 9 spares used | 28,548 in synthesis, 36,470 placed, 416 of them spare | 28,539 in synthesis, 36,619 placed, 416 of them spare | synthesis and sign-off size |
-| Transform share of the cells | 25% to 40% | 35% | unchanged | unchanged | unchanged | unchanged | unchanged | synthesis, units kept apart |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.9% branches | 99.7% lines, 98.9% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
-| DRC | no marker | 0 markers, 590 rules | 0 markers, 590 rules | 0 markers | 0 markers | 0 markers, 590 rules | 0 markers | sign-off drc |
-| LVS | no error | passed | passed | passed | passed | passed | passed | sign-off lvs |
-| Hand-off views read in at a top of two blocks | no warning, timing within tolerance | passed | passed | passed | passed | passed | passed, at 135 MHz | own read-in check |
+| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | 2.0 (run 019) | 2.1 (run 022) | 2.2 (run 026) | 2.3 (run 031) | 3.0 (run 035) | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock at the slow corner, function mode | 120 MHz (8.333 ns), 135 MHz (7.407 ns) in 2.3, setup slack at least 0 | +1.122 ns | +1.094 ns | +1.138 ns | +1.104 ns | +1.067 ns | +0.224 ns at 7.407 ns | +0.399 ns | sign-off slack |
+| Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | +0.038 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.066 ns (fast) | +0.042 ns (fast) | +0.064 ns (fast) | sign-off slack |
+| Setup and hold, shift mode, every corner | at least 0 | setup +7.267 ns, hold +0.064 ns (fast) | setup +7.263 ns, hold +0.064 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | setup +6.714 ns, hold +0.074 ns (fast) | setup +6.959 ns, hold +0.056 ns (fast) | setup +6.088 ns, hold +0.069 ns (fast) | setup +7.461 ns, hold +0.063 ns (fast) | sign-off slack |
+| Fabric clock | 100 MHz, setup slack at least 0 | met | met | met | met | met | met | met | sign-off slack |
+| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.534 ns | 0.534 ns | 0.487 ns | 0.487 ns | 0.557 ns | 0.600 ns | 0.487 ns | own check |
+| Core clock insertion delay | at most 2.7 ns | 1.833 ns | 1.833 ns | 1.687 ns | 1.687 ns | 1.958 ns | 2.375 ns | 1.854 ns | own check |
+| SRAM clock lead over its registers | 0.3 to 0.5 ns | 0.31 to 0.37 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.32 to 0.35 ns (placement estimate) | unchanged, the ECO keeps the tree | 0.354 to 0.468 ns (own check, judged) | 0.342 to 0.491 ns (own check, judged) | 0.330 to 0.413 ns (own check, judged) | flow |
+| Port skew of port registers | at most 0.5 ns | 0.156 ns | 0.156 ns | 0.095 ns | 0.095 ns | 0.097 ns | 0.125 ns | 0.096 ns | sign-off clocks |
+| Sample bus input delay, west | 3.3 ns | met | met | met | met | met | met | met | sign-off sdc and slack |
+| Packet port input and output delay, north | 5.0 ns | met | met | met | met | met | met | met | sign-off sdc and slack |
+| Die outline | 1.0 and 1.1: 2,053.44 x 1,466.64 um within 0.5%; 2.0 to 2.3: at most 2,490,000 um2; 3.0: at most 2,880,000 um2 | 3,011,657 um2, aspect 1.400 | the same | 1,862.88 x 1,330.56 um, 2,478,674 um2, aspect 1.400 | the same as 2.0 | the 2.0 outline, 2,478,674 um2 | the 2.0 outline, 2,478,674 um2 | 2,000.16 x 1,428.84 um, 2,857,909 um2, aspect 1.400 | sign-off goals |
+| Utilization at the floorplan | 53% (1.0, 1.1), 65% (2.0, 2.1, 3.0), the 2.0 core (2.2, 2.3) | 53.13% | the same floorplan | 65.13% with the planned spares | the same floorplan | the 2.0 core, 65.16% with the planned spares | the 2.0 core, 65.14% with the planned spares | 64.93% with the planned spares | own floorplan check |
+| Signal layers | Metal1 to Metal5 | passed | passed | passed | passed | passed | passed | passed | sign-off routing |
+| Static IR drop on each rail | at most 3% | 0.113% on VDD (1.36 mV), 0.076% on VSS (0.92 mV) | the same | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | 0.141% on VDD (1.69 mV), 0.087% on VSS (1.04 mV) | 0.130% on VDD (1.56 mV), 0.074% on VSS (0.89 mV) | 0.148% on VDD (1.78 mV), 0.079% on VSS (0.95 mV) | 0.092% on VDD (1.11 mV), 0.090% on VSS (1.08 mV) | sign-off ir |
+| Standard-cell idle power over workload | at most 15% | 9.3% (3.797 mW over 40.766 mW) | 9.3% (3.809 mW over 40.775 mW) | 11.2% (4.623 mW over 41.185 mW) | 11.2% (4.628 mW over 41.192 mW) | 5.7% (2.161 mW over 37.931 mW) | 5.6% (2.364 mW over 42.483 mW, at 135 MHz) | 5.5% (2.246 mW over 40.595 mW) | own check |
+| Power, workload | none | 57.1 mW | 57.1 mW | 57.7 mW | 57.7 mW | 53.9 mW | 58.8 mW | 52.5 mW | sign-off power |
+| Frame period with `BFLY_MULTS` = 4 | at most 4,000 cycles | 3,758 | 3,758 | 3,758 | 3,758 | 3,758 | 3,748 | 3,752 | sign-off goals |
+| Same-counter run | bit-exact | passed | passed | passed | passed | passed | passed | passed | bench same_counter |
+| Outputs after reset, final netlist | none unknown | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | all 43 output bits known | own four-state check |
+| Cells | about 31,000 | 28,437 (flat synthesis) | 28,546 in the synthesis of the patched RTL; the ECO adds 72 cells to the 1.0 layout and removes 29 | 28,502 in synthesis, 36,633 placed, 416 of them spare | 28,339 in the synthesis of the version 3 RTL (reference only); the layout keeps 2.0's 36,633 cells, 9 spares used | 28,548 in synthesis, 36,470 placed, 416 of them spare | 28,539 in synthesis, 36,619 placed, 416 of them spare | 28,860 in synthesis, 36,963 placed, 416 of them spare | synthesis and sign-off size |
+| Transform share of the cells | 25% to 40% | 35% | unchanged | unchanged | unchanged | unchanged | unchanged | 34% (9,996 of 29,326 in the build that keeps units apart) | synthesis, units kept apart |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.7% branches | 99.7% lines, 98.9% branches | 99.7% lines, 98.9% branches | 99.7% lines, 98.9% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 29 of 30, 16 of 20 | sign-off mutants |
+| DRC | no marker | 0 markers, 590 rules | 0 markers, 590 rules | 0 markers | 0 markers | 0 markers, 590 rules | 0 markers | 0 markers | sign-off drc |
+| LVS | no error | passed | passed | passed | passed | passed | passed | passed | sign-off lvs |
+| Hand-off views read in at a top of two blocks | no warning, timing within tolerance | passed | passed | passed | passed | passed | passed, at 135 MHz | passed | own read-in check |
 
 The targets of release 2.2 of its own are compared with 2.1 in the
 following table (2.1: runs 022 and 024, 2.2: runs 025 and 026).
@@ -146,6 +162,19 @@ runs 029 and 031).
 | Idle ratio at 135 MHz | at most 15% | 5.70% at 120 MHz | 5.56% (2.364 mW over 42.483 mW) | own check, bench at 7.407 ns |
 | Abstract | equal to 2.2's | | equal in size, pins, shapes, layers and obstructions | `make fast-check-pins` |
 
+The targets of release 3.0 of its own are compared with 2.2 in the
+following table (2.2: runs 026 and 031, 3.0: runs 034 and 035).
+
+| Target of 3.0 | Limit | 2.2 | 3.0 | Source |
+|---|---|---|---|---|
+| Die area | goal at most 2,880,000 um2, 1.4:1 | 2,478,674 um2 | 2,857,909 um2, aspect 1.400 | sign-off goals |
+| Sign-off power | goal `power_mw` at most 56.6 | 53.92 | 52.51 | sign-off goals |
+| Setup floor, paths not from an SRAM output | at least +0.15 ns | +1.090 ns (butterfly, own timing on sign-off parasitics) | +0.594 ns (butterfly) | `make long-check-floor` |
+| Fold reads | fold leads within 2.2's, read registers at the pins | +1.067 ns, 512x64 | +0.398 to +0.471 ns, 1024x64, registers 25 to 33 um from their pins, leads 0.38 to 0.45 ns | `make long-read-paths-final`, record 034 |
+| SRAM wrapper gates | within 100 um of the macro's clock pins | 52 to 427 um (reported) | 32 to 47 um | own floorplan check |
+| Version 4 bench | the changed expectations only, six new runs | | V1 to V6 and V11 changed, all 18 runs pass | sign-off bench |
+| Survivors of version 4 | a test or a proof each | | 104 and 110 proved, 5 proved but for the first cycle of a reset, 95 and 99 by argument | `make formal-long`, `make survivor104-probe` |
+
 In 1.0 the worst function-mode setup paths at the slow corner are SRAM
 reads of the eye loop into its read-modify-write (`u_eye_ram1` to
 `read_data_q`, +1.122 ns). In 1.1 the worst is the new logic from the code
@@ -157,8 +186,11 @@ slowed by 0.14 ns, and the fold loop is unchanged. In 2.2 it is a read of
 `u_fold_ram1` into its `read_data_q` (+1.067 ns). In 2.3 it is a read of
 `u_eye_ram0` into its `read_data_q` (+0.224 ns at 7.407 ns), and the worst
 path that does not start at a macro is in the butterfly's multipliers
-(+0.452 ns). The records 013, 018, 022, 025 and 029 give the paths and the
-figures per mode and corner.
+(+0.452 ns). In 3.0 it is a read of `u_fold_ram1` into its `read_data_q`
+(+0.399 ns), whose 1024x64 macro reads 0.85 ns slower than 2.2's 512x64,
+and the worst path that does not start at a macro is again in the
+butterfly's multipliers (+0.594 ns). The records 013, 018, 022, 025, 029
+and 035 give the paths and the figures per mode and corner.
 
 ## Open items
 
@@ -183,10 +215,50 @@ layout, sign-off and release bars (029 to 032). Of the items carried from
 2.2, the five unit gates are now proved (`make formal-lp-gates`), survivor
 103 is proved at the core side of `u_packet` but for one step (`make
 formal-survivor103`), and the rise of the other hold buffers in 2.2 is
-traced to the command decoder's gate (record 029).
+traced to the command decoder's gate (record 029). Release 3.0 is closed
+up to its recorded sign-off: the specification of version 4 and the
+behaviour that differs from version 3, the RTL patch, the model and bench
+patch with six new runs, the review (`doc/design_review.rst`, section 9),
+the floorplan compared at placement and global route (record 033), the
+first layout with its fold reads and tree (record 034), and the sign-off
+on the working build with every own check (record 035). Of the items
+carried from 2.3, the 0.3-ns recovery difference of the own timing by
+class is traced to the flow's nominal parasitics and mended (record 035),
+the frame period's change with the core clock is traced to the bench's
+polls, with no change in the design (`doc/specification.rst`, section 6),
+and the open step of survivor 103 is now checked in every bench run by
+`make survivor103-probe` (`doc/verification.rst`, section 11.2).
 
 Open, or not checked, with the reason:
 
+- Release 3.0 has no recorded sign-off from a clean checkout and no
+  release run yet. Run 035 passed 30 checks on the working build and
+  failed only `record`, as a run without `--record` must. The
+  clean-checkout `make signoff SIGNOFF_FLAGS=--record` of all seven
+  releases, and `signoff run signoff/batten_sqm_long.toml --release` on
+  its build, are the next runs. Until then the rebuild of 1.0 to 2.3 after
+  3.0's flow changes, which their settings leave off, is checked only to
+  legal placement for 1.0 and 2.2 (record 035).
+- In 3.0 the sample registers of `u_input` take 56 hold buffers (1 in
+  2.2), and the cause was not examined (record 035, section 4).
+- The sign pattern was simulated over more than 20 periods of a 63-chip
+  code and over 22 periods of 2,046 chips at the fastest rate, not at the
+  B1I rate, whose 20 periods take about 2.4 million cycles
+  (`doc/verification.rst`, section 12.7).
+- Of the version 4 survivors, 104 and 110 are proved, 5 is proved after
+  the first cycle of a reset with its fold side argued, and 95 and 99
+  rest on the arguments of version 1, since the proof of 99 is undecided
+  (`doc/verification.rst`, section 12.6). The step that the proofs of 103
+  and 104 leave is checked in every bench run by a probe, not proved.
+- A `STOP` transferred less than 1.67 ns before a core edge is decoded at
+  the 10th edge (`doc/interface.rst`, section 7.1, corrected in this
+  release for every version). The locked bench accepts either outcome of
+  a `STOP` only with E on the 8th edge, and its placements were not
+  examined for that window.
+- The flow's repair times the slow corner with the nominal parasitics,
+  which read wire-heavy paths up to 0.5 ns early against sign-off's
+  extraction. The own timing by class now reads sign-off's, and no
+  release's sign-off failed on it.
 - The 2.3 core clock skew is 0.600 ns, on the 0.6-ns limit with no
   margin. The gate of `u_fft_ram0` stands 330 um from its macro in 2.3,
   and the tree stage's placement estimate of the wire from the lead
@@ -195,20 +267,19 @@ Open, or not checked, with the reason:
   routed (`doc/design_review.rst`, S8). The 2.2 lead settings were kept,
   since every routed lead stays in its window.
 - The 2.3 insertion delay is 2.375 ns against 1.958 ns in 2.2: the tree is
-  three levels deeper at the new placement. A trial without skew on
-  purpose built the same layout (record 029).
-- Survivor 103's proof leaves one step to an argument: that no unit uses
-  the dump's write data while `mem_write` is 0, which rests on no epoch
-  writing a memory during a dump (`doc/verification.rst`, section 11.2).
-  The unit-gate proofs hold by construction of the enables, so only their
-  failing case exercises the design's reachable states (section 11.1).
-- The project's own timing by class reads recovery 0.3 ns later than the
-  sign-off timer (record 028), for a cause not found. The setup-floor check
-  reads the sign-off run's own slacks instead.
-- The 2.3 workload frame period is 3,748 cycles against 3,758 at 120 MHz,
-  and the cause of the difference was not examined.
-- No dedicated placement step puts the first register of each SRAM read
-  at the macro's pins. The timing-driven placement at 7.407 ns left no
+  three levels deeper. The tree builder alone set the depth, with the same
+  settings in both: run alone on each placement it reproduced each tree,
+  and about two levels follow the 2.3 placement and one the shorter
+  period. Which feature of the placement deepens the tree was not found.
+  3.0's tree has 2.2's levels (record 034).
+- Survivor 103's proof leaves one step, that no unit uses the dump's write
+  data while `mem_write` is 0, to a probe in every bench run
+  (`make survivor103-probe`, with a failing case), not to a proof
+  (`doc/verification.rst`, section 11.2). The unit-gate proofs hold by
+  construction of the enables, so only their failing case exercises the
+  design's reachable states (section 11.1).
+- Only 3.0 places the read registers of its fold banks at their pins by a
+  dedicated step. In 2.3 the timing-driven placement at 7.407 ns left no
   buffer in any read and the registers 27 to 50 um from their pins on
   average, but one `u_fold_ram0` register 144 um away (record 029).
 
@@ -327,8 +398,13 @@ case. For 2.3 it runs the same checks on the 2.2 sources at 7.407 ns
 (`make fast-bench`) and `make fast-ci`: the comparison of the grade's
 constraint files with the shared ones and its failing cases, the 2.3 flow
 through placement with its floorplan check and failing case, and the
-early sign-off of the grade. `make ci` writes the sources that several
-checks read first, then runs the sign-off bench checks (in two lines) and
+early sign-off of the grade. It runs `make survivor103-probe` on the 2.2
+sources. For 3.0 it runs the lock, design, bench, coverage and mutant
+checks on the version 4 sources (`make long-bench`), `make
+survivor104-probe`, and `make long-ci`: the 3.0 flow through placement
+with its floorplan check and failing case, the proof of the placed
+netlist against the RTL, and the early sign-off. `make ci` writes the
+sources that several checks read first, then runs the sign-off bench checks (in two lines) and
 the layout checks side by side, each check into its own log under
 `build/ci/`, and prints the logs in order with the count. `.ci/run` took
 8 minutes 52 seconds on a clean clone of commit 107771c with an empty
@@ -336,8 +412,8 @@ the layout checks side by side, each check into its own log under
 
 `make signoff` first writes the sources that several releases read, then
 builds three lines of releases side by side, each release after the one
-that it is made from: 1.0 and then ECO 1, 2.0 and then ECO 2, and 2.2 and
-then 2.3. Each line's output goes to `build/signoff/LINE.log` and is
+that it is made from: 1.0 and then ECO 1, 2.0 and then ECO 2, and 2.2,
+2.3 and 3.0. Each line's output goes to `build/signoff/LINE.log` and is
 printed when all three have ended, and the sign-off runs take turns,
 since each may write the run record. For 1.0 it rebuilds every stage from a clean checkout to GDS
 and the hand-off views, runs the whole sign-off, the project's own checks
@@ -370,24 +446,39 @@ constraint files, writes its views and spare table into
 `build/fast/handoff/`, and runs its whole sign-off and every own check,
 the constraint comparison, the setup floor, the views' minimum period,
 the proofs of the unit gates and of survivor 103, the pin comparison with
-2.2 and the read-in check at 135 MHz included. Each sign-off run counts only when its verdict line is
+2.2 and the read-in check at 135 MHz included. Last on that line it runs
+`make long-signoff`, which applies the version 4 patches
+`long/patches/01_version4.patch` and `02_version4_bench.patch` to a copy
+of the 2.2 sources, lays 3.0 out in its own outline with its own settings
+(`long/`), writes its views and spare table into `build/long/handoff/`,
+and runs its whole sign-off and every own check, the setup floor, the
+floorplan check's gate distances and read registers, the proofs of the
+version 4 survivors (`make formal-long`) and `make survivor104-probe`
+included. Each sign-off run counts only when its verdict line is
 `SIGNOFF PASS` (`scripts/signoff_verdict.py`), since an OPEN verdict also
-exits 0, and `make signoff` passes only when all six do and every check
+exits 0, and `make signoff` passes only when all seven do and every check
 passes. Run 031 took 104 minutes with the three lines side by side on the
 machine's 15 cores (run 026, five releases one after another, took 148).
 `make signoff SIGNOFF_FLAGS=--record`
 also writes the runs' figures to `runs/signoff.csv`. `make handoff`,
 `make eco-handoff`, `make compact-handoff`, `make eco2-handoff` and
-`make lp-handoff` and `make fast-handoff` write the views, and `make release-views`, `make eco-release-views`,
+`make lp-handoff`, `make fast-handoff` and `make long-handoff` write the views, and `make release-views`, `make eco-release-views`,
 `make compact-release-views`, `make eco2-release-views` and
-`make lp-release-views` and `make fast-release-views` copy the LEF and Liberty views into `views/`,
+`make lp-release-views`, `make fast-release-views` and `make long-release-views` copy the LEF and Liberty views into `views/`,
 `views/1.1/`, `views/2.0/` (with the spare table), `views/2.1/` (with the
-marked spare table and the changed masks), `views/2.2/` and `views/2.3/`
-(with their spare tables). `make lp-power` gives the idle and workload
+marked spare table and the changed masks), `views/2.2/`, `views/2.3/`
+and `views/3.0/` (with their spare tables). `make lp-power` gives the idle and workload
 power of 2.1 and 2.2 by group and unit side by side, and `make
 fast-power` that of 2.2 at 120 MHz and 2.3 at 135 MHz. `make
 fast-timing-before` and `make fast-timing-classes` count the failing and
-near endpoints by class at 7.407 ns on the 2.2 and 2.3 layouts. `doc/integration.rst`
+near endpoints by class at 7.407 ns on the 2.2 and 2.3 layouts, and
+`make long-timing-classes` on the 3.0 layout at 8.333 ns, each on the
+parasitics of its sign-off run. `make long-power` gives the power of 2.2
+and 3.0 by group and unit side by side, `make long-read-paths` and
+`make long-read-paths-final` every fold read path with its wire, lead and
+slack, and `make long-plan` and `make long-probe` the 3.0 floorplan's
+derivation and the figures by which its arrangements were compared
+(record 033). `doc/integration.rst`
 says how the chip reads them in. `make compact-plan` prints the compact
 floorplan's derivation, and `make compact-probe` the figures by which
 floorplans were compared (record 017).
@@ -414,14 +505,15 @@ tools, their versions and the step each one runs are described in
 | `model/` | the bit-exact reference model and the table generator |
 | `tb/`, `tests/` | the top-level testbench and its generated cases |
 | `constraints/` | constraints by mode, and the 135 MHz grade's own clock and port files |
-| `flow/` | one layout script per stage, shared by 1.0, the compact derivative, 2.2 and 2.3 |
+| `flow/` | one layout script per stage, shared by 1.0, the compact derivative, 2.2, 2.3 and 3.0 |
 | `scripts/` | the project's own checks |
-| `formal/` | proofs of the surviving mutants and of the 2.2 unit gates |
-| `views/`, `views/1.1/`, `views/2.0/`, `views/2.1/`, `views/2.2/`, `views/2.3/` | the LEF and Liberty views of releases 1.0 to 2.3, written by the `release-views` targets, the spare tables of 2.0 to 2.3, and the changed masks of 2.1 |
+| `formal/` | proofs of the surviving mutants and of the 2.2 unit gates, and the dump-write probe |
+| `views/`, `views/1.1/`, `views/2.0/`, `views/2.1/`, `views/2.2/`, `views/2.3/`, `views/3.0/` | the LEF and Liberty views of releases 1.0 to 3.0, written by the `release-views` targets, the spare tables of 2.0 to 3.0, and the changed masks of 2.1 |
 | `eco/` | ECO 1 and ECO 2: the patches, the netlist difference, ECO 2's change list, and the ECOs' layout scripts |
 | `compact/` | the compact derivative: its settings, floorplan plan, comparison scripts and make targets |
 | `lowpower/` | release 2.2: the clock-gate patch, its settings, make targets and the picture of a gated branch |
 | `fast/` | release 2.3: its settings, design description writer and make targets |
+| `long/` | release 3.0: the version 4 patches, its settings, floorplan plan, design description writer and make targets |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures |
 | `tools/` | the tool layer |
