@@ -404,7 +404,7 @@ test-signoff-verdict:
 
 # Each check runs even when an earlier one fails; the last line counts them.
 # The sources that several checks read are written first, then the sign-off
-# bench checks (in two lines) and the layout checks run side by side, each
+# bench checks (in three lines) and the layout checks run side by side, each
 # check serially and into a log of its own, and the logs are printed in
 # order.
 CI_BENCH    := bench eco-bench eco2-bench
@@ -414,13 +414,13 @@ CI_LAYOUT   := timing equivalence early check-floorplan compact-ci lp-ci fast-ci
 CI_CHECKS   := $(CI_BENCH) $(CI_BENCH_V3) $(CI_BENCH_V4) $(CI_LAYOUT)
 CI_LOGS     := build/ci
 
-.PHONY: ci-line-bench ci-line-bench-v3 ci-line-layout
+.PHONY: ci-line-bench ci-line-bench-v3 ci-line-bench-v4 ci-line-layout
 
 ci:
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory -j1 signoff-sources > $(CI_LOGS)/sources.log 2>&1 \
 	    || { cat $(CI_LOGS)/sources.log; echo "the shared sources could not be written"; exit 1; }
-	@$(MAKE) --no-print-directory -j3 ci-line-bench ci-line-bench-v3 ci-line-layout
+	@$(MAKE) --no-print-directory -j4 ci-line-bench ci-line-bench-v3 ci-line-bench-v4 ci-line-layout
 	@passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	    echo "=== $$check"; \
@@ -445,7 +445,10 @@ ci-line-bench:
 	$(call ci_line,$(CI_BENCH))
 
 ci-line-bench-v3:
-	$(call ci_line,$(CI_BENCH_V3) $(CI_BENCH_V4))
+	$(call ci_line,$(CI_BENCH_V3))
+
+ci-line-bench-v4:
+	$(call ci_line,$(CI_BENCH_V4))
 
 ci-line-layout:
 	$(call ci_line,$(CI_LAYOUT))
