@@ -404,11 +404,11 @@ checks on the version 4 sources (`make long-bench`), `make
 survivor104-probe`, and `make long-ci`: the 3.0 flow through placement
 with its floorplan check and failing case, the proof of the placed
 netlist against the RTL, and the early sign-off. `make ci` writes the
-sources that several checks read first, then runs the sign-off bench checks (in two lines) and
-the layout checks side by side, each check into its own log under
-`build/ci/`, and prints the logs in order with the count. `.ci/run` took
-8 minutes 52 seconds on a clean clone of commit 107771c with an empty
-`HOME` (12 passed, 0 failed).
+sources that several checks read first, then runs the sign-off bench
+checks in three lines (1.0 and the ECOs, 2.2 and 2.3, and 3.0) and the
+layout checks side by side, each check into its own log under
+`build/ci/`, and prints the logs in order with the count. `.ci/run` took 9 minutes 43 seconds on a clean clone of
+commit 6248888 with an empty `HOME` (16 passed, 0 failed).
 
 `make signoff` first writes the sources that several releases read, then
 builds three lines of releases side by side, each release after the one
