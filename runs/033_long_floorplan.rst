@@ -224,14 +224,16 @@ Figure                                  2.2, tree stage       3.0 F, tree stage
 ======================================  ====================  ====================
 SRAM leads                              0.340 to 0.446 ns     0.333 to 0.408 ns
 Fold leads                              0.353, 0.347 ns       0.336, 0.355 ns
-Register clock pins, earliest, latest   1.626, 2.119 ns       1.584, 2.019 ns
-Earliest SRAM clock pin                 1.449 ns              1.476 ns
-Skew with the SRAM pins                 0.670 ns              0.543 ns
+Clock pins, SRAM pins included,         1.626, 2.119 ns       1.584, 2.019 ns
+earliest, latest
+Skew with the SRAM pins                 0.493 ns              0.435 ns
 Fold read slack                         not measured          +0.373, +0.350 ns
 Setup, hold after the tree's repair     not measured          +0.35 ns, +0.09 ns
 ======================================  ====================  ====================
 
-2.2 went from 0.670 ns at this stage to 0.557 ns routed. The fold leads
+The clock pins are those of ``cts/clock_spread.txt`` at the end of the
+tree stage, after the leads and the branch balance. 2.2 went from
+0.493 ns at this stage to 0.557 ns routed. The fold leads
 stay within 2.2's, and the fold read keeps its margin through the read
 register at the pin rather than through a longer lead. The project's own
 timer (scripts/timing_classes.tcl on the tree stage's DEF) reads the

@@ -75,11 +75,14 @@ SRAM clock pin                      Tree (ns)       Routed (ns)
 ``u_welch_ram`` A_CLK               0.343
 ==================================  ==============  ==============
 
-The spread of the rest of the tree (5,231 pins without the SRAM clock
-pins) is 0.093 ns at the tree stage, so the largest lead (0.408 ns) and
-that spread make a skew of 0.435 ns over all 5,243 pins. The routed
-tree keeps 0.487 ns of skew with an insertion delay of 1.854 ns, within
-0.6 and 2.7 ns. The wrapper gates stand 32 to 47 um from their macros'
+The rest of the tree (5,231 pins, the SRAM clock pins held off) spreads
+over 0.093 ns as the builder left it (``cts/clock_spread_tree.txt``).
+After the leads and the branch balance, all 5,243 pins span 1.584 to
+2.019 ns at the stage's estimate (``cts/clock_spread.txt``), a skew of
+0.435 ns, whose earliest pin is an SRAM clock pin and latest a flop. 2.2
+read 0.105 and 0.493 ns at the same points. The routed tree keeps
+0.487 ns of skew (0.557 ns in 2.2) with an insertion delay of 1.854 ns,
+within 0.6 and 2.7 ns. The wrapper gates stand 32 to 47 um from their macros'
 clock pins, placed and fixed by the place stage (``sram_gate_reach``).
 
 The levels of the routed tree are given in the following table
