@@ -180,7 +180,33 @@ of the views at every corner with its failing cases::
 The make itself ended with rc 2, since the sign-off run failed
 ``record``. The run took 38 minutes.
 
-7. Not run
+7. Items carried from 2.3
+=========================
+
+The reset recovery that the own timing by class read 0.3 ns early is
+traced to the parasitics and mended (section 2).
+
+The frame period of the bench (3,758 cycles at 120 MHz in 2.2, 3,748 at
+135 MHz in 2.3, 3,752 in 3.0) changes with the poll of the bench, not
+with the design. The bench polls ``EPOCH_FRAMES`` through the packet port
+and divides the span of six frames between two polls by six. The design
+ends three frames every 11,264 cycles (3,664, 3,662 and 3,938 cycles
+apart) at either core clock, which a probe of the frames' own pulses
+confirmed on the 2.2 sources at 8.333 and 7.407 ns (22,528 cycles for six
+frames in both). The span of the two polls adds their lags, which run on
+``fabric_clk`` with the bench's seeded gaps: 22,549 cycles at 120 MHz and
+22,490 at 135 MHz with the sign-off seed, and 3,755 to 3,759 and 3,752 to
+3,755 cycles a frame with three other seeds. The specification
+(section 6) now states that the frame period does not depend on the
+ratio of the clocks.
+
+The levels of the 2.3 tree are traced to the tree builder (record 034,
+section 3), and 3.0's tree has 2.2's levels. The step that survivor 103's
+proof leaves is checked in every bench run by ``make survivor103-probe``,
+and for version 4 by ``make survivor104-probe``, with a failing case each
+(doc/verification.rst, sections 11.2 and 12.6).
+
+8. Not run
 ==========
 
 - The sign-off run with ``--record`` and the release run of
