@@ -213,6 +213,5 @@ and for version 4 by ``make survivor104-probe``, with a failing case each
   ``signoff/batten_sqm_long.toml``, which belong to the clean-checkout
   ``make signoff``.
 - The rebuild of 1.0 to 2.3 after the flow changes of 3.0, which are off
-  for them by default. 1.0 and 2.2 were rebuilt to legal placement and
-  equal their earlier DEFs, and the rest is left to the clean-checkout
-  run.
+  for them by default, was not part of this run. The trial run 036 rebuilt
+  them to run 031's final layouts file for file (runs/README.rst).

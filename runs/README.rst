@@ -80,6 +80,7 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 033   3.0, arrangement D            global route     -0.166       -1.730      not timed     2 tracks   --     1,878,594 (69 %)
 034   3.0 F, whole flow, trial      sign-off, FAIL   +0.399       0           +0.063        1 track    0      1,918,529 (71 %)
 035   3.0, working build            sign-off, FAIL   +0.399       0           +0.063        1 track    0      1,918,529 (71 %)
+036   all seven, trial in a clone   make, PASS       +0.399       0           +0.063        1 track    0      1,918,529 (71 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
 
 Runs 033 to 035 are the first runs of release 3.0. Run 033 compares three
@@ -90,8 +91,17 @@ the whole flow of arrangement F with a trial sign-off, which failed
 row did not exist yet (record 034). Run 035 is ``make long-signoff`` on
 the working build with the twelve bench entries of version 4 and the
 committed views: 30 checks passed and ``record`` failed, since the run was
-not recorded (record 035). The recorded run and the release bars of 3.0
-belong to the clean-checkout ``make signoff`` of all seven releases.
+not recorded (record 035). Run 036 was a trial of the clean-checkout
+``make signoff SIGNOFF_FLAGS=--record`` of all seven releases, on a clone
+of commit 3cda9b2 made late in the session in a folder outside the work
+tree, so the sign-off command found no locked files to compare and marked
+``lock`` not applicable. It ended with rc 0 after 125 minutes, with
+``SIGNOFF PASS`` for all seven configurations (29 or 30 checks passed
+each) and every own check passing. Its 1.0 to 2.3 layouts equal run 031's
+and its 3.0 layout equals run 034's, file for file
+(scripts/compare_builds.py). Its figures were not committed. The recorded
+run and the release bars of 3.0 are to be run from a clean checkout at
+the start of a session.
 
 Runs 028 to 031 make release 2.3. Run 028 times run 026's final 2.2
 layout at 7.407 ns with 2.3's constraints and counts the failing and near

@@ -17,7 +17,12 @@ eight SRAM macros.
 release 3.0 laid out and passing every sign-off check but the run record
 on the working build (run 035).** The recorded sign-off of 3.0 from a
 clean checkout, in one `make signoff` of all seven releases, and its
-release run are still to be made, so 3.0 is not yet signed off.
+release run are still to be made, so 3.0 is not yet signed off. A trial of
+that `make signoff` on a clone of commit 3cda9b2 (run 036) ended with rc 0
+and `SIGNOFF PASS` for all seven, and rebuilt 1.0 to 2.3 to run 031's
+layouts and 3.0 to run 034's, but it was made late in a session in a
+folder where the sign-off command found no locked files to compare, and
+its figures were not committed.
 
 - Release 1.0 is the block as first laid out, at 53% starting
   utilization.
@@ -236,9 +241,10 @@ Open, or not checked, with the reason:
   failed only `record`, as a run without `--record` must. The
   clean-checkout `make signoff SIGNOFF_FLAGS=--record` of all seven
   releases, and `signoff run signoff/batten_sqm_long.toml --release` on
-  its build, are the next runs. Until then the rebuild of 1.0 to 2.3 after
-  3.0's flow changes, which their settings leave off, is checked only to
-  legal placement for 1.0 and 2.2 (record 035).
+  its build, are the next runs. The trial of run 036 (runs/README.rst)
+  rebuilt 1.0 to 2.3 to run 031's final layouts file for file after 3.0's
+  flow changes, which their settings leave off, and signed all seven off,
+  but without the lock comparison.
 - In 3.0 the sample registers of `u_input` take 56 hold buffers (1 in
   2.2), and the cause was not examined (record 035, section 4).
 - The sign pattern was simulated over more than 20 periods of a 63-chip
