@@ -99,7 +99,9 @@ tree, so the sign-off command found no locked files to compare and marked
 ``SIGNOFF PASS`` for all seven configurations (29 or 30 checks passed
 each) and every own check passing. Its 1.0 to 2.3 layouts equal run 031's
 and its 3.0 layout equals run 034's, file for file
-(scripts/compare_builds.py). Its figures were not committed. The recorded
+(scripts/compare_builds.py). ``signoff run signoff/batten_sqm_long.toml
+--release`` on its build then gave ``SIGNOFF PASS`` (30 passed, record 19
+of 19, lock not applicable). Its figures were not committed. The recorded
 run and the release bars of 3.0 are to be run from a clean checkout at
 the start of a session.
 

@@ -20,7 +20,8 @@ clean checkout, in one `make signoff` of all seven releases, and its
 release run are still to be made, so 3.0 is not yet signed off. A trial of
 that `make signoff` on a clone of commit 3cda9b2 (run 036) ended with rc 0
 and `SIGNOFF PASS` for all seven, and rebuilt 1.0 to 2.3 to run 031's
-layouts and 3.0 to run 034's, but it was made late in a session in a
+layouts and 3.0 to run 034's, and the release run of 3.0 on its build
+passed (30 checks, record 19 of 19), but it was made late in a session in a
 folder where the sign-off command found no locked files to compare, and
 its figures were not committed.
 
