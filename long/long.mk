@@ -10,7 +10,7 @@
 
 .PHONY: long-source long-plan long-synth long-place long-flow long-tree long-probe long-bench long-check-floorplan \
         long-check-final long-check-floor test-long-check-floor long-handoff long-release-views long-checks \
-        long-signoff long-ci long-power long-timing-classes long-read-paths long-read-paths-final
+        long-signoff long-ci long-power long-timing-classes long-read-paths long-read-paths-final long-sample-ports
 
 LONG          := build/long
 LONG_SRC      := $(LONG)/src
@@ -139,6 +139,21 @@ long-read-paths-final: $(LONG_DESIGN)
 	    $(call layout_check,scripts/sram_read_paths.tcl,$(LONG_READS)/final.log) \
 	    || { grep -E 'Error' $(LONG_READS)/final.log; exit 1; }
 	@grep '^sram_read_paths' $(LONG_READS)/final.log
+
+# The sample ports' paths to their registers in the final layouts of 2.2
+# and 3.0: port buffer, hold buffers on the way, distance and places
+LONG_PORTS := $(LONG)/sample_ports
+long-sample-ports: $(LONG_DESIGN)
+	@test -f $(LP_FLOW)/final/batten_sqm.def || { echo "no final 2.2 layout in $(LP_FLOW): run make lp-flow"; exit 1; }
+	@test -f $(LONG_FLOW)/final/batten_sqm.def || { echo "no final 3.0 layout in $(LONG_FLOW): run make long-flow"; exit 1; }
+	@mkdir -p $(LONG_PORTS)
+	@FLOW_BUILD=$(LP_FLOW) FLOW_SETTINGS=$(LP_SETTINGS) CHECK_DEF=$(LP_FLOW)/final/batten_sqm.def \
+	    CHECK_REPORT=$(LONG_PORTS)/2.2.txt $(call layout_check,scripts/sample_port_paths.tcl,$(LONG_PORTS)/2.2.log) \
+	    || { grep -E 'Error' $(LONG_PORTS)/2.2.log; exit 1; }
+	@$(long_check) CHECK_DEF=$(LONG_FLOW)/final/batten_sqm.def \
+	    CHECK_REPORT=$(LONG_PORTS)/3.0.txt $(call layout_check,scripts/sample_port_paths.tcl,$(LONG_PORTS)/3.0.log) \
+	    || { grep -E 'Error' $(LONG_PORTS)/3.0.log; exit 1; }
+	@for release in 2.2 3.0; do echo "== $$release"; sed -n '/^ports:/,$$p' $(LONG_PORTS)/$$release.txt; done
 
 # The version 4 bench with the patched RTL, as CI runs it
 long-bench: $(LONG_DESIGN)

@@ -127,8 +127,38 @@ others                                172    196
 
 The other hold buffers reach the command decoder (53, 55 in 2.2), the FFT
 banks (41, 88 in 2.2), the receive unit and FIFOs of the packet port (39,
-24 in 2.2) and ``u_input``'s sample registers (56, 1 in 2.2). The cause
-of the rise at ``u_input`` was not examined.
+24 in 2.2) and ``u_input``'s sample registers (56, 1 in 2.2).
+
+The rise at ``u_input`` was examined afterwards with ``make
+long-sample-ports`` (``scripts/sample_port_paths.tcl``), which follows
+each ``smp_*`` port through its port buffer to its sample register in the
+final DEF of 2.2 (run 031) and of 3.0 (run 035's layout), with the
+following result.
+
+=============================================  =========  =========
+Sample ports (33)                              2.2        3.0
+=============================================  =========  =========
+port buffers resized to delay cells            32         9
+hold buffers between port buffer and register  1          55
+mean distance, port buffer to register         20 um      338 um
+mean port y, mean register y                   637, 624   795, 463
+=============================================  =========  =========
+
+Both layouts need about one delay stage on each sample path, since the
+sample registers' clock leaves ``u_input``'s gate after the mean arrival
+that the port budgets count from and the minimum input delay is 0. In 2.2
+the registers stand beside their ports, and the hold repair resized the
+port buffers themselves to delay cells, which the count of ``hold<N>``
+cells does not see. In 3.0 the placement pulled the registers about
+330 um south of the ports, towards ``u_wipeoff`` at the south end of the
+front-end column of arrangement F, while the ports stayed where the pin
+placement put them at the floorplan, before any cell was placed. A port
+buffer that drives 200 to 450 um of wire is not resized to a delay cell,
+so the repair put one to three buffers on the wire instead. The cause is
+therefore the place of the sample pins against the front-end column, not
+a change in the hold requirement. Placing the sample pins at the front-end
+column's height would be expected to remove most of the 55, but was not
+tried, since the layout was signed off as it is.
 
 5. Power
 ========

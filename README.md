@@ -247,7 +247,12 @@ Open, or not checked, with the reason:
   flow changes, which their settings leave off, and signed all seven off,
   but without the lock comparison.
 - In 3.0 the sample registers of `u_input` take 56 hold buffers (1 in
-  2.2), and the cause was not examined (record 035, section 4).
+  2.2). `make long-sample-ports` traced it to the placement: the
+  registers stand a mean 338 um from their port buffers (20 um in 2.2),
+  pulled south of the sample pins towards the front-end column, so the
+  repair buffered the wires where 2.2's resized 32 port buffers to delay
+  cells. Placing the sample pins at the column was not tried (record 035,
+  section 4).
 - The sign pattern was simulated over more than 20 periods of a 63-chip
   code and over 22 periods of 2,046 chips at the fastest rate, not at the
   B1I rate, whose 20 periods take about 2.4 million cycles
