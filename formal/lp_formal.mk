@@ -2,7 +2,7 @@
 # lp_formal.mk   Proofs of the low-power respin
 # ============================================================================
 
-.PHONY: formal-lp-gates formal-survivor103 survivor103-probe
+.PHONY: formal-lp-gates formal-survivor103 survivor103-probe stop-window-probe
 
 FORMAL_LP_BUILD := build/formal_lp
 FORMAL_LP_JOBS  ?= 3
@@ -76,3 +76,48 @@ endef
 
 survivor103-probe: $(LP_SRC)/design.json
 	$(call dump_write_probe,survivor103-probe,$(LP_SRC),$(LP_RTL),$(PROBE_RUNS),,build/survivor103_probe)
+
+# ----------------------------------------------------------------------------
+# STOP decode edges against the transfer time
+# ----------------------------------------------------------------------------
+
+# stop_cases with formal/stop_window_probe.sv as top, on the 2.2 sources and
+# on those of version 4. Every STOP that the bench places against E without
+# a DUMP ahead must be decoded on the 8th core edge after its transfer, or
+# on the 9th when the transfer falls within 1.67 ns before a core edge,
+# since the simulator resolves the synchronizer at its first edge. A copy
+# whose decoder raises cmd_stop one cycle late must fail.
+STOP_PROBE := build/stop_window_probe
+
+# $(call stop_probe_files,SOURCES,RTL)
+stop_probe_files = { sed 's|\$$PDK_ROOT|$(PDK_ROOT)|' $(1)/tb/files.f; printf '%s\n' $(2) \
+	$(1)/tb/sqm_axis_check.sv $(1)/tb/sqm_tb.sv formal/stop_window_probe.sv; }
+
+stop-window-probe: $(LP_SRC)/design.json $(LONG_DESIGN)
+	@rm -rf $(STOP_PROBE) && mkdir -p $(STOP_PROBE)/2.2 $(STOP_PROBE)/3.0 $(STOP_PROBE)/broken
+	@$(call stop_probe_files,$(LP_SRC),$(LP_RTL)) > $(STOP_PROBE)/2.2/files.f
+	@$(call stop_probe_files,$(LONG_SRC),$(LONG_RTL)) > $(STOP_PROBE)/3.0/files.f
+	@cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(STOP_PROBE)/broken/
+	@perl -0pi -e 's/    \/\/ Actions\n/    reg stop_late = 1\x27b0;\n\n    \/\/ Actions\n/; s/cmd_stop  <= execute & \(opcode == OPCODE_STOP\);/stop_late <= execute & (opcode == OPCODE_STOP);\n            cmd_stop  <= stop_late;/' \
+	    $(STOP_PROBE)/broken/rtl/sqm_command_decoder.v
+	@test $$(grep -c 'stop_late' $(STOP_PROBE)/broken/rtl/sqm_command_decoder.v) -eq 3
+	@$(call stop_probe_files,$(STOP_PROBE)/broken,$(patsubst $(LP_SRC)/%,$(STOP_PROBE)/broken/%,$(LP_RTL))) \
+	    > $(STOP_PROBE)/broken/files.f
+	@{ $(call simulate,stop_window_probe,$(STOP_PROBE)/2.2/files.f,+test=stop_cases,$(STOP_PROBE)/2.2/stop_cases.log) & \
+	   $(call simulate,stop_window_probe,$(STOP_PROBE)/3.0/files.f,+test=stop_cases +cases=$(LONG_SRC)/tests/cases,$(STOP_PROBE)/3.0/stop_cases.log) & \
+	   $(call simulate,stop_window_probe,$(STOP_PROBE)/broken/files.f,+test=stop_cases,$(STOP_PROBE)/broken/stop_cases.log) & \
+	   wait; } || true
+	@failed=0; \
+	for release in 2.2 3.0; do \
+	    line=$$(grep -h '^PROBE' $(STOP_PROBE)/$$release/stop_cases.log); \
+	    if grep -q 'BENCH PASS' $(STOP_PROBE)/$$release/stop_cases.log && echo "$$line" | grep -q 'violations 0$$'; then \
+	        echo "$$release: $$line"; \
+	    else \
+	        echo "$$release: FAIL $$line"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+	@if grep -q 'violations 0$$' $(STOP_PROBE)/broken/stop_cases.log || ! grep -q '^PROBE' $(STOP_PROBE)/broken/stop_cases.log; then \
+	    echo "the probe passed a decoder that raises cmd_stop one cycle late"; exit 1; fi
+	@grep -h '^PROBE' $(STOP_PROBE)/broken/stop_cases.log
+	@echo "stop-window-probe: PASS, and the copy with a late cmd_stop fails"
