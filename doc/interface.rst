@@ -420,9 +420,12 @@ counters do not differ.
 
 A ``STOP`` is decoded at the 8th or 9th rising edge of ``core_clk`` after
 the rising edge of ``fabric_clk`` that transfers its beat, as the command
-FIFO's synchronizer resolves, and at the 10th when the transfer falls
-less than 1.67 ns (the difference of the two clock periods) before a
-``core_clk`` edge. This holds when the command FIFO holds no other beat
+FIFO's synchronizer resolves, and at the 9th or 10th when the transfer
+falls less than 1.67 ns (the difference of the two clock periods) before a
+``core_clk`` edge. The decode edge is the one at which the decoder raises
+the stop to the epoch control. In simulation, where the synchronizer
+resolves at its first edge, the decode falls on the 8th edge, or on the
+9th in that window. This holds when the command FIFO holds no other beat
 and the previous command has been answered. The host can therefore place
 a ``STOP`` against E at the ports. A ``STOP`` whose beat is transferred so
 that E is the 10th ``core_clk`` edge after it, or a later one, always

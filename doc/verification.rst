@@ -881,10 +881,38 @@ failed three checks::
 The interface was corrected for every version (sections 7 and 7.1: the
 10th edge in that window, a lead of 1,034 pairs, and the decode edge's
 pair plus 1 with ``KEEP``), and the run was rewritten to the corrected
-text. It now passes. The same window reaches the decode of a ``STOP``.
-The locked bench accepts either outcome of a ``STOP`` only with E on the
-8th edge, and its placements were not examined for the window, so the
-10th-edge case of a ``STOP`` is not checked.
+text. It now passes. The same window reaches the decode of a ``STOP``, and ``make
+stop-window-probe`` measures it in ``stop_cases``, with
+formal/stop_window_probe.sv as top on the 2.2 sources and on those of
+version 4. For every ``STOP`` that the bench places against E, the probe
+takes the time from the beat's transfer to the next core edge and the edge
+at which the decoder raises ``cmd_stop``, and fails unless that is the
+8th edge, or the 9th when the next core edge comes less than 1.67 ns after
+the transfer. Two placements with a ``DUMP`` ahead of the ``STOP`` are
+listed but not checked. A copy whose decoder raises ``cmd_stop`` one cycle
+late must fail the probe. One run on commit 244270a took
+14 s and gave the following figures.
+
+==================================  =====  =====
+``STOP`` placements                 2.2    3.0
+==================================  =====  =====
+checked                             43     43
+in the 1.67-ns window               19     10
+with E on the 9th edge, in window   2      0
+violations                          0      0
+violations, late ``cmd_stop`` copy  43     not run
+==================================  =====  =====
+
+Every ``STOP`` that acted was decoded at E or earlier, and every one that
+had no effect after E, as section 7.1 of the interface gives. The window
+holds 19 of 2.2's placements, two of them with E on the 9th edge, where
+the bench expects the ``STOP`` to act. That expectation holds in
+simulation, since the synchronizer resolves at its first edge there and
+the decode falls on the 9th. A synchronizer resolving one edge later would
+decode at the 10th, and the interface allows either outcome with E on the
+9th edge, so these two cases of the locked bench are stricter than the
+interface. The bench is locked and stays as it is. The simulator cannot
+show the later resolution.
 
 12.5 Coverage and mutants
 -------------------------

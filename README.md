@@ -262,11 +262,14 @@ Open, or not checked, with the reason:
   rest on the arguments of version 1, since the proof of 99 is undecided
   (`doc/verification.rst`, section 12.6). The step that the proofs of 103
   and 104 leave is checked in every bench run by a probe, not proved.
-- A `STOP` transferred less than 1.67 ns before a core edge is decoded at
-  the 10th edge (`doc/interface.rst`, section 7.1, corrected in this
-  release for every version). The locked bench accepts either outcome of
-  a `STOP` only with E on the 8th edge, and its placements were not
-  examined for that window.
+- A `STOP` transferred less than 1.67 ns before a core edge is decoded
+  one edge later, at the 9th or 10th (`doc/interface.rst`, section 7.1).
+  `make stop-window-probe` finds 19 of the locked bench's 43 `STOP`
+  placements in that window in 2.2 and 10 in 3.0. Two in 2.2 have E on the
+  9th edge, where the locked bench expects the `STOP` to act and the
+  interface allows either outcome. They pass only because the simulator
+  resolves the synchronizer at its first edge (`doc/verification.rst`,
+  section 12.4).
 - The flow's repair times the slow corner with the nominal parasitics,
   which read wire-heavy paths up to 0.5 ns early against sign-off's
   extraction. The own timing by class now reads sign-off's, and no
