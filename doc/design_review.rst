@@ -455,9 +455,10 @@ L11  The tree builder moves a free SRAM wrapper      The place stage fixes each 
      first 3.0 build, as ``u_fft_ram0``'s did in                                                   moved 200 um must fail)
      2.3.
 L12  A ``START`` or ``STOP`` transferred less than   The interface gives the 10th edge in that     ``at_count_lead`` in each fifth of
-     1.67 ns before a core edge is decoded at the    window and a lead of 1,034 pairs, for every   the core period
-     10th edge, not the 8th or 9th that the          version.
-     interface gave, so a lead of 1,033 misses.
+     1.67 ns before a core edge is decoded at the    window and a lead of 1,034 pairs, for every   the core period, and ``make
+     10th edge, not the 8th or 9th that the          version. For a ``STOP`` it gives the 9th or   stop-window-probe`` for the
+     interface gave, so a lead of 1,033 misses.      10th edge.                                    ``STOP`` placements of
+                                                                                                   ``stop_cases``
 L13  The own timing by class read the flow's         The script reads the sign-off run's           ``make long-timing-classes``; the
      nominal parasitics and ideal port budgets,      extraction and the built tree's port          2.3 layout of run 031 read again
      0.31 ns early on 2.3's recovery and 2.3 ns      budgets.                                      with sign-off's figures (record 035)
