@@ -43,6 +43,7 @@ include lowpower/lowpower.mk
 include formal/lp_formal.mk
 include fast/fast.mk
 include long/long.mk
+include long/b1i.mk
 include formal/long_formal.mk
 
 all: timing
