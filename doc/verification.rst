@@ -828,8 +828,8 @@ In ``period_signs`` the coherent pattern folds the code with a
 correlation of 2,169,691, the pattern of 0 with 650,005 (near the 13/45
 to which the 45 signs add up) and the opposite pattern with exactly the
 negated sums. The 2,046-chip periods run at the highest rate, 4,092
-cycles a period, to keep the run short. A run at the B1I rate over more
-than 20 periods would take 2.4 million cycles and was not made.
+cycles a period, to keep the run short. The run at the B1I rate is given in
+section 12.7.
 
 In ``at_count_lead`` each ``START`` is transferred at a chosen fifth of the
 core period before a core edge, 2% of the period clear of the fifth's
@@ -1082,10 +1082,112 @@ The following was not run or stays open:
 - The sign-off command was not run again, so the five mutants stay among
   its survivors. None of these checks runs in CI.
 
-12.7 Not checked
+12.7 Epoch at the B1I rate
+--------------------------
+
+``make long-b1i-epoch`` (long/b1i.mk) folds 26 periods of a 2,046-chip
+code at the B1I rate on the version 4 RTL. Its sources are those of
+build/long/src with long/patches/03_b1i_epoch_bench.patch, in a copy of
+their own (build/long_b1i/src). The patch adds the run ``b1i_epoch`` to
+the bench and its case to tests/gen_cases.py, whose other case files stay
+byte-equal. ``python3 tests/gen_cases.py b1i_epoch`` writes the sample
+stream (stream_b1i.hex, 3,125,000 cycles, 28 MB) and the case at build
+time, and neither is committed. The simulator then runs ``b1i_epoch``,
+and the target passes only when the simulation exits with 0 and its last
+line is ``BENCH PASS``. The target is not part of CI.
+
+The stream holds noise of 20 LSB rms in I and in Q everywhere and, from
+valid cycle 2,000 on, a code of amplitude 6 under a carrier of +5 kHz.
+The code is a 2,047-chip maximal sequence cut to 2,046 chips, and its
+chips follow the block's code NCO. Each period from the epoch's first
+code wrap on carries one chip of the Neumann-Hoffman code, starting with
+its first. The settings of the epoch are given in the following table.
+
+========================================  ======================================================
+Register                                  Value
+========================================  ======================================================
+``CODE_RATE_LO``, ``CODE_RATE_HI``        0x8BAC_710D, 0 (120,000 cycles a period)
+``CODE_LEN``                              2,046
+``CODE_PHASE_HI``, ``CODE_PHASE``         1, chip 1,016 and fraction 0 (start chip 2,040)
+``CARR_FREQ``, ``CARR_PHASE``             0x0001_5D86, 0x2000_0000
+``PERIODS``                               26
+``SIGN_PATTERN``                          0x7_2B20
+``START_COUNT``                           2,000, with ``AT_COUNT``
+========================================  ======================================================
+
+The pattern wraps after period 19, but its bits 0 to 4 are 0, so periods
+20 to 24 fold the same whether the sign register turns or fills with
+zeros. Period 25 takes bit 5, the first 1, so 26 periods are the fewest
+in which the wrap shows. A copy of the RTL whose sign register in
+``sqm_code_nco.v`` shifts in zeros in place of turning was run once on
+this case. It fails ``b1i_epoch`` with 4,092 of 4,096 fold words
+different and ``signs_coherent`` with 125, while ``signs_long``, whose
+22 periods end at bit 1, passes on it. That copy is not part of the
+targets.
+
+The bench compares ``STATUS``, ``EPOCH_START``, ``EPOCH_PERIODS`` and
+``EPOCH_FRAMES`` after the epoch, the dumps of the fold (4,096 words),
+both eye lanes (512 words each), the Welch sums (1,024 words) and the
+snapshot (512 words) with the case, and reads ``SIGN_PATTERN`` back. The
+generator asserts on the model that the coherent fold correlates
+positively with the code, that the fold with the opposite pattern is the
+exact negation of the coherent one in every bin, and that the fold with
+the pattern at 0 correlates at the signal's sign sum over 26 periods
+(8/26) of the coherent one, within 0.02. The eye and Welch sums must be
+equal for the three patterns. The folds with the pattern at 0 and with
+the opposite pattern are computed in the model alone, to keep the target
+short, so only the coherent pattern is simulated at the B1I rate.
+
+The figures of one run from an empty build folder at commit 1176e19 are
+given in the following table.
+
+===============================================  ==========================================
+Quantity                                         Figure
+===============================================  ==========================================
+Cycles from ``EPOCH_START`` to the end of        3,120,352 (352 aligning, 26 x 120,000)
+accumulation (model)
+Core cycles from armed to the poll that reads    3,124,989
+idle (50 us between polls)
+Simulated time                                   26,142,539 ns
+``EPOCH_PERIODS``, ``EPOCH_FRAMES``, ``STATUS``  26, 831, 0x0000_0000, equal to the model
+Compared words                                   6,656, every one equal to the model
+Correlation, coherent pattern                    298,345,432
+Correlation, pattern 0 (model)                   91,574,872, 0.3069 of the coherent (8/26
+                                                 is 0.3077)
+Correlation, opposite pattern (model)            -298,345,432
+Wall time of ``make long-b1i-epoch``             1 min 36 s (generator 41 s, simulation
+                                                 54 s)
+Wall time of ``make test-long-b1i-epoch``        1 min 3 s
+===============================================  ==========================================
+
+The generator runs four processes for the stream and four for the model,
+and the simulation four threads after it.
+
+``make test-long-b1i-epoch`` runs ``b1i_epoch`` on a copy whose register
+file stores ``SIGN_PATTERN`` as 0 while the case keeps 0x7_2B20. The run
+must fail, and the first failure must be the fold dump. The run at commit
+1176e19 printed::
+
+    BENCH FAIL DUMP fold: 4092 of 4096 words differ, first word 0 reads 000091da, expected 000263b6 (at 26108269 ns)
+
+The four equal words are bins 2,046 and 2,047, which the code does not
+reach. The run also fails the read of ``SIGN_PATTERN`` after the epoch.
+
+``b1i_epoch`` does not check the following:
+
+- The folds with the pattern at 0 and with the opposite pattern at the
+  B1I rate in the RTL.
+- A pattern that starts at a Neumann-Hoffman chip other than the first,
+  a ``STOP``, a rate change or a gap in ``smp_valid`` during the epoch.
+- The sign-off command's build of the bench. A lint of the patched bench
+  by Verilator gives the same 48 warnings as that of build/long/src, but
+  the run was not made there.
+
+12.8 Not checked
 ----------------
 
-- The sign pattern over more than 20 periods at the B1I rate.
+- The B1I-rate epoch of section 12.7 in CI, with other seeds, and with
+  the pattern at 0 or opposite in the RTL.
 - ``at_count_lead`` at a transfer that coincides with a core edge, where
   the synchronizer's resolution decides.
 - The version 4 runs from random and all-ones start states, and on the

@@ -253,9 +253,10 @@ Open, or not checked, with the reason:
   repair buffered the wires where 2.2's resized 32 port buffers to delay
   cells. Placing the sample pins at the column was not tried (record 035,
   section 4).
-- The sign pattern was simulated over more than 20 periods of a 63-chip
-  code and over 22 periods of 2,046 chips at the fastest rate, not at the
-  B1I rate, whose 20 periods take about 2.4 million cycles
+- The sign pattern is simulated at the B1I rate over 26 periods (3.12
+  million cycles) by `make long-b1i-epoch`, outside CI and with the
+  Neumann-Hoffman pattern alone. The folds with the pattern at 0 and with
+  the opposite pattern are checked there in the model only
   (`doc/verification.rst`, section 12.7).
 - Of the version 4 survivors, 104 and 110 are proved, 5 is proved after
   the first cycle of a reset with its fold side argued, and 95 and 99
@@ -493,7 +494,9 @@ derivation and the figures by which its arrangements were compared
 (record 033). `doc/integration.rst`
 says how the chip reads them in. `make compact-plan` prints the compact
 floorplan's derivation, and `make compact-probe` the figures by which
-floorplans were compared (record 017).
+floorplans were compared (record 017). `make long-b1i-epoch` simulates a
+version 4 epoch of 26 periods at the B1I rate, and `make
+test-long-b1i-epoch` its failing case.
 
 `build/` holds every product and is never committed. The project needs
 the IHP SG13G2 PDK (`$PDK_ROOT`), the OpenROAD flow scripts' IHP platform
