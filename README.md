@@ -499,7 +499,11 @@ says how the chip reads them in. `make compact-plan` prints the compact
 floorplan's derivation, and `make compact-probe` the figures by which
 floorplans were compared (record 017). `make long-b1i-epoch` simulates a
 version 4 epoch of 26 periods at the B1I rate, and `make
-test-long-b1i-epoch` its failing case.
+test-long-b1i-epoch` its failing case. `make stop-window-probe` gives
+the decode edge of every `STOP` that the bench places against E in 2.2
+and 3.0, and `make long-sample-ports` the sample ports' paths to their
+registers in the 2.2 and 3.0 layouts. None of the three runs in CI or in
+`make signoff`.
 
 `build/` holds every product and is never committed. The project needs
 the IHP SG13G2 PDK (`$PDK_ROOT`), the OpenROAD flow scripts' IHP platform
