@@ -81,6 +81,14 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 034   3.0 F, whole flow, trial      sign-off, FAIL   +0.399       0           +0.063        1 track    0      1,918,529 (71 %)
 035   3.0, working build            sign-off, FAIL   +0.399       0           +0.063        1 track    0      1,918,529 (71 %)
 036   all seven, trial in a clone   make, PASS       +0.399       0           +0.063        1 track    0      1,918,529 (71 %)
+037   1.0 again, clean checkout     sign-off, PASS   +1.122       0           +0.038        0          0      1,677,850 (59 %)
+037   ECO 1 on 037's 1.0 database   sign-off, PASS   +1.094       0           +0.038        0          0      1,678,217 (59 %)
+037   compact, clean checkout       sign-off, PASS   +1.138       0           +0.057        0          0      1,684,117 (72 %)
+037   ECO 2 on 037's compact        sign-off, PASS   +1.104       0           +0.057        0          0      1,684,117 (72 %)
+037   2.2, clean checkout           sign-off, PASS   +1.067       0           +0.056        1 track    0      1,680,467 (72 %)
+037   2.3, clean checkout           sign-off, PASS   +0.224       0           +0.042        1 track    0      1,681,938 (72 %)
+037   3.0, clean checkout           sign-off, PASS   +0.399       0           +0.063        1 track    0      1,918,529 (71 %)
+038   release bars, 3.0 of 037      release, PASS    +0.399       0           +0.063        1 track    0      1,918,529 (71 %)
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
 
 Runs 033 to 035 are the first runs of release 3.0. Run 033 compares three
@@ -101,9 +109,16 @@ each) and every own check passing. Its 1.0 to 2.3 layouts equal run 031's
 and its 3.0 layout equals run 034's, file for file
 (scripts/compare_builds.py). ``signoff run signoff/batten_sqm_long.toml
 --release`` on its build then gave ``SIGNOFF PASS`` (30 passed, record 19
-of 19, lock not applicable). Its figures were not committed. The recorded
-run and the release bars of 3.0 are to be run from a clean checkout at
-the start of a session.
+of 19, lock not applicable). Its figures were not committed.
+
+Run 037 is the recorded ``make signoff SIGNOFF_FLAGS=--record`` of all
+seven releases on a clean clone of commit cdcdabc beside the working copy,
+where the lock was compared, and run 038 applies the release bars to the
+3.0 configuration on its build (record 037). All seven sign-off runs gave
+``SIGNOFF PASS``, the make ended with rc 0 after 124 minutes, and the
+release run passed 31 checks with record 19 of 19. The 1.0 to 2.3 layouts
+of run 037 equal run 031's and its 3.0 layout equals run 034's, file for
+file (scripts/compare_builds.py).
 
 Runs 028 to 031 make release 2.3. Run 028 times run 026's final 2.2
 layout at 7.407 ns with 2.3's constraints and counts the failing and near
@@ -198,12 +213,14 @@ Record                              Subject
 ``033_long_floorplan.rst``          3.0's outline and three arrangements at placement and global route
 ``034_long_first_layout.rst``       3.0's first layout: fold read paths, tree leads and levels, the trial sign-off
 ``035_long_signoff.rst``            3.0's sign-off on the working build, timing by class, hold buffers, power beside 2.2
+``037_recorded_signoff.rst``        the recorded sign-off of seven releases (run 037) and release 3.0 (run 038)
 ==================================  ==================================================
 
 The figures of each complete sign-off run are kept in ``signoff.csv``,
-which the sign-off command writes. The file now holds those of run 031 for
-all six configurations. The rows of 1.0 to 2.1 are equal to those of runs
-022 and 026, and the 2.2 rows to those of run 026. The release runs 016,
-020, 023, 027 and 032 matched the rows of their configurations. Runs 021,
-025 and 029 failed ``record``, since ``signoff.csv`` had no row of the new
-configuration yet.
+which the sign-off command writes. The file now holds those of run 037 for
+all seven configurations. The rows of 1.0 to 2.3 are equal to those of run
+031, those of 1.0 to 2.1 to those of runs 022 and 026, and the 2.2 rows to
+those of run 026. The release runs 016, 020, 023, 027, 032 and 038 matched
+the rows of their configurations. Runs 021, 025, 029, 034 and 035 failed
+``record``, since ``signoff.csv`` had no row of the new configuration
+yet.

@@ -101,3 +101,20 @@ batten_sqm_fast,setup_slack_ns,0.224266
 batten_sqm_fast,synth_cells,28539
 batten_sqm_fast,timed_endpoints,24727
 batten_sqm_fast,wire_length_um,2.16604e+06
+batten_sqm_long,bench_frame_cycles,3752
+batten_sqm_long,bench_power_from_ns,46319
+batten_sqm_long,bench_power_to_ns,233919
+batten_sqm_long,cell_area_um2,666981
+batten_sqm_long,core_area_um2,2.7114e+06
+batten_sqm_long,die_area_um2,2.85791e+06
+batten_sqm_long,die_aspect,1.39985
+batten_sqm_long,excepted_endpoints,198
+batten_sqm_long,exceptions,10
+batten_sqm_long,hold_slack_ns,0.063034
+batten_sqm_long,max_delays_ns,8
+batten_sqm_long,period_ns,8.333
+batten_sqm_long,power_mw,52.5061
+batten_sqm_long,setup_slack_ns,0.39894
+batten_sqm_long,synth_cells,28860
+batten_sqm_long,timed_endpoints,25059
+batten_sqm_long,wire_length_um,2.21874e+06

@@ -13,17 +13,12 @@ eight SRAM macros.
 
 ![Routed layout of release 3.0, the long-code derivative with two 1024x64 fold banks in its own outline, runs 034 and 035](doc/images/layout_3_0.png)
 
-**Status: releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3, each signed off;
-release 3.0 laid out and passing every sign-off check but the run record
-on the working build (run 035).** The recorded sign-off of 3.0 from a
-clean checkout, in one `make signoff` of all seven releases, and its
-release run are still to be made, so 3.0 is not yet signed off. A trial of
-that `make signoff` on a clone of commit 3cda9b2 (run 036) ended with rc 0
-and `SIGNOFF PASS` for all seven, and rebuilt 1.0 to 2.3 to run 031's
-layouts and 3.0 to run 034's, and the release run of 3.0 on its build
-passed (30 checks, record 19 of 19), but it was made late in a session in a
-folder where the sign-off command found no locked files to compare, and
-its figures were not committed.
+**Status: releases 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 and 3.0, each signed
+off.** `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit cdcdabc (run 037) rebuilt all seven releases and gave
+`SIGNOFF PASS` for each, with the locked files compared, and
+`signoff run signoff/batten_sqm_long.toml --release` on its build passed
+with nothing open (run 038, record 037). `signoff/pending` is empty.
 
 - Release 1.0 is the block as first laid out, at 53% starting
   utilization.
@@ -72,29 +67,34 @@ its figures were not committed.
   (`doc/integration.rst`, section 14, records 033 to 035).
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-3a5c6b0 (run 031) rebuilt release 1.0 to GDS and signed it off, made
+cdcdabc (run 037) rebuilt release 1.0 to GDS and signed it off, made
 ECO 1 on its final database and signed it off, laid out the compact
 derivative and signed it off, made ECO 2 on the compact final database
-and signed it off, laid out 2.2 and signed it off, and laid out 2.3 and
-signed it off with `signoff/batten_sqm_fast.toml`, in three lines side by
-side: `SIGNOFF PASS` for all six (30, 31, 30, 31, 30 and 30 checks passed). Every own
-check passed on each layout, the read-in check of each set of hand-off
-views included, and each failed on its bad input. `signoff run --release`
-of the 2.3 configuration on the same build then passed with nothing open
-(run 032). The 1.0, 1.1, 2.0, 2.1 and 2.2 layouts of run 031 equal those
-of run 026 (scripts/compare_builds.py). `signoff/pending` is empty. The
-figures in this file come from runs 010 (1.0), 015 (1.1), 019 (2.0), 022
-(2.1), 026 (2.2) and 031 (2.3) unless a row says otherwise; the 2.3 power
-by group and unit and its timing by class come from run 029 on the
-working build, whose 2.3 layout run 031 rebuilt file for file. The
-commits after 3a5c6b0 change documents, records, `runs/signoff.csv` and
-the way `make ci` runs its checks (three lines side by side).
-Records 028 (2.2 at 135 MHz by class, before any change) and 029 (layout,
-closure by class, power at 135 MHz, runs 029 to 032) give 2.3's runs, and
-records 024 and 025 give 2.2's. The 3.0 figures come from run 035,
-`make long-signoff` on the working build of commit 0abca67, whose layout
-is run 034's, built from commit 3baf528 (no later commit changes an input
-of its stages); records 033 to 035 give 3.0's runs.
+and signed it off, laid out 2.2 and signed it off, laid out 2.3 and
+signed it off with `signoff/batten_sqm_fast.toml`, and laid out 3.0 and
+signed it off with `signoff/batten_sqm_long.toml`, in three lines side by
+side: `SIGNOFF PASS` for all seven (30, 31, 30, 31, 30, 30 and 30 checks
+passed), with the lock compared in each. Every own check passed on each
+layout, the read-in check of each set of hand-off views included, and
+each failed on its bad input. The make ended with rc 0 after 124 minutes.
+`signoff run --release` of the 3.0 configuration on the same build then
+passed with nothing open (run 038: 31 passed, record 19 of 19). The 1.0
+to 2.3 layouts of run 037 equal those of run 031, and its 3.0 layout
+equals run 034's, file for file (scripts/compare_builds.py). Run 031 on
+commit 3a5c6b0 had signed 1.0 to 2.3 off on the same layouts, and run 032
+applied the release bars to 2.3. The figures in this file come from runs
+010 (1.0), 015 (1.1), 019 (2.0), 022 (2.1), 026 (2.2), 031 (2.3) and 037
+(3.0) unless a row says otherwise; the 2.3 power by group and unit and
+its timing by class come from run 029 on the working build, whose 2.3
+layout run 031 rebuilt file for file, and the 3.0 timing by class, tree,
+hold buffers and power by group and unit come from run 035 on the working
+build of commit 0abca67, whose layout run 037 rebuilt file for file. The
+commits after cdcdabc add the sample port paths, the `STOP` window probe
+and the B1I-rate epoch (own targets outside `make signoff` and CI), the
+records of runs 037 and 038, `runs/signoff.csv` and documents. Records
+028 and 029 give 2.3's runs, records 024 and 025 give 2.2's, records 033
+to 035 give 3.0's layout and record 037 its recorded sign-off and
+release.
 
 ![The fold unit's gated clock branch below u_gate_fold (green), from the trunk to the fold's gate, its two SRAM wrappers' gates and their registers in the chip-domain channel, run 025](doc/images/lp_fold_branch.png)
 
@@ -103,17 +103,17 @@ of its stages); records 033 to 035 give 3.0's runs.
 ## Targets and results
 
 The targets of the specification are compared with the measured results
-of the six releases in the following table. Release 1.0 is run 010 on
+of the seven releases in the following table. Release 1.0 is run 010 on
 commit d99c474, release 1.1 run 015 on commit 0880a0b, release 2.0 run
 019 on commit ebca159, release 2.1 run 022 on commit 8449d3c, release 2.2
 run 026 on commit 912c45e, which also signed 1.0 to 2.1 off again with
 the same figures, and release 2.3 run 031 on commit 3a5c6b0, which signed
-1.0 to 2.2 off again on the same layouts. Release 3.0 is run 035 on the
-working build of commit 0abca67, a sign-off that passed every check but
-the run record, since it was not recorded. The targets of 2.2, 2.3 and 3.0
+1.0 to 2.2 off again on the same layouts. Release 3.0 is run 037 on
+commit cdcdabc, which signed 1.0 to 2.3 off again on the same layouts,
+with run 035's figures on the same 3.0 layout. The targets of 2.2, 2.3 and 3.0
 of their own follow the table.
 
-| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | 2.0 (run 019) | 2.1 (run 022) | 2.2 (run 026) | 2.3 (run 031) | 3.0 (run 035) | Source |
+| Target | Limit | 1.0 (run 010) | 1.1 (run 015) | 2.0 (run 019) | 2.1 (run 022) | 2.2 (run 026) | 2.3 (run 031) | 3.0 (run 037) | Source |
 |---|---|---|---|---|---|---|---|---|---|
 | Core clock at the slow corner, function mode | 120 MHz (8.333 ns), 135 MHz (7.407 ns) in 2.3, setup slack at least 0 | +1.122 ns | +1.094 ns | +1.138 ns | +1.104 ns | +1.067 ns | +0.224 ns at 7.407 ns | +0.399 ns | sign-off slack |
 | Hold, function mode, every corner | at least 0 | +0.038 ns (fast) | +0.038 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.066 ns (fast) | +0.042 ns (fast) | +0.064 ns (fast) | sign-off slack |
@@ -222,7 +222,7 @@ layout, sign-off and release bars (029 to 032). Of the items carried from
 103 is proved at the core side of `u_packet` but for one step (`make
 formal-survivor103`), and the rise of the other hold buffers in 2.2 is
 traced to the command decoder's gate (record 029). Release 3.0 is closed
-up to its recorded sign-off: the specification of version 4 and the
+with its recorded sign-off and release run (record 037): the specification of version 4 and the
 behaviour that differs from version 3, the RTL patch, the model and bench
 patch with six new runs, the review (`doc/design_review.rst`, section 9),
 the floorplan compared at placement and global route (record 033), the
@@ -237,15 +237,6 @@ and the open step of survivor 103 is now checked in every bench run by
 
 Open, or not checked, with the reason:
 
-- Release 3.0 has no recorded sign-off from a clean checkout and no
-  release run yet. Run 035 passed 30 checks on the working build and
-  failed only `record`, as a run without `--record` must. The
-  clean-checkout `make signoff SIGNOFF_FLAGS=--record` of all seven
-  releases, and `signoff run signoff/batten_sqm_long.toml --release` on
-  its build, are the next runs. The trial of run 036 (runs/README.rst)
-  rebuilt 1.0 to 2.3 to run 031's final layouts file for file after 3.0's
-  flow changes, which their settings leave off, and signed all seven off,
-  but without the lock comparison.
 - In 3.0 the sample registers of `u_input` take 56 hold buffers (1 in
   2.2). `make long-sample-ports` traced it to the placement: the
   registers stand a mean 338 um from their port buffers (20 um in 2.2),
