@@ -90,7 +90,8 @@ layout run 031 rebuilt file for file, and the 3.0 timing by class, tree,
 hold buffers and power by group and unit come from run 035 on the working
 build of commit 0abca67, whose layout run 037 rebuilt file for file. The
 commits after cdcdabc add the sample port paths, the `STOP` window probe
-and the B1I-rate epoch (own targets outside `make signoff` and CI), the
+and the B1I-rate epoch (own targets outside `make signoff`, of which CI
+runs the `STOP` window probe), the
 records of runs 037 and 038, `runs/signoff.csv` and documents. Records
 028 and 029 give 2.3's runs, records 024 and 025 give 2.2's, records 033
 to 035 give 3.0's layout and record 037 its recorded sign-off and
@@ -408,7 +409,8 @@ through placement with its floorplan check and failing case, and the
 early sign-off of the grade. It runs `make survivor103-probe` on the 2.2
 sources. For 3.0 it runs the lock, design, bench, coverage and mutant
 checks on the version 4 sources (`make long-bench`), `make
-survivor104-probe`, and `make long-ci`: the 3.0 flow through placement
+survivor104-probe`, `make stop-window-probe` on the 2.2 and version 4
+sources, and `make long-ci`: the 3.0 flow through placement
 with its floorplan check and failing case, the proof of the placed
 netlist against the RTL, and the early sign-off. `make ci` writes the
 sources that several checks read first, then runs the sign-off bench
@@ -494,8 +496,8 @@ version 4 epoch of 26 periods at the B1I rate, and `make
 test-long-b1i-epoch` its failing case. `make stop-window-probe` gives
 the decode edge of every `STOP` that the bench places against E in 2.2
 and 3.0, and `make long-sample-ports` the sample ports' paths to their
-registers in the 2.2 and 3.0 layouts. None of the three runs in CI or in
-`make signoff`.
+registers in the 2.2 and 3.0 layouts. Only the `STOP` window probe runs
+in CI, and none of the three in `make signoff`.
 
 `build/` holds every product and is never committed. The project needs
 the IHP SG13G2 PDK (`$PDK_ROOT`), the OpenROAD flow scripts' IHP platform
