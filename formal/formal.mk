@@ -41,3 +41,34 @@ formal-mutants-v3: formal-setups-v3
 	    cat $(FORMAL_V3_BUILD)/summary.txt; \
 	    if [ $$status -ne 0 ]; then echo "formal-mutants-v3: FAIL"; exit 1; fi; \
 	    echo "formal-mutants-v3: PASS"
+
+# ----------------------------------------------------------------------------
+# Mutant 97 by induction
+# ----------------------------------------------------------------------------
+
+.PHONY: formal-mutant97 formal-setups-mutant97
+
+# The lemma proof and its false-lemma case on 1.0, the 2.2 sources and the
+# version 4 sources. An induction check runs its base case and its step as
+# two processes, so two checks at once hold four threads at most.
+FORMAL_97_BUILD      ?= build/formal_mutant97
+FORMAL_97_JOBS       ?= 2
+FORMAL_97_LP_SOURCES ?= build/lp/src
+FORMAL_97_V4_SOURCES ?= build/long/src
+FORMAL_97_SETUPS     := mutant97_lemmas mutant97_lemmas_early
+FORMAL_97_LP_SETUPS  := mutant97_lemmas_lp mutant97_lemmas_early_lp
+FORMAL_97_V4_SETUPS  := mutant97_lemmas_v4 mutant97_lemmas_early_v4
+
+formal-setups-mutant97: $(FORMAL_97_LP_SOURCES)/design.json $(FORMAL_97_V4_SOURCES)/design.json
+	@rm -rf $(FORMAL_97_BUILD)
+	python3 formal/mutants.py $(FORMAL_97_BUILD) $(FORMAL_97_SETUPS)
+	python3 formal/mutants.py --rtl $(FORMAL_97_LP_SOURCES)/rtl $(FORMAL_97_BUILD) $(FORMAL_97_LP_SETUPS)
+	python3 formal/mutants.py --rtl $(FORMAL_97_V4_SOURCES)/rtl $(FORMAL_97_BUILD) $(FORMAL_97_V4_SETUPS)
+
+formal-mutant97: formal-setups-mutant97
+	@printf '%s\n' $(FORMAL_97_SETUPS) $(FORMAL_97_LP_SETUPS) $(FORMAL_97_V4_SETUPS) | \
+	    xargs -P $(FORMAL_97_JOBS) -I{} sh formal/prove.sh $(FORMAL_97_BUILD)/{} \
+	    > $(FORMAL_97_BUILD)/summary.txt 2>&1; status=$$?; \
+	    cat $(FORMAL_97_BUILD)/summary.txt; \
+	    if [ $$status -ne 0 ]; then echo "formal-mutant97: FAIL"; exit 1; fi; \
+	    echo "formal-mutant97: PASS"

@@ -226,6 +226,120 @@ SETUPS = {
 }
 
 # ----------------------------------------------------------------------------
+# Mutant 97 by induction
+# ----------------------------------------------------------------------------
+
+# The mutant's sequencer misses the clear of every cycle with epoch_active
+# low. The lemmas hold the design's sequencer idle with its counter at 0 in
+# those cycles, and no snapshot ready, so that clear changes only frame and
+# level, which the shadow compares only where they are read. Draining ends
+# with the transform idle, and by then the code NCO has flushed its
+# accumulate flags, so no snapshot can be ready in the first idle cycle.
+EPOCH_WIRES = {
+    "state":        "design.u_control.epoch_state",
+    "active":       "design.u_control.epoch_active",
+    "start":        "design.u_control.epoch_start",
+    "unit_en":      "design.u_control.unit_en",
+    "drain_count":  "design.u_control.drain_count",
+    "stop_now":     "design.u_control.stop_now",
+    "mode":         "design.u_code_nco.mode",
+    "loaded":       "design.u_code_nco.loaded",
+    "nco_valid":    "design.u_code_nco.nco_valid",
+    "ended_delay":  "design.u_code_nco.ended_delay",
+    "accum_ended":  "design.u_code_nco.accum_ended",
+    "period_accumulate": "design.u_code_nco.period_accumulate",
+    "delay_accumulate":  "design.u_code_nco.delay_accumulate",
+    "fe_accumulate":     "design.u_code_nco.fe_accumulate",
+    "ready":        "design.u_snapshot.snapshot_ready",
+    "busy":         "design.u_transform.busy_q",
+    "phase":        "design.u_transform.u_sequencer.phase",
+    "counter":      "design.u_transform.u_sequencer.counter",
+    "frame":        "design.u_transform.u_sequencer.frame",
+    "level":        "design.u_transform.u_sequencer.level",
+    "shadow_frame": "design.u_transform.u_sequencer_shadow.frame",
+    "shadow_level": "design.u_transform.u_sequencer_shadow.level",
+}
+
+EPOCH_LEMMAS = """    localparam [2:0] STATE_IDLE         = 3'd0;
+    localparam [2:0] STATE_CLEARING     = 3'd1;
+    localparam [2:0] STATE_ARMED        = 3'd2;
+    localparam [2:0] STATE_ACCUMULATING = 3'd4;
+    localparam [2:0] STATE_DRAINING     = 3'd5;
+    localparam [1:0] MODE_ALIGN         = 2'd0;
+    localparam [1:0] MODE_DONE          = 2'd2;
+    localparam [1:0] PHASE_IDLE         = 2'd0;
+
+    wire draining  = (state == STATE_DRAINING);
+    wire nco_fresh = (mode == MODE_ALIGN) && !loaded && !nco_valid;
+
+    always @* begin
+        // Epoch control
+        assert (state <= STATE_DRAINING);
+        assert (active == (state != STATE_IDLE));
+        if (start)
+            assert (state == STATE_CLEARING || state == STATE_ARMED);
+        if (active)
+            assert (unit_en);
+        if (stop_now)
+            assert (state == STATE_ACCUMULATING || draining);
+
+        // Code NCO
+        if (ended_delay != 3'd0 || accum_ended)
+            assert (mode == MODE_DONE);
+        if ((state == STATE_CLEARING || state == STATE_ARMED) && !start)
+            assert (nco_fresh);
+        if (draining)
+            assert (mode == MODE_DONE || stop_now || nco_fresh);
+        if (draining && drain_count <= {first_limit})
+            assert (period_accumulate == 2'd0);
+        if (draining && drain_count <= 5'd14)
+            assert (delay_accumulate == 2'd0);
+        if (draining && drain_count <= 5'd13)
+            assert (fe_accumulate == 2'd0);
+
+        // Transform
+        if (phase == PHASE_IDLE)
+            assert (counter == 10'd0);
+        if (!busy)
+            assert (phase == PHASE_IDLE);
+        if (!active)
+            assert (phase == PHASE_IDLE && !ready);
+        if (phase != PHASE_IDLE)
+            assert (shadow_frame == frame);
+        if (phase[1])
+            assert (shadow_level == level);
+    end
+"""
+
+# The code NCO's wraps are cut, which leaves its phase adders out, and so
+# is the start count compare. Each cut only widens what the proof covers.
+EPOCH_CUTS = ["design.u_code_nco.lane1_wrap", "design.u_code_nco.next_wrap",
+              "design.u_control.count_reached"]
+
+MUTANT97_LEMMAS = dict(
+    mutant="97", scope="formal_epoch", mode="shadow", shadow="sequencer", multiclock=True,
+    induction=8, lemmas={"frame": None, "level": None}, cuts=EPOCH_CUTS, internal=EPOCH_WIRES)
+
+# The failing case claims an empty first NCO stage from the first draining
+# cycle, which a stop in ALIGNING just after a wrap breaks
+SETUPS.update({
+    "mutant97_lemmas": dict(
+        expect="pass", invariants=EPOCH_LEMMAS.replace("{first_limit}", "5'd15"), **MUTANT97_LEMMAS),
+    "mutant97_lemmas_early": dict(
+        expect="fail", invariants=EPOCH_LEMMAS.replace("{first_limit}", "5'd16"), **MUTANT97_LEMMAS),
+})
+
+# A control that leaves draining while the transform is busy. Only the
+# induction can fail here, because no bounded check reaches a full snapshot,
+# so this setup is run by hand with the prove task alone.
+SETUPS["mutant97_lemmas_unwaited"] = dict(
+    SETUPS["mutant97_lemmas"], expect="fail",
+    design_edits=[("sqm_control.v",
+                   "wire units_busy     = fold_busy | eye_busy | transform_busy;",
+                   "wire units_busy     = fold_busy | eye_busy;"),
+                  ("sqm_transform.v", "    reg busy_q;\n", "    (* keep *) reg busy_q;\n")])
+
+# ----------------------------------------------------------------------------
 # Version 3 setups
 # ----------------------------------------------------------------------------
 
@@ -281,6 +395,14 @@ SETUPS.update({
     "mutant28_v3_unguarded": dict(
         mutant="28", scope="formal_drain_free", mode="shadow", shadow="control", expect="pass",
         **V3),
+    # The 2.2 sources, whose control has clock gates and scan_en, which the
+    # 2.1 control lacks
+    "mutant97_lemmas_lp": dict(
+        expect="pass", invariants=SETUPS["mutant97_lemmas"]["invariants"],
+        **{**MUTANT97_LEMMAS, **V3, "scope": "formal_epoch_lp"}),
+    "mutant97_lemmas_early_lp": dict(
+        expect="fail", invariants=SETUPS["mutant97_lemmas_early"]["invariants"],
+        **{**MUTANT97_LEMMAS, **V3, "scope": "formal_epoch_lp"}),
 })
 
 # ----------------------------------------------------------------------------
@@ -316,6 +438,12 @@ SETUPS.update({
         mutant="5_v4", scope="formal_command_v4", mode="miter", expect="pass",
         environment=COMMAND_ENVIRONMENT, induction=8,
         lemmas=SETUPS["mutant4_after_reset"]["lemmas"], compare=SETUPS["mutant4_after_reset"]["compare"], **V4),
+    "mutant97_lemmas_v4": dict(
+        expect="pass", invariants=SETUPS["mutant97_lemmas"]["invariants"],
+        **{**MUTANT97_LEMMAS, **V4, "scope": "formal_epoch_v4"}),
+    "mutant97_lemmas_early_v4": dict(
+        expect="fail", invariants=SETUPS["mutant97_lemmas_early"]["invariants"],
+        **{**MUTANT97_LEMMAS, **V4, "scope": "formal_epoch_v4"}),
 })
 
 # The shadow sequencer and its check, placed after the design's own

@@ -1,5 +1,5 @@
 // ============================================================================
-// scopes_v4.v   Fold busy shadows and command group, version 4
+// scopes_v4.v   Fold busy shadows, command and epoch groups, version 4
 // ============================================================================
 
 // ----------------------------------------------------------------------------
@@ -551,6 +551,238 @@ module formal_command_v4 (
         .eye_mem_data      (eye_mem_data),
         .snapshot_mem_data (snapshot_mem_data),
         .welch_mem_data    (welch_mem_data)
+    );
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Epoch control, code NCO, snapshot and transform
+// ----------------------------------------------------------------------------
+
+// The group of formal_epoch_lp with the wider code length, chip indices
+// and clearing address of version 4. CODE_PHASE_HI and SIGN_PATTERN are
+// free like the other register values.
+module formal_epoch_v4 (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        in_valid,
+    input  wire        cmd_start,
+    input  wire        cmd_start_at_count,
+    input  wire        cmd_start_keep,
+    input  wire        cmd_stop,
+    input  wire [31:0] start_count,
+    input  wire        dump_active,
+    input  wire        fold_busy,
+    input  wire        eye_busy,
+    input  wire        frame_added,
+    input  wire        fold_saturated,
+    input  wire        eye_saturated,
+    input  wire        welch_saturated,
+    input  wire [35:0] code_rate,
+    input  wire [10:0] code_len,
+    input  wire [31:0] code_phase,
+    input  wire        code_phase_high,
+    input  wire [19:0] sign_pattern,
+    input  wire [11:0] periods,
+    input  wire [31:0] fe_raw,
+    input  wire        mem_active,
+    input  wire [2:0]  mem_select,
+    input  wire        mem_request,
+    input  wire        mem_write,
+    input  wire [11:0] mem_index,
+    input  wire [31:0] mem_write_data,
+    input  wire [31:0] snapshot_ram_read_data,
+    input  wire [31:0] bank0_read_data,
+    input  wire [31:0] bank1_read_data,
+    output wire [2:0]  state,
+    output wire        transform_busy
+);
+
+    wire        unit_en;
+    wire        epoch_active;
+    wire        epoch_start;
+    wire        nco_load;
+    wire        stop_at_wrap;
+    wire        stop_now;
+    wire        clear_active;
+    wire [9:0]  clear_address;
+    wire [31:0] status;
+    wire [31:0] valid_count;
+    wire [31:0] epoch_start_index;
+    wire [31:0] epoch_frames;
+
+    wire        incr_take;
+    wire        first_wrap_seen;
+    wire        accum_ended;
+    wire        accum_closing;
+    wire [11:0] period_count;
+    wire        fe_valid;
+    wire [1:0]  fe_accumulate;
+    wire [1:0]  fe_first;
+    wire [10:0] fe_bin0;
+    wire [10:0] fe_bin1;
+    wire [1:0]  fe_negate;
+    wire [3:0]  fe_phase0;
+    wire [3:0]  fe_phase1;
+
+    wire        snapshot_ready;
+    wire        snapshot_read;
+    wire [8:0]  snapshot_read_address;
+    wire [31:0] snapshot_read_data;
+    wire [31:0] snapshot_mem_data;
+    wire        snapshot_ram_enable;
+    wire        snapshot_ram_read;
+    wire        snapshot_ram_write;
+    wire [8:0]  snapshot_ram_address;
+    wire [31:0] snapshot_ram_write_data;
+    wire [31:0] snapshot_ram_write_mask;
+
+    wire        power_valid;
+    wire [8:0]  power_bin;
+    wire [23:0] power_value;
+    wire        power_last;
+    wire        bank0_enable;
+    wire        bank0_read;
+    wire [7:0]  bank0_read_address;
+    wire        bank0_write;
+    wire [7:0]  bank0_write_address;
+    wire [31:0] bank0_write_data;
+    wire        bank1_enable;
+    wire        bank1_read;
+    wire [7:0]  bank1_read_address;
+    wire        bank1_write;
+    wire [7:0]  bank1_write_address;
+    wire [31:0] bank1_write_data;
+
+    sqm_control u_control (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .in_valid           (in_valid),
+        .cmd_start          (cmd_start),
+        .cmd_start_at_count (cmd_start_at_count),
+        .cmd_start_keep     (cmd_start_keep),
+        .cmd_stop           (cmd_stop),
+        .start_count        (start_count),
+        .dump_active        (dump_active),
+        .first_wrap_seen    (first_wrap_seen),
+        .accum_ended        (accum_ended),
+        .accum_closing      (accum_closing),
+        .fold_busy          (fold_busy),
+        .eye_busy           (eye_busy),
+        .transform_busy     (transform_busy),
+        .frame_added        (frame_added),
+        .fold_saturated     (fold_saturated),
+        .eye_saturated      (eye_saturated),
+        .welch_saturated    (welch_saturated),
+        .state              (state),
+        .status             (status),
+        .valid_count        (valid_count),
+        .epoch_start_index  (epoch_start_index),
+        .epoch_frames       (epoch_frames),
+        .epoch_start        (epoch_start),
+        .nco_load           (nco_load),
+        .stop_at_wrap       (stop_at_wrap),
+        .stop_now           (stop_now),
+        .clear_active       (clear_active),
+        .clear_address      (clear_address),
+        .unit_en            (unit_en),
+        .epoch_active       (epoch_active)
+    );
+
+    sqm_code_nco u_code_nco (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .unit_en         (unit_en),
+        .epoch_active    (epoch_active),
+        .epoch_start     (epoch_start),
+        .in_valid        (in_valid),
+        .nco_load        (nco_load),
+        .code_rate       (code_rate),
+        .code_len        (code_len),
+        .code_phase      (code_phase),
+        .code_phase_high (code_phase_high),
+        .sign_pattern    (sign_pattern),
+        .periods         (periods),
+        .stop_at_wrap    (stop_at_wrap),
+        .stop_now        (stop_now),
+        .incr_take       (incr_take),
+        .first_wrap_seen (first_wrap_seen),
+        .accum_ended     (accum_ended),
+        .accum_closing   (accum_closing),
+        .period_count    (period_count),
+        .fe_valid        (fe_valid),
+        .fe_accumulate   (fe_accumulate),
+        .fe_first        (fe_first),
+        .fe_bin0         (fe_bin0),
+        .fe_bin1         (fe_bin1),
+        .fe_negate       (fe_negate),
+        .fe_phase0       (fe_phase0),
+        .fe_phase1       (fe_phase1)
+    );
+
+    sqm_snapshot u_snapshot (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .unit_en        (unit_en),
+        .epoch_active   (epoch_active),
+        .epoch_start    (epoch_start),
+        .fe_valid       (fe_valid),
+        .fe_accumulate  (fe_accumulate),
+        .fe_raw         (fe_raw),
+        .snapshot_ready (snapshot_ready),
+        .read           (snapshot_read),
+        .read_address   (snapshot_read_address),
+        .read_data      (snapshot_read_data),
+        .mem_active     (mem_active),
+        .mem_select     (mem_select),
+        .mem_request    (mem_request),
+        .mem_write      (mem_write),
+        .mem_index      (mem_index),
+        .mem_write_data (mem_write_data),
+        .mem_read_data  (snapshot_mem_data),
+        .ram_enable     (snapshot_ram_enable),
+        .ram_read       (snapshot_ram_read),
+        .ram_write      (snapshot_ram_write),
+        .ram_address    (snapshot_ram_address),
+        .ram_write_data (snapshot_ram_write_data),
+        .ram_write_mask (snapshot_ram_write_mask),
+        .ram_read_data  (snapshot_ram_read_data)
+    );
+
+    sqm_transform u_transform (
+        .clk                   (clk),
+        .rst_n                 (rst_n),
+        .scan_en               (scan_en),
+        .unit_en               (unit_en),
+        .epoch_active          (epoch_active),
+        .epoch_start           (epoch_start),
+        .snapshot_ready        (snapshot_ready),
+        .snapshot_read         (snapshot_read),
+        .snapshot_read_address (snapshot_read_address),
+        .snapshot_read_data    (snapshot_read_data),
+        .busy                  (transform_busy),
+        .power_valid           (power_valid),
+        .power_bin             (power_bin),
+        .power_value           (power_value),
+        .power_last            (power_last),
+        .bank0_enable          (bank0_enable),
+        .bank0_read            (bank0_read),
+        .bank0_read_address    (bank0_read_address),
+        .bank0_read_data       (bank0_read_data),
+        .bank0_write           (bank0_write),
+        .bank0_write_address   (bank0_write_address),
+        .bank0_write_data      (bank0_write_data),
+        .bank1_enable          (bank1_enable),
+        .bank1_read            (bank1_read),
+        .bank1_read_address    (bank1_read_address),
+        .bank1_read_data       (bank1_read_data),
+        .bank1_write           (bank1_write),
+        .bank1_write_address   (bank1_write_address),
+        .bank1_write_data      (bank1_write_data)
     );
 
 endmodule
