@@ -108,8 +108,8 @@ No.   Mutant                                            Reason it cannot be seen
 97    the transform's ``clear`` on ``~epoch_active``    An epoch leaves draining only after the
       stuck at 0                                        transform has been idle for seven cycles, and
                                                         each new epoch clears it at its start, so that
-                                                        clear always meets an empty transform. The proof
-                                                        is undecided (section 4).
+                                                        clear always meets an empty transform. Proved
+                                                        by induction (section 4.3).
 101   the decoder's ``data_taken`` stuck at 1           ``data`` then follows the beat register. In the
                                                         command group the mutant is proved to differ only
                                                         in ``register_write_data`` without a register
@@ -253,10 +253,10 @@ and the memories' use of ``mem_write_data`` rests on the argument of
 section 3. Mutant 4 is proved to differ in the command group only inside
 the first cycle of a reset. In the fold the solver then finds only the
 moved SRAM access that section 3 describes, which the cut SRAM model
-cannot follow further, so mutant 4 stays with that reason. Mutant 97
-stays with the reason of section 3. Its bounded check reaches 22 core
-cycles after the reset, too few for a snapshot of 512 samples, so it adds
-little.
+cannot follow further, so mutant 4 stays with that reason. The check
+``mutant97`` stays undecided. Its bounded check reaches 22 core cycles
+after the reset, too few for a snapshot of 512 samples, so it adds little.
+Mutant 97 is proved by the induction of section 4.3 instead.
 
 The solver gave one counterexample that was not expected. Before the
 fabric reset length was constrained, the check of mutant 101 failed with a
@@ -270,6 +270,111 @@ No counterexample is a legal stimulus at the ports, so no test was added
 to the bench. The run took 14 minutes and ended with ``formal-mutants:
 FAIL`` (``mutant97: expected pass``), and the target fails for as long as
 the proof of mutant 97 is undecided. It is not part of CI.
+
+4.3 Mutant 97 by induction
+--------------------------
+
+``make formal-mutant97`` (``formal/formal.mk``) proves mutant 97 by
+k-induction with ``smtbmc z3`` in the shadow check of ``formal_epoch``
+(setup ``mutant97_lemmas``). The induction depth is 8 steps, four core
+cycles. The 13 registers of the design's sequencer and of its shadow
+are asserted equal in pairs, apart from ``frame`` and ``level``. The
+design's clear sets these two to 0 and the mutant's sequencer keeps them,
+so ``frame`` is compared only outside the idle phase and ``level`` only in
+the FFT and power phases. A start loads ``frame`` and the first FFT pass
+loads ``level``, so both agree again before they are read. The lemmas in
+the following table are asserted in the same induction on the design's
+copy of the group, and none of them is assumed.
+
+===  =============================================================  ==========================================
+No.  Lemma                                                          Reason it holds
+===  =============================================================  ==========================================
+1    ``epoch_state`` is at most ``STATE_DRAINING``                  Every next state is a legal one
+2    ``epoch_active`` is set exactly when ``epoch_state`` is not    Both registers load from ``state_next``
+     ``STATE_IDLE``
+3    ``epoch_start`` is set only in ``STATE_CLEARING`` or           A start is accepted only in the idle state
+     ``STATE_ARMED``
+4    ``unit_en`` is set whenever ``epoch_active`` is                Both load from ``state_next``
+5    ``stop_now`` is set only in ``STATE_ACCUMULATING`` or          It follows a stop that moves to draining
+     ``STATE_DRAINING``                                             or one that stays in accumulation
+6    The NCO's ``mode`` is done while ``ended_delay`` or            Done is left only at an epoch start, which
+     ``accum_ended`` is set                                         clears both
+7    In clearing or armed after the start cycle, ``mode`` is        The start cycle clears them, and only
+     align, and ``loaded`` and ``nco_valid`` are 0                  ``nco_load`` can step the NCO there
+8    In draining, ``mode`` is done, or ``stop_now`` is set, or      Every way into draining leaves one of them
+     the NCO is as in lemma 7
+9    In draining with ``drain_count`` at most 15, 14 and 13,        Lemma 8 stops new accumulate flags in
+     ``period_accumulate``, ``delay_accumulate`` and                draining, and the NCO clock runs there
+     ``fe_accumulate`` are 0, stage by stage
+10   The sequencer's ``counter`` is 0 in the idle phase             Every way into the idle phase clears it
+11   The sequencer is idle while ``busy_q`` is 0                    A snapshot starts both, and ``busy_q``
+                                                                    falls only with the sequencer idle
+12   With ``epoch_active`` at 0 the sequencer is idle and           Draining ends with ``transform_busy`` low,
+     ``snapshot_ready`` is 0                                        and by lemma 9 with no capture
+===  =============================================================  ==========================================
+
+Lemma 12 is the one that the mutant needs. In a cycle with
+``epoch_active`` low the design's clear then changes only ``frame`` and
+``level``, and no start can reach the mutant's sequencer. Draining ends
+with ``transform_busy`` low, which by lemma 11 leaves the sequencer idle,
+and with ``fe_accumulate`` at 0, so no snapshot is ready in the first idle
+cycle. The seven idle cycles of the settle count are not needed for this.
+The NCO's wrap decisions and the control's ``count_reached`` are cut, as
+in the drain guard of section 9, so the NCO's phase adders are left out.
+The cuts only add behaviour.
+
+The 2.2 and version 4 control have ``scan_en`` and ``accum_closing``,
+which ``formal_epoch`` leaves unconnected, so that group does not fit
+them. ``formal_epoch_lp`` (``formal/scopes_v3.v``) connects both, and
+``formal_epoch_v4`` (``formal/scopes_v4.v``) adds the wider code length,
+chip indices and clearing address, ``CODE_PHASE_HI``, ``SIGN_PATTERN``
+and ``fe_negate``. The snapshot and the transform take ``clk`` in place of
+the unit gates of ``batten_sqm``, whose enables contain the units' own
+gate enables. The sequencer, transform and snapshot of these sources are
+those of 1.0, and the mutation is applied unchanged. In 2.2 and 3.0 the
+mutant is numbered 99.
+
+The checks are listed in the following table, with the figures of the run
+of ``make formal-mutant97`` on commit ef71e7f with two checks at once,
+which took 22 s. The 2.2 sources are those of ``make lp-source`` and the
+version 4 sources those of ``make long-source``.
+
+============================  ==========  =======================  ==============================  ===========
+Check                         Sources     Group                    Verdict                         Time
+============================  ==========  =======================  ==============================  ===========
+``mutant97_lemmas``           1.0         ``formal_epoch``         proved, 8-step induction        1 s
+``mutant97_lemmas_early``     1.0         ``formal_epoch``         induction fails, differs in     2 s, 6 s
+                                                                   step 43
+``mutant97_lemmas_lp``        2.2         ``formal_epoch_lp``      proved, 8-step induction        3 s
+``mutant97_lemmas_early_lp``  2.2         ``formal_epoch_lp``      induction fails, differs in     3 s, 5 s
+                                                                   step 43
+``mutant97_lemmas_v4``        3.0         ``formal_epoch_v4``      proved, 8-step induction        3 s
+``mutant97_lemmas_early_v4``  3.0         ``formal_epoch_v4``      induction fails, differs in     2 s, 5 s
+                                                                   step 43
+============================  ==========  =======================  ==============================  ===========
+
+The failing case (``_early``) asserts lemma 9 for the first NCO stage from
+the first draining cycle on, with ``drain_count`` at 16. In its trace an
+epoch starts with ``START_KEEP``, the NCO loads, and in the next cycle a
+wrap between the lanes turns the NCO to accumulation while ``STOP``
+arrives. Draining is entered with the accumulate flag of lane 1 in
+``period_accumulate``, so the lemma fails in step 43 (core cycle 21).
+
+A second bad input is run by hand (``mutant97_lemmas_unwaited``, prove
+task only). In that copy the control leaves ``transform_busy`` out of
+``units_busy``. The induction fails in 3 s at lemma 12, with draining
+ending while the sequencer is in its FFT phase. A bounded check cannot
+reach a full snapshot, so ``formal/prove.sh`` would not count this as a
+failure, and the setup is in no target.
+
+The following stays open:
+
+- ``mutant97`` is kept as it was and stays undecided, so ``make
+  formal-mutants`` still fails on it.
+- The 1.1, 2.0 and 2.1 sources were not run. Their control takes
+  ``accum_closing`` but has no ``scan_en``, so neither group fits them.
+- The sign-off command still counts the mutant among its survivors, and
+  the checks are not part of CI.
 
 5. Version 2 (ECO 1)
 ====================
@@ -963,8 +1068,8 @@ No.   Mutant                                         Covered on version 4 by
                                                      of a reset, fold side by the argument of
                                                      section 3
 95    ``u_control.drain_count`` never reset          Argument of section 3
-99    ``~epoch_active`` stuck at 0 in the            Argument of section 3, proof undecided
-      transform's clear
+99    ``~epoch_active`` stuck at 0 in the            Proved by induction in ``formal_epoch_v4``
+      transform's clear                              (section 4.3)
 104   ``data_taken`` stuck at 1 in the command       Proved for the core side of ``u_packet`` as in
       decoder                                        section 11.2
 110   the first six terms of the fold's ``busy``     Proved equivalent with the drain guard of
@@ -1090,8 +1195,8 @@ registers, so the argument of section 3 stands for the fold side of
 survivor 5. ``mutant97`` leaves the control's ``scan_en`` and
 ``accum_closing`` and the code NCO's new inputs open, which only adds
 behaviour, and its 10-bit ``CODE_LEN`` holds the code below 1,024 chips.
-As in 1.0 it reaches too few cycles for a snapshot, so survivor 99 rests
-on its argument. The four setups are not part of ``make formal-long``.
+As in 1.0 it reaches too few cycles for a snapshot. Survivor 99 is proved
+instead with a group of version 4 (section 4.3). The four setups are not part of ``make formal-long``.
 The first two are replaced there by ``mutant5_v4`` and
 ``mutant5_v4_after_reset``, and ``mutant97`` cannot be decided within the
 limit.
@@ -1100,7 +1205,7 @@ The following was not run or stays open:
 
 - A fold group of version 4 for survivor 5, which needs a cut model of the
   1024x64 macro.
-- Any formal check of survivor 95, and a decided proof of survivor 99.
+- Any formal check of survivor 95.
 - A proof of the step of survivor 104 that section 11.2 leaves to the
   argument of section 3, that no unit uses ``mem_write_data`` while
   ``mem_write`` is 0. ``make survivor104-probe`` checks it in the eighteen
