@@ -373,8 +373,8 @@ The following stays open:
   formal-mutants`` still fails on it.
 - The 1.1, 2.0 and 2.1 sources were not run. Their control takes
   ``accum_closing`` but has no ``scan_en``, so neither group fits them.
-- The sign-off command still counts the mutant among its survivors, and
-  the checks are not part of CI.
+- The sign-off command still counts the mutant among its survivors.
+  ``make formal-mutant97`` runs in CI and not in ``make signoff``.
 
 5. Version 2 (ECO 1)
 ====================
