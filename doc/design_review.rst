@@ -133,8 +133,9 @@ C5    Records gave the chains as 1,450 flops, and    Chain lengths from the stit
       lacked paths by group and the drop on VSS.     (a5e9ef9), paths by group and both rails
                                                      in the record of run 010.
 C6    The reasons for four surviving mutants         SBY checks (``make formal-mutants``):       ``doc/verification.rst``,
-      rested on monitors.                            28 and 101 proved, 4 proved in part, 97     section 4. Mutant 97 open
-                                                     undecided (bounded to 80 steps).
+      rested on monitors.                            28 and 101 proved, 4 proved in part, 97     section 4. Mutant 97 proved
+                                                     undecided (bounded to 80 steps), then 97    by ``make formal-mutant97``
+                                                     proved by induction with lemmas.            (section 4.3)
 ====  =============================================  ==========================================  ===========================
 
 The whole trial runs 008 and 009 found two more faults on the way, which

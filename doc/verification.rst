@@ -435,7 +435,9 @@ Mutant   Change                                                      Status
                                                                      Replaced as equivalent in run 013
 94       ``u_control.drain_count`` never reset                       Replaced as equivalent in run 010, left
                                                                      undecided in run 013
-97       ``~epoch_active`` stuck at 0 in the transform's clear       As in 1.0, undecided (section 4)
+97       ``~epoch_active`` stuck at 0 in the transform's clear       As in 1.0, undecided (section 4). The
+                                                                     induction of section 4.3 was not run on
+                                                                     these sources
 101      ``data_taken`` stuck at 1 in the command decoder            As in 1.0, proved in part (section 4)
 =======  ==========================================================  ==========================================
 
