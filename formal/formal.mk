@@ -72,3 +72,33 @@ formal-mutant97: formal-setups-mutant97
 	    cat $(FORMAL_97_BUILD)/summary.txt; \
 	    if [ $$status -ne 0 ]; then echo "formal-mutant97: FAIL"; exit 1; fi; \
 	    echo "formal-mutant97: PASS"
+
+# ----------------------------------------------------------------------------
+# Mutant 94 by induction
+# ----------------------------------------------------------------------------
+
+.PHONY: formal-mutant94 formal-setups-mutant94
+
+# The proof of both forms of the mutant and the copy that drains without
+# loading the count, on 1.0, the 2.2 sources and the version 4 sources
+FORMAL_94_BUILD      ?= build/formal_mutant94
+FORMAL_94_JOBS       ?= 2
+FORMAL_94_LP_SOURCES ?= build/lp/src
+FORMAL_94_V4_SOURCES ?= build/long/src
+FORMAL_94_SETUPS     := mutant94_lemmas mutant94_lemmas_running mutant94_lemmas_unloaded
+FORMAL_94_LP_SETUPS  := mutant94_lemmas_lp mutant94_lemmas_running_lp mutant94_lemmas_unloaded_lp
+FORMAL_94_V4_SETUPS  := mutant94_lemmas_v4 mutant94_lemmas_running_v4 mutant94_lemmas_unloaded_v4
+
+formal-setups-mutant94: $(FORMAL_94_LP_SOURCES)/design.json $(FORMAL_94_V4_SOURCES)/design.json
+	@rm -rf $(FORMAL_94_BUILD)
+	python3 formal/mutants.py $(FORMAL_94_BUILD) $(FORMAL_94_SETUPS)
+	python3 formal/mutants.py --rtl $(FORMAL_94_LP_SOURCES)/rtl $(FORMAL_94_BUILD) $(FORMAL_94_LP_SETUPS)
+	python3 formal/mutants.py --rtl $(FORMAL_94_V4_SOURCES)/rtl $(FORMAL_94_BUILD) $(FORMAL_94_V4_SETUPS)
+
+formal-mutant94: formal-setups-mutant94
+	@printf '%s\n' $(FORMAL_94_SETUPS) $(FORMAL_94_LP_SETUPS) $(FORMAL_94_V4_SETUPS) | \
+	    xargs -P $(FORMAL_94_JOBS) -I{} sh formal/prove.sh $(FORMAL_94_BUILD)/{} \
+	    > $(FORMAL_94_BUILD)/summary.txt 2>&1; status=$$?; \
+	    cat $(FORMAL_94_BUILD)/summary.txt; \
+	    if [ $$status -ne 0 ]; then echo "formal-mutant94: FAIL"; exit 1; fi; \
+	    echo "formal-mutant94: PASS"

@@ -17,6 +17,22 @@ FORMAL = ROOT / "formal"
 # Mutations
 # ----------------------------------------------------------------------------
 
+# The control's drain counter and settle count, and the settle count alone
+DRAIN_BLOCK = ("    always @(posedge clk or negedge rst_n) begin\n"
+               "        if (!rst_n) begin\n"
+               "            drain_count  <= 5'd0;\n"
+               "            settle_count <= 3'd0;\n"
+               "        end else begin\n"
+               "            if (enter_draining || (epoch_state == STATE_DRAINING && accum_ended))\n"
+               "                drain_count <= DRAIN_CYCLES;\n"
+               "            else if (drain_count != 5'd0)\n"
+               "                drain_count <= drain_count - 5'd1;\n\n")
+
+SETTLE_BLOCK = ("    always @(posedge clk or negedge rst_n) begin\n"
+                "        if (!rst_n) begin\n"
+                "            settle_count <= 3'd0;\n"
+                "        end else begin\n")
+
 # Each mutation is a list of (file, text, replacement). The text must occur
 # exactly once, so that a change of the RTL stops the generator.
 MUTATIONS = {
@@ -39,6 +55,29 @@ MUTATIONS = {
         ("sqm_fold.v",
          "decode_busy | hold1_valid | hold2_valid",
          "decode_busy | 1'b0 | hold2_valid"),
+    ],
+    # The drain count holds its value through every reset, as in a
+    # simulation of the RTL without its reset line
+    "94": [
+        ("sqm_control.v", DRAIN_BLOCK,
+         "    always @(posedge clk)\n"
+         "        if (rst_n) begin\n"
+         "            if (enter_draining || (epoch_state == STATE_DRAINING && accum_ended))\n"
+         "                drain_count <= DRAIN_CYCLES;\n"
+         "            else if (drain_count != 5'd0)\n"
+         "                drain_count <= drain_count - 5'd1;\n"
+         "        end\n\n" + SETTLE_BLOCK),
+    ],
+    # A plain flop in place of the reset one, as mutant 4 is modelled. It
+    # keeps counting down through a reset.
+    "94_running": [
+        ("sqm_control.v", DRAIN_BLOCK,
+         "    always @(posedge clk) begin\n"
+         "        if (enter_draining || (epoch_state == STATE_DRAINING && accum_ended))\n"
+         "            drain_count <= DRAIN_CYCLES;\n"
+         "        else if (drain_count != 5'd0)\n"
+         "            drain_count <= drain_count - 5'd1;\n"
+         "    end\n\n" + SETTLE_BLOCK),
     ],
     "97": [
         ("sqm_transform.v",
@@ -340,6 +379,45 @@ SETUPS["mutant97_lemmas_unwaited"] = dict(
                   ("sqm_transform.v", "    reg busy_q;\n", "    (* keep *) reg busy_q;\n")])
 
 # ----------------------------------------------------------------------------
+# Mutant 94 by induction
+# ----------------------------------------------------------------------------
+
+# The shadow is a mutated copy of the whole control on the design's inputs.
+# Every register pair but drain_count is asserted equal, and drain_count only
+# while draining. The shadow's drain count powers up free.
+DRAIN_WIRES = {
+    "state":              "design.u_control.epoch_state",
+    "drain_count":        "design.u_control.drain_count",
+    "shadow_drain_count": "design.u_control_shadow.drain_count",
+}
+
+DRAIN_LEMMAS = """    localparam [2:0] STATE_DRAINING = 3'd5;
+
+    always @*
+        if (state == STATE_DRAINING)
+            assert (shadow_drain_count == drain_count);
+"""
+
+# The failing case enters draining without loading the count, in the
+# design and in the shadow
+UNLOADED = [("sqm_control.v",
+             "            if (enter_draining || (epoch_state == STATE_DRAINING && accum_ended))\n",
+             "            if (epoch_state == STATE_DRAINING && accum_ended)\n")]
+
+MUTANT94_LEMMAS = dict(
+    mutant="94", mode="shadow", shadow="control_copy", multiclock=True, depth=120,
+    induction=2, lemmas={"drain_count": None}, free_power_up=["drain_count"],
+    internal=DRAIN_WIRES, invariants=DRAIN_LEMMAS)
+
+SETUPS.update({
+    "mutant94_lemmas": dict(expect="pass", scope="formal_control_shadow", **MUTANT94_LEMMAS),
+    "mutant94_lemmas_running": dict(
+        expect="pass", scope="formal_control_shadow", **{**MUTANT94_LEMMAS, "mutant": "94_running"}),
+    "mutant94_lemmas_unloaded": dict(
+        expect="fail", scope="formal_control_shadow", design_edits=UNLOADED, **MUTANT94_LEMMAS),
+})
+
+# ----------------------------------------------------------------------------
 # Version 3 setups
 # ----------------------------------------------------------------------------
 
@@ -403,6 +481,13 @@ SETUPS.update({
     "mutant97_lemmas_early_lp": dict(
         expect="fail", invariants=SETUPS["mutant97_lemmas_early"]["invariants"],
         **{**MUTANT97_LEMMAS, **V3, "scope": "formal_epoch_lp"}),
+    "mutant94_lemmas_lp": dict(
+        expect="pass", **{**MUTANT94_LEMMAS, **V3, "scope": "formal_control_shadow_lp"}),
+    "mutant94_lemmas_running_lp": dict(
+        expect="pass", **{**MUTANT94_LEMMAS, **V3, "scope": "formal_control_shadow_lp", "mutant": "94_running"}),
+    "mutant94_lemmas_unloaded_lp": dict(
+        expect="fail", design_edits=UNLOADED,
+        **{**MUTANT94_LEMMAS, **V3, "scope": "formal_control_shadow_lp"}),
 })
 
 # ----------------------------------------------------------------------------
@@ -444,6 +529,13 @@ SETUPS.update({
     "mutant97_lemmas_early_v4": dict(
         expect="fail", invariants=SETUPS["mutant97_lemmas_early"]["invariants"],
         **{**MUTANT97_LEMMAS, **V4, "scope": "formal_epoch_v4"}),
+    "mutant94_lemmas_v4": dict(
+        expect="pass", **{**MUTANT94_LEMMAS, **V4, "scope": "formal_control_shadow_v4"}),
+    "mutant94_lemmas_running_v4": dict(
+        expect="pass", **{**MUTANT94_LEMMAS, **V4, "scope": "formal_control_shadow_v4", "mutant": "94_running"}),
+    "mutant94_lemmas_unloaded_v4": dict(
+        expect="fail", design_edits=UNLOADED,
+        **{**MUTANT94_LEMMAS, **V4, "scope": "formal_control_shadow_v4"}),
 })
 
 # The shadow sequencer and its check, placed after the design's own
@@ -514,6 +606,17 @@ def write_sources(setup, work):
                 if name == source.name:
                     text = replace_once(text, old, new, name)
             (mutant / source.name).write_text(rename_modules(text))
+        return
+
+    # Control copy: the mutated control under its own module name, with the
+    # design's edits made after the mutation
+    if setup["shadow"] == "control_copy":
+        text = (RTL / "sqm_control.v").read_text()
+        for name, old, new in edits + setup.get("design_edits", []):
+            if name == "sqm_control.v":
+                text = replace_once(text, old, new, name)
+        text = replace_once(text, "module sqm_control (", "module sqm_control_mutant (", "sqm_control.v")
+        (mutant / "sqm_control_mutant.v").write_text(text)
         return
 
     # Control shadow: the fold copy also gives its busy as the mutant has it
@@ -749,7 +852,7 @@ def write_model(name, setup, work):
     # Pairs of registers by name
     if setup["mode"] == "miter":
         first, second = "design.", "mutant."
-    elif setup["shadow"] == "control":
+    elif setup["shadow"] in ("control", "control_copy"):
         first, second = "design.u_control.", "design.u_control_shadow."
     else:
         first, second = "design.u_transform.u_sequencer.", "design.u_transform.u_sequencer_shadow."
@@ -768,13 +871,17 @@ def write_model(name, setup, work):
     if not pairs:
         sys.exit(f"mutants.py: {name}: no register pairs found in the flat model")
 
-    # Registers that no reset sets power up alike in the design and the mutant
+    # Registers that no reset sets power up alike in the design and the
+    # mutant, unless the mutant's own copy has no reset
     cells = ["  wire $formal$initial",
              "  cell $initstate $formal$initstate",
              "    connect \\Y $formal$initial",
              "  end"]
+    free = setup.get("free_power_up", [])
     for index, register in enumerate(pairs):
         width = widths[register]
+        if register[len(first):] in free:
+            continue
         cells += [f"  wire $formal$equal{index}",
                   f"  cell $eq $formal$eq{index}",
                   "    parameter \\A_SIGNED 0",

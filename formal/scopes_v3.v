@@ -646,3 +646,151 @@ module formal_epoch_lp (
     );
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// Epoch control and its mutant copy, 2.2
+// ----------------------------------------------------------------------------
+
+// The group of formal_control_shadow for the 2.2 control, which has clock
+// gates and scan_en and takes accum_closing from the code NCO.
+module formal_control_shadow_lp (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        in_valid,
+    input  wire        cmd_start,
+    input  wire        cmd_start_at_count,
+    input  wire        cmd_start_keep,
+    input  wire        cmd_stop,
+    input  wire [31:0] start_count,
+    input  wire        dump_active,
+    input  wire        first_wrap_seen,
+    input  wire        accum_ended,
+    input  wire        accum_closing,
+    input  wire        fold_busy,
+    input  wire        eye_busy,
+    input  wire        transform_busy,
+    input  wire        frame_added,
+    input  wire        fold_saturated,
+    input  wire        eye_saturated,
+    input  wire        welch_saturated
+);
+
+    // ------------------------------------------------------------------------
+    // Design
+    // ------------------------------------------------------------------------
+
+    wire [2:0]  state;
+    wire [31:0] status;
+    wire [31:0] valid_count;
+    wire [31:0] epoch_start_index;
+    wire [31:0] epoch_frames;
+    wire        epoch_start;
+    wire        nco_load;
+    wire        stop_at_wrap;
+    wire        stop_now;
+    wire        clear_active;
+    wire [8:0]  clear_address;
+    wire        unit_en;
+    wire        epoch_active;
+
+    sqm_control u_control (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .in_valid           (in_valid),
+        .cmd_start          (cmd_start),
+        .cmd_start_at_count (cmd_start_at_count),
+        .cmd_start_keep     (cmd_start_keep),
+        .cmd_stop           (cmd_stop),
+        .start_count        (start_count),
+        .dump_active        (dump_active),
+        .first_wrap_seen    (first_wrap_seen),
+        .accum_ended        (accum_ended),
+        .accum_closing      (accum_closing),
+        .fold_busy          (fold_busy),
+        .eye_busy           (eye_busy),
+        .transform_busy     (transform_busy),
+        .frame_added        (frame_added),
+        .fold_saturated     (fold_saturated),
+        .eye_saturated      (eye_saturated),
+        .welch_saturated    (welch_saturated),
+        .state              (state),
+        .status             (status),
+        .valid_count        (valid_count),
+        .epoch_start_index  (epoch_start_index),
+        .epoch_frames       (epoch_frames),
+        .epoch_start        (epoch_start),
+        .nco_load           (nco_load),
+        .stop_at_wrap       (stop_at_wrap),
+        .stop_now           (stop_now),
+        .clear_active       (clear_active),
+        .clear_address      (clear_address),
+        .unit_en            (unit_en),
+        .epoch_active       (epoch_active)
+    );
+
+    // ------------------------------------------------------------------------
+    // Shadow control
+    // ------------------------------------------------------------------------
+
+    wire [2:0]  shadow_state;
+    wire [31:0] shadow_status;
+    wire [31:0] shadow_valid_count;
+    wire [31:0] shadow_epoch_start_index;
+    wire [31:0] shadow_epoch_frames;
+    wire        shadow_epoch_start;
+    wire        shadow_nco_load;
+    wire        shadow_stop_at_wrap;
+    wire        shadow_stop_now;
+    wire        shadow_clear_active;
+    wire [8:0]  shadow_clear_address;
+    wire        shadow_unit_en;
+    wire        shadow_epoch_active;
+
+    sqm_control_mutant u_control_shadow (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .in_valid           (in_valid),
+        .cmd_start          (cmd_start),
+        .cmd_start_at_count (cmd_start_at_count),
+        .cmd_start_keep     (cmd_start_keep),
+        .cmd_stop           (cmd_stop),
+        .start_count        (start_count),
+        .dump_active        (dump_active),
+        .first_wrap_seen    (first_wrap_seen),
+        .accum_ended        (accum_ended),
+        .accum_closing      (accum_closing),
+        .fold_busy          (fold_busy),
+        .eye_busy           (eye_busy),
+        .transform_busy     (transform_busy),
+        .frame_added        (frame_added),
+        .fold_saturated     (fold_saturated),
+        .eye_saturated      (eye_saturated),
+        .welch_saturated    (welch_saturated),
+        .state              (shadow_state),
+        .status             (shadow_status),
+        .valid_count        (shadow_valid_count),
+        .epoch_start_index  (shadow_epoch_start_index),
+        .epoch_frames       (shadow_epoch_frames),
+        .epoch_start        (shadow_epoch_start),
+        .nco_load           (shadow_nco_load),
+        .stop_at_wrap       (shadow_stop_at_wrap),
+        .stop_now           (shadow_stop_now),
+        .clear_active       (shadow_clear_active),
+        .clear_address      (shadow_clear_address),
+        .unit_en            (shadow_unit_en),
+        .epoch_active       (shadow_epoch_active)
+    );
+
+    formal_shadow_check u_shadow_check (
+        .expected ({109'd0, state, status, valid_count, epoch_start_index, epoch_frames, epoch_start,
+                    nco_load, stop_at_wrap, stop_now, clear_active, clear_address, unit_en, epoch_active}),
+        .actual   ({109'd0, shadow_state, shadow_status, shadow_valid_count, shadow_epoch_start_index,
+                    shadow_epoch_frames, shadow_epoch_start, shadow_nco_load, shadow_stop_at_wrap,
+                    shadow_stop_now, shadow_clear_active, shadow_clear_address, shadow_unit_en,
+                    shadow_epoch_active})
+    );
+
+endmodule
