@@ -104,7 +104,7 @@ No.   Mutant                                            Reason it cannot be seen
 94    ``u_control.drain_count`` is never reset          It is read only while draining, and every entry
                                                         into draining loads it with 16. Outside draining
                                                         the settle count is forced to 0 whatever it
-                                                        holds.
+                                                        holds. Proved by induction (section 4.4).
 97    the transform's ``clear`` on ``~epoch_active``    An epoch leaves draining only after the
       stuck at 0                                        transform has been idle for seven cycles, and
                                                         each new epoch clears it at its start, so that
@@ -169,6 +169,7 @@ Group                      Units                                        Constrai
                                                                         the dump sequencer and the epoch control reset
                                                                         them.
 ``formal_drain_shadow``    epoch control, fold, shadow epoch control    none
+``formal_control_shadow``  epoch control, mutated copy of it            none
 ``formal_epoch``           epoch control, code NCO, snapshot,           none
                            transform with a shadow FFT sequencer
 =========================  ===========================================  ====================================================
@@ -376,6 +377,89 @@ The following stays open:
 - The sign-off command still counts the mutant among its survivors.
   ``make formal-mutant97`` runs in CI and not in ``make signoff``.
 
+4.4 Mutant 94 by induction
+--------------------------
+
+``make formal-mutant94`` (``formal/formal.mk``) proves mutant 94 by
+k-induction with ``smtbmc z3`` in the shadow check of
+``formal_control_shadow`` (setup ``mutant94_lemmas``). The group holds the
+epoch control and a mutated copy of it (``sqm_control_mutant``), which
+sees the same inputs. All 13 outputs of the two controls are compared in
+every step. Every input of the control is free, so the proof does not
+depend on the code NCO, the units or the dump.
+
+The mutant's ``drain_count`` is a plain flop that is enabled by ``rst_n``,
+so it keeps its value through every reset, as a simulation of the RTL
+without the reset line gives it. It is left out of the power-up rule of
+section 4.1 and powers up free, while every other register of the copy
+powers up with the design's value. The harness allows a reset of 16 edges
+or more at any time after the first one, and its assertion is
+asynchronous, so later resets in every state and every cycle are covered.
+A second setup (``mutant94_lemmas_running``) replaces the flop by one that
+keeps counting down through a reset, as mutant 4 is modelled. Both forms
+are proved.
+
+The 21 register pairs of the two controls (23 in the 2.2 and version 4
+control, with the latches of their two clock gates) are asserted equal in
+every step, apart from ``drain_count``. That pair is asserted equal only
+while the design's ``epoch_state`` is ``STATE_DRAINING``, and that
+condition is the only lemma. It holds at the first draining cycle,
+because every entry into draining loads 16 into both counters, and it is
+kept while draining, because both counters then step alike. Outside
+draining a counter is read only by the settle count, which is cleared
+there whatever the counter holds. The induction closes in 2 steps (one
+core cycle).
+
+The 2.2 and version 4 controls have ``scan_en``, ``accum_closing`` and two
+clock gates, which the 1.0 control lacks, so the 1.0 group does not fit
+them. ``formal_control_shadow_lp`` (``formal/scopes_v3.v``)
+connects them, and ``formal_control_shadow_v4`` (``formal/scopes_v4.v``)
+also has the 10-bit clearing address. The drain block is the same in all
+three sources, and the mutation is applied unchanged. In 2.2 and 3.0 the
+mutant is numbered 95.
+
+The checks are listed in the following table, with the figures of the run
+of ``make formal-mutant94`` on commit 87bdf27 with two checks at once,
+which took 13 s. The 2.2 sources are those of ``make lp-source`` and the
+version 4 sources those of ``make long-source``.
+
+===============================  ==========  ===============================  ===============================  ========
+Check                            Sources     Group                            Verdict                          Time
+===============================  ==========  ===============================  ===============================  ========
+``mutant94_lemmas``              1.0         ``formal_control_shadow``        proved, 2-step induction         1 s
+``mutant94_lemmas_running``      1.0         ``formal_control_shadow``        proved, 2-step induction         1 s
+``mutant94_lemmas_unloaded``     1.0         ``formal_control_shadow``        induction fails, differs in      1 s, 3 s
+                                                                              step 39
+``mutant94_lemmas_lp``           2.2         ``formal_control_shadow_lp``     proved, 2-step induction         1 s
+``mutant94_lemmas_running_lp``   2.2         ``formal_control_shadow_lp``     proved, 2-step induction         1 s
+``mutant94_lemmas_unloaded_lp``  2.2         ``formal_control_shadow_lp``     induction fails, differs in      2 s, 2 s
+                                                                              step 39
+``mutant94_lemmas_v4``           3.0         ``formal_control_shadow_v4``     proved, 2-step induction         1 s
+``mutant94_lemmas_running_v4``   3.0         ``formal_control_shadow_v4``     proved, 2-step induction         1 s
+``mutant94_lemmas_unloaded_v4``  3.0         ``formal_control_shadow_v4``     induction fails, differs in      1 s, 3 s
+                                                                              step 39
+===============================  ==========  ===============================  ===============================  ========
+
+The failing case (``_unloaded``) removes ``enter_draining`` from the load
+condition of ``drain_count`` in the design and in the mutated copy, so
+draining is entered without loading the counter. The bounded check fails
+at the lemma in step 39 (core cycle 19). In its trace the copy's counter
+powers up at 9 and keeps it through the first reset, an epoch starts with
+``START_KEEP``, and a ``STOP`` moves it to draining with the design's
+counter at 0 and the copy's at 7. With the lemma and the pair assertions
+taken out by hand, the same copy fails at the compared outputs in step 55,
+when the design leaves draining and the copy does not. Asserting the
+``drain_count`` pair in every step fails in step 0, which shows that the
+copy's power-up value is free.
+
+The following stays open:
+
+- The 1.1, 2.0 and 2.1 sources were not run. Their control takes
+  ``accum_closing`` but has no ``scan_en``, so none of the three groups
+  fits them as written.
+- The sign-off command still counts the mutant among its survivors.
+  ``make formal-mutant94`` runs neither in CI nor in ``make signoff``.
+
 5. Version 2 (ECO 1)
 ====================
 
@@ -434,7 +518,8 @@ Mutant   Change                                                      Status
 28       ``u_fold.hold1_valid`` stuck at 0 in ``u_fold.busy``        As in 1.0, proved equivalent (section 4).
                                                                      Replaced as equivalent in run 013
 94       ``u_control.drain_count`` never reset                       Replaced as equivalent in run 010, left
-                                                                     undecided in run 013
+                                                                     undecided in run 013. Proved by
+                                                                     induction (section 4.4)
 97       ``~epoch_active`` stuck at 0 in the transform's clear       As in 1.0, undecided (section 4)
 101      ``data_taken`` stuck at 1 in the command decoder            As in 1.0, proved in part (section 4)
 =======  ==========================================================  ==========================================
@@ -1042,8 +1127,9 @@ No.   Mutant                                         Status
 ====  =============================================  ====================================================
 5     ``u_packet.u_dump.mem_active`` never reset     Version 3's mutant 4 (sections 3 and 4). The dump
                                                      sequencer differs only in its 13-bit word count
-95    ``u_control.drain_count`` never reset          Version 3's mutant 94 (section 3). Every entry into
-                                                     draining still loads it with 16
+95    ``u_control.drain_count`` never reset          Version 3's mutant 94 (section 3), proved by
+                                                     induction in ``formal_control_shadow_v4``
+                                                     (section 4.4)
 99    ``~epoch_active`` stuck at 0 in the            Version 3's mutant 97 (section 3), on an unchanged
       transform's clear                              transform
 104   ``data_taken`` stuck at 1 in the command       Release 2.2's survivor 103 (section 11.2), proved
@@ -1067,7 +1153,8 @@ No.   Mutant                                         Covered on version 4 by
 5     ``u_packet.u_dump.mem_active`` never reset     Command group proved apart from the first cycle
                                                      of a reset, fold side by the argument of
                                                      section 3
-95    ``u_control.drain_count`` never reset          Argument of section 3
+95    ``u_control.drain_count`` never reset          Proved by induction in
+                                                     ``formal_control_shadow_v4`` (section 4.4)
 99    ``~epoch_active`` stuck at 0 in the            Proved by induction in ``formal_epoch_v4``
       transform's clear                              (section 4.3)
 104   ``data_taken`` stuck at 1 in the command       Proved for the core side of ``u_packet`` as in
@@ -1080,7 +1167,8 @@ The arguments rest on RTL that version 4 changes little. ``sqm_transform.v``
 is that of 2.2. ``sqm_control.v`` differs only in the width and the last
 address of the clearing sweep, and ``sqm_dump_sequencer.v`` only in its
 13-bit word counts. The drain count of survivor 95 is read only while
-draining, and every entry into draining still loads it with 16. The clear
+draining, and every entry into draining still loads it with 16, which
+section 4.4 proves on the version 4 control. The clear
 that survivor 99 removes still meets an empty transform, because draining
 still ends only after the units have been idle for seven cycles and each
 epoch still clears the transform at its start. Neither argument reads the
@@ -1205,7 +1293,6 @@ The following was not run or stays open:
 
 - A fold group of version 4 for survivor 5, which needs a cut model of the
   1024x64 macro.
-- Any formal check of survivor 95.
 - A proof of the step of survivor 104 that section 11.2 leaves to the
   argument of section 3, that no unit uses ``mem_write_data`` while
   ``mem_write`` is 0. ``make survivor104-probe`` checks it in the eighteen
