@@ -90,9 +90,9 @@ layout run 031 rebuilt file for file, and the 3.0 timing by class, tree,
 hold buffers and power by group and unit come from run 035 on the working
 build of commit 0abca67, whose layout run 037 rebuilt file for file. The
 commits after cdcdabc add the sample port paths, the `STOP` window probe,
-the B1I-rate epoch and the induction proof of mutant 97 (own targets
-outside `make signoff`, of which CI runs the `STOP` window probe and the
-proof), the
+the B1I-rate epoch and the induction proofs of mutants 94 and 97 (own
+targets outside `make signoff`, of which CI runs the `STOP` window probe
+and the proofs), the
 records of runs 037 and 038, `runs/signoff.csv` and documents. Records
 028 and 029 give 2.3's runs, records 024 and 025 give 2.2's, records 033
 to 035 give 3.0's layout and record 037 its recorded sign-off and
@@ -181,7 +181,7 @@ following table (2.2: runs 026 and 031, 3.0: runs 034 and 035).
 | Fold reads | fold leads within 2.2's, read registers at the pins | +1.067 ns, 512x64 | +0.398 to +0.471 ns, 1024x64, registers 25 to 33 um from their pins, leads 0.38 to 0.45 ns | `make long-read-paths-final`, record 034 |
 | SRAM wrapper gates | within 100 um of the macro's clock pins | 52 to 427 um (reported) | 32 to 47 um | own floorplan check |
 | Version 4 bench | the changed expectations only, six new runs | | V1 to V6 and V11 changed, all 18 runs pass | sign-off bench |
-| Survivors of version 4 | a test or a proof each | | 99, 104 and 110 proved, 5 proved but for the first cycle of a reset, 95 by argument | `make formal-long`, `make formal-mutant97`, `make survivor104-probe` |
+| Survivors of version 4 | a test or a proof each | | 95, 99, 104 and 110 proved, 5 proved but for the first cycle of a reset | `make formal-long`, `make formal-mutant94`, `make formal-mutant97`, `make survivor104-probe` |
 
 In 1.0 the worst function-mode setup paths at the slow corner are SRAM
 reads of the eye loop into its read-modify-write (`u_eye_ram1` to
@@ -251,10 +251,9 @@ Open, or not checked, with the reason:
   Neumann-Hoffman pattern alone. The folds with the pattern at 0 and with
   the opposite pattern are checked there in the model only
   (`doc/verification.rst`, section 12.7).
-- Of the version 4 survivors, 99, 104 and 110 are proved, 5 is proved
-  after the first cycle of a reset with its fold side argued, and 95
-  rests on the argument of version 1 (`doc/verification.rst`, sections
-  4.3 and 12.6). The step that the proofs of 103 and 104 leave is checked
+- Of the version 4 survivors, 95, 99, 104 and 110 are proved, and 5 is
+  proved after the first cycle of a reset with its fold side argued
+  (`doc/verification.rst`, sections 4.3, 4.4 and 12.6). The step that the proofs of 103 and 104 leave is checked
   in every bench run by a probe, not proved.
 - A `STOP` transferred less than 1.67 ns before a core edge is decoded
   one edge later, at the 9th or 10th (`doc/interface.rst`, section 7.1).
@@ -314,7 +313,11 @@ Open, or not checked, with the reason:
   induction with twelve lemmas on the 1.0, 2.2 and version 4 sources
   (survivor 99 of 2.2 and 3.0), with a false-lemma case that must fail;
   the 1.1, 2.0 and 2.1 sources were not run, since its groups do not fit
-  their control. See `doc/verification.rst`, sections 3 to 5.
+  their control. `make formal-mutant94` proves mutant 94 (survivor 95 of
+  2.2 and 3.0, `drain_count` never reset) by a 2-step induction on the
+  same three sources, with a case that enters draining without loading
+  the counter and must fail, and again 1.1, 2.0 and 2.1 were not run. See
+  `doc/verification.rst`, sections 3 to 5.
 - In 2.1 the mutants leave 28 of 30 and 16 of 20 caught, and in 2.2 and
   2.3 the same. Survivors 28 and 107 of 2.1 (29 and 109 of 2.2's draw) are proved
   equivalent by `make formal-mutants-v3`, which the sign-off command does
@@ -415,8 +418,8 @@ early sign-off of the grade. It runs `make survivor103-probe` on the 2.2
 sources. For 3.0 it runs the lock, design, bench, coverage and mutant
 checks on the version 4 sources (`make long-bench`), `make
 survivor104-probe`, `make stop-window-probe` on the 2.2 and version 4
-sources, `make formal-mutant97` on the 1.0, 2.2 and version 4 sources,
-and `make long-ci`: the 3.0 flow through placement
+sources, `make formal-mutant94` and `make formal-mutant97` on the 1.0,
+2.2 and version 4 sources, and `make long-ci`: the 3.0 flow through placement
 with its floorplan check and failing case, the proof of the placed
 netlist against the RTL, and the early sign-off. `make ci` writes the
 sources that several checks read first, then runs the sign-off bench
