@@ -458,7 +458,7 @@ The following stays open:
   ``accum_closing`` but has no ``scan_en``, so none of the three groups
   fits them as written.
 - The sign-off command still counts the mutant among its survivors.
-  ``make formal-mutant94`` runs neither in CI nor in ``make signoff``.
+  ``make formal-mutant94`` runs in CI and not in ``make signoff``.
 
 5. Version 2 (ECO 1)
 ====================
