@@ -443,7 +443,7 @@ L6   A die goal of 2,860,000 um2 leaves 0.2% over    The goal is 2,880,000 um2. 
 L7   2.0's rows in the new core load each channel    The FFT banks stand side by side in the       record 033 (three arrangements at
      and the front-end column to about 69%.          middle band and the fold row starts east of   placement and global route)
                                                      a column that reaches the south edge.
-L8   The longer sweep moves an ``AT_COUNT`` start    The interface gives the lead: 1,025 pairs     ``at_count_lead``
+L8   The longer sweep moves an ``AT_COUNT`` start    The interface gives the lead: 1,026 pairs     ``at_count_lead``
      by 512 cycles, so version 3's lead misses the   from the decode edge.
      count and waits 35.8 s.
 L9   Bins 1,024 to 2,047 are zero only after a       Stated in the specification (V6).             ``long_dump``
@@ -455,11 +455,11 @@ L11  The tree builder moves a free SRAM wrapper      The place stage fixes each 
      stood 109 to 532 um from their macros in the    (``sram_gate_reach``).                        ``make long-check-floorplan`` (a gate
      first 3.0 build, as ``u_fft_ram0``'s did in                                                   moved 200 um must fail)
      2.3.
-L12  A ``START`` or ``STOP`` transferred less than   The interface gives the 10th edge in that     ``at_count_lead`` in each fifth of
-     1.67 ns before a core edge is decoded at the    window and a lead of 1,034 pairs, for every   the core period, and ``make
-     10th edge, not the 8th or 9th that the          version. For a ``STOP`` it gives the 9th or   stop-window-probe`` for the
-     interface gave, so a lead of 1,033 misses.      10th edge.                                    ``STOP`` placements of
-                                                                                                   ``stop_cases``
+L12  A ``START`` or ``STOP`` transferred less than   The interface gives the 9th or 10th edge in   ``at_count_lead`` in each fifth of
+     1.67 ns before a core edge is decoded one edge  that window for every command, a ``START``    the core period, and ``make
+     later than outside it, so a lead of 1,033       taking effect at the next edge, and a lead    stop-window-probe`` for the
+     pairs from the first edge misses.               of 1,035 pairs from the first edge, for       ``STOP`` placements of
+                                                     every version.                                ``stop_cases``
 L13  The own timing by class read the flow's         The script reads the sign-off run's           ``make long-timing-classes``; the
      nominal parasitics and ideal port budgets,      extraction and the built tree's port          2.3 layout of run 031 read again
      0.31 ns early on 2.3's recovery and 2.3 ns      budgets.                                      with sign-off's figures (record 035)

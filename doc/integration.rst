@@ -143,6 +143,11 @@ others              any       driver sg13g2_buf_4, 20 fF
 
 ``test_mode`` and ``scan_en`` are static in function mode and must be held
 at 0 there. The scan chains run from ``scan_in[k]`` to ``scan_out[k]``.
+In shift mode the chip must hold ``test_mode`` and ``scan_en`` at 1 and
+``core_rst_n`` and ``fabric_rst_n`` at 1. The two flip-flops of each reset
+synchronizer are on the chains and are cleared directly by their reset
+port (``test_mode`` holds only their output), so with either port at 0
+every bit that shifts through them leaves as 0.
 
 8. Read-in check
 ================
@@ -469,12 +474,17 @@ Item                            Change from version 3
 ``SIGN_PATTERN`` (0x000F)       The 20 period signs. It must be written 0 for
                                 signals without a Neumann-Hoffman code, and
                                 0x7_2B20 for B1I of MEO and IGSO satellites
-                                with the epoch started at a code boundary.
+                                when the epoch's first code wrap is at a
+                                Neumann-Hoffman code boundary (an
+                                ``AT_COUNT`` start one code period before
+                                it; doc/interface.rst, section 6.4).
 Fold dump                       4,096 words, for bins 0 to 2,047. A host must
                                 take the word count from the header.
 Clearing sweep                  1,024 cycles, so an ``AT_COUNT`` start needs
-                                a lead of at least 1,025 pairs from its decode
-                                edge (doc/interface.rst, section 7)
+                                a lead of at least 1,026 pairs from its decode
+                                edge, and 1,035 pairs from the pair of the
+                                first ``core_clk`` edge after the transfer
+                                always suffice (doc/interface.rst, section 7)
 ==============================  ==============================================
 
 What changes for the chip's top is given in the following table.

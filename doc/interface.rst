@@ -61,9 +61,11 @@ in transfer cycles.
 Each rising edge of ``core_clk`` with ``smp_valid`` at 1 delivers two
 complex samples, lane 0 first in time. Each component is an 8-bit two's
 complement value (-128 to 127). Cycles with ``smp_valid`` at 0 carry no
-samples and advance nothing. The block counts valid cycles from the end of
-a core reset in the read-only register ``VALID_COUNT``, which wraps at
-2^32 and runs whether or not an epoch is active.
+samples and advance nothing. The block counts valid cycles in the
+read-only register ``VALID_COUNT``, from the third rising edge of
+``core_clk`` after ``core_rst_n`` rises (the fourth, as the reset
+synchronizer resolves). The count wraps at 2^32 and runs whether or not an
+epoch is active.
 
 4. Command packets
 ==================
@@ -167,8 +169,9 @@ Address  Name                  Type  Reset        Content
                                                   fraction bits 37:16 in bits 21:0
 0x0008   ``PERIODS``           RW    2048         Code periods to accumulate, 1 to 2,048
 0x0009   ``START_COUNT``       RW    0            ``VALID_COUNT`` value at which an ``AT_COUNT`` epoch starts
-0x000A   ``VALID_COUNT``       RO    0            Valid sample cycles since the end of core reset
-0x000B   ``EPOCH_START``       RO    0            ``VALID_COUNT`` of the last epoch's first cycle
+0x000A   ``VALID_COUNT``       RO    0            Valid sample cycles since core reset (section 3)
+0x000B   ``EPOCH_START``       RO    0            ``VALID_COUNT`` of the last epoch's first cycle, kept
+                                                  until the first cycle of the next epoch
 0x000C   ``EPOCH_PERIODS``     RO    0            Whole code periods accumulated by the last or running epoch
 0x000D   ``EPOCH_FRAMES``      RO    0            Frames added into the Welch sums by the last or running epoch
 0x000E   ``CODE_PHASE_HI``     RW    0            Version 4: chip bit 10 of the epoch's first sample in bit 0
@@ -273,10 +276,13 @@ which begins at its first code wrap, and period k takes bit k mod 20.
 The eye statistics and the spectrum take the samples unchanged. The B1I
 signals of MEO and IGSO satellites multiply each 1-ms period by one chip
 of the 20-bit Neumann-Hoffman code (0, 0, 0, 0, 0, 1, 0, 0, 1, 1, 0, 1,
-0, 1, 0, 0, 1, 1, 1, 0), so a host that starts the epoch with ``AT_COUNT``
-at a Neumann-Hoffman code boundary and writes ``SIGN_PATTERN`` 0x7_2B20
-folds coherently over any number of periods. A pattern of 0 folds as
-versions 1 to 3 do.
+0, 1, 0, 0, 1, 1, 1, 0), so a host whose epoch has its first code wrap at
+a Neumann-Hoffman code boundary (an ``AT_COUNT`` start one code period
+before it) and writes ``SIGN_PATTERN`` 0x7_2B20 folds coherently over any
+number of periods. An epoch that starts at the boundary itself has its
+first code wrap one period later, so its period 0 carries the code's
+second chip, and it takes the pattern turned by one bit, 0x3_9590. A
+pattern of 0 folds as versions 1 to 3 do.
 
 The pattern cannot remove data that is not known ahead. The B1I signals of
 GEO satellites carry 500-bit/s data without a Neumann-Hoffman code, so
@@ -318,16 +324,17 @@ with ``LOAD``.
 
 An ``AT_COUNT`` epoch starts at ``START_COUNT`` only if the valid cycle
 with that index comes in the armed state. A ``START`` is decoded at the
-8th, 9th or 10th rising edge of ``core_clk`` after the rising edge of
-``fabric_clk`` that transfers its beat, as a ``STOP`` is (section 7.1),
-and ``STATE`` reads clearing (armed with ``KEEP``) from the decode edge. With ``smp_valid`` at
-1 throughout and ``KEEP`` at 0, ``START_COUNT`` must be at least the
-index of the sample pair taken at the decode edge plus 1,025 in version
-4 (513 in versions 1 to 3). Counted from the pair taken at the first
-``core_clk`` edge after the transfer, a lead of 1,034 pairs (522 in
+edge that section 7.1 gives for every command, the 8th, 9th or 10th
+rising edge of ``core_clk`` after the rising edge of ``fabric_clk`` that
+transfers its beat, and takes effect at the next edge, so ``STATE`` reads
+clearing (armed with ``KEEP``) from the edge after the decode edge. With
+``smp_valid`` at 1 throughout and ``KEEP`` at 0, ``START_COUNT`` must be
+at least the index of the sample pair taken at the decode edge plus 1,026
+in version 4 (514 in versions 1 to 3). Counted from the pair taken at the
+first ``core_clk`` edge after the transfer, a lead of 1,035 pairs (523 in
 versions 1 to 3) always suffices. With ``KEEP`` at 1 there is no sweep,
 and ``START_COUNT`` must be at least the index of the pair taken at the
-decode edge plus 1. A ``START_COUNT`` that passes during the sweep is met
+decode edge plus 2. A ``START_COUNT`` that passes during the sweep is met
 again only when ``VALID_COUNT`` wraps, after 2^32 valid cycles (35.8 s at
 120 MHz).
 
@@ -353,7 +360,10 @@ draining                                     ``OK``, no effect
 When an epoch ends early, the partial period is left in the fold and eye
 sums, and ``EPOCH_PERIODS`` counts only the whole periods. A ``STOP`` is
 answered from the state in the cycle in which it takes effect, so the
-answer and the effect agree.
+answer and the effect agree. A ``STOP`` decoded at the 1st or 2nd rising
+edge of ``core_clk`` after the edge that takes the pair holding the
+epoch's last aligning sample still meets aligning, and one decoded from
+the 3rd edge on meets accumulating.
 
 The table applies to a ``STOP`` that is decoded in time to act on
 accumulation. Let E be the rising edge of ``core_clk`` that takes the
@@ -394,14 +404,19 @@ last chip still open, the visit is closed in the draining state by the end
 of accumulation itself. With E as above, and whatever ``smp_valid`` does
 after E:
 
-- when the transform has no frame to finish by the 22nd rising edge of
-  ``core_clk`` after E, a command decoded at the 6th to the 29th edge
-  after E meets the draining state, and one decoded at the 30th edge or
-  later meets idle (a ``STOP`` is answered ``OK`` and then
-  ``NOT_RUNNING``);
-- otherwise the epoch meets idle no later than the 9th edge after the
-  transform's last frame ends, which is at most 10,998 cycles after the
-  last snapshot's ready pulse (doc/specification.rst, section 6);
+- when the epoch took no snapshot, or the transform's last frame ends
+  before the 22nd rising edge of ``core_clk`` after E, a ``STOP`` decoded
+  at the 6th to the 29th edge after E meets the draining state, and one
+  decoded at the 30th edge or later meets idle (it is answered ``OK`` and
+  then ``NOT_RUNNING``). A ``START``, a ``DUMP``, a ``LOAD`` or a write
+  that is refused while an epoch runs (section 6.2) is refused with
+  ``BUSY`` up to the 30th edge after E and served from the 31st;
+- otherwise a ``STOP`` meets idle no later than the 9th edge after the
+  transform's last frame ends, and every other command no later than the
+  10th. The last frame ends at most 10,998 cycles after the last
+  snapshot's ready pulse (doc/specification.rst, section 6), which rises
+  at the 5th rising edge of ``core_clk`` after the edge that takes the
+  snapshot's last pair;
 - the final ``STATUS``, ``EPOCH_PERIODS``, ``EPOCH_FRAMES`` and every
   fold, eye and Welch sum are those of version 2 with valid cycles
   streaming after E.
@@ -418,15 +433,20 @@ refused with ``BUSY`` in version 2, and a ``STOP`` is answered
 ``NOT_RUNNING`` in version 3 and ``OK`` in version 2. Sums, flags and
 counters do not differ.
 
-A ``STOP`` is decoded at the 8th or 9th rising edge of ``core_clk`` after
-the rising edge of ``fabric_clk`` that transfers its beat, as the command
-FIFO's synchronizer resolves, and at the 9th or 10th when the transfer
-falls less than 1.67 ns (the difference of the two clock periods) before a
-``core_clk`` edge. The decode edge is the one at which the decoder raises
-the stop to the epoch control. In simulation, where the synchronizer
-resolves at its first edge, the decode falls on the 8th edge, or on the
-9th in that window. This holds when the command FIFO holds no other beat
-and the previous command has been answered. The host can therefore place
+Every command is decoded at the 8th or 9th rising edge of ``core_clk``
+after the rising edge of ``fabric_clk`` that transfers its last beat, as
+the command FIFO's synchronizer resolves, and at the 9th or 10th when the
+transfer falls less than 1.67 ns (the difference of the two clock periods)
+before a ``core_clk`` edge. The decode edge is the one at which the
+decoder raises a ``START`` or a ``STOP`` to the epoch control and writes a
+register. In simulation, where the synchronizer resolves at its first
+edge, the decode falls on the 8th edge, or on the 9th in that window. This
+holds when the command FIFO holds no other beat and the previous command
+has been answered. A ``STOP`` takes effect at the edge after its decode
+edge and meets the state that ``STATE`` reads from its decode edge, the
+state in which it takes effect. Every other command is checked against
+the state that ``STATE`` reads from the edge before its decode edge, so it
+meets idle one edge later than a ``STOP``. The host can therefore place
 a ``STOP`` against E at the ports. A ``STOP`` whose beat is transferred so
 that E is the 10th ``core_clk`` edge after it, or a later one, always
 acts. One for which E is the 7th edge or an earlier one never does. Where
@@ -454,8 +474,9 @@ Each reset is asserted asynchronously and released synchronously to its
 own clock. The minimum assertion is 16 cycles of the reset's own clock
 and at least 16 cycles of the other clock. A valid cycle's index, as
 ``VALID_COUNT`` and ``START_COUNT`` use it, is the number of valid cycles
-before it since the end of core reset. The outcome of each reset
-alone is given in the following table.
+before it, counted from the third rising edge of ``core_clk`` after
+``core_rst_n`` rises (the fourth, as the reset synchronizer resolves).
+The outcome of each reset alone is given in the following table.
 
 =======================================  ================================================================
 Reset                                    Outcome

@@ -83,7 +83,8 @@ Mode       ``test_mode``  ``scan_en``  Behaviour
 =========  =============  ===========  =================================================
 ``func``   0              0            Normal operation
 ``shift``  1              1            Scan chains shift. Every clock gate is open, internal
-                                       resets are held inactive, every SRAM has ``MEN`` low
+                                       resets are held inactive with ``core_rst_n`` and
+                                       ``fabric_rst_n`` at 1, every SRAM has ``MEN`` low
 =========  =============  ===========  =================================================
 
 3. Signal processing
@@ -1221,14 +1222,14 @@ V9   ``START`` without ``KEEP``: the armed state         512 cycles later, so an
      and every later cycle count of the epoch            without ``AT_COUNT`` takes its first
                                                          pair 512 valid cycles later when
                                                          ``smp_valid`` is 1 throughout
-V10  ``AT_COUNT`` start                                  needs a lead of 1,025 pairs from the   longer sweep
-                                                         decode edge (version 3: 513)
+V10  ``AT_COUNT`` start                                  needs a lead of 1,026 pairs from the   longer sweep
+                                                         decode edge (version 3: 514)
 V11  a fold dump, and a command queued behind it         the dump takes 2,048 more reads, and   4,096 words
                                                          the command waits for them
 ===  ==================================================  =====================================  ==============================================
 
 A version 3 host that starts its epochs with ``AT_COUNT`` and a lead of
-at least 1,025 pairs, and reads the fold dump's count from its header,
+at least 1,026 pairs from the decode edge, and reads the fold dump's count from its header,
 therefore sees the results of version 3 followed by 2,048 words of zero. Case V9 moves
 the samples that an epoch without ``AT_COUNT`` takes while the stream
 runs, so its sums are those of version 3 started 512 valid cycles later.

@@ -1026,22 +1026,40 @@ section 12.7.
 In ``at_count_lead`` each ``START`` is transferred at a chosen fifth of the
 core period before a core edge, 2% of the period clear of the fifth's
 bounds, and a lead is counted from the pair taken at the first core edge
-after the transfer. The epoch without ``AT_COUNT`` must take its first pair
-1,025 pairs after the pair of a decode edge that the interface allows. Its
-decode edge chooses the next leads of the fifth (the shortest lead from
-that edge and one pair less), but the expected outcome of every start
-comes from the allowed edges alone, as the following table gives in pairs.
+after the transfer. The bench calls "decode edge" the edge at which the
+``START`` takes effect, one edge after the decode edge of doc/interface.rst,
+section 7, and expects the epoch without ``AT_COUNT`` to take its first
+pair 1,025 pairs after that edge's pair, which is 1,026 after the pair of
+the interface's decode edge. It allows that edge to be the 10th in fifth 0
+and the 8th or 9th in fifths 1 to 4, which are interface decode edges of
+the 9th and of the 7th or 8th. The edge that the run measures chooses the
+next leads of the fifth (the shortest lead from that edge and one pair
+less), but the expected outcome of every start comes from the allowed
+edges alone, as the following table gives in pairs.
 
-=================  ===========  ===================  ===============  ===============  ============  ============
-Fifth              Decode edge  First pair without   ``AT_COUNT``     ``AT_COUNT``     ``KEEP``      ``KEEP``
-                                ``AT_COUNT``         starts           misses           starts        misses
-=================  ===========  ===================  ===============  ===============  ============  ============
-0 (under 1.67 ns)  10th         1,034                1,034 or more    1,033 or fewer   10 or more    9 or fewer
-1 to 4             8th or 9th   1,032 or 1,033       1,033 or more    1,031 or fewer   9 or more     7 or fewer
-=================  ===========  ===================  ===============  ===============  ============  ============
+=================  ===============  ===================  ===============  ===============  ============  ============
+Fifth              Effect edge      First pair without   ``AT_COUNT``     ``AT_COUNT``     ``KEEP``      ``KEEP``
+                   (decode edge)    ``AT_COUNT``         starts           misses           starts        misses
+=================  ===============  ===================  ===============  ===============  ============  ============
+0 (under 1.67 ns)  10th (9th)       1,034                1,034 or more    1,033 or fewer   10 or more    9 or fewer
+1 to 4             8th or 9th       1,032 or 1,033       1,033 or more    1,031 or fewer   9 or more     7 or fewer
+                   (7th or 8th)
+=================  ===============  ===================  ===============  ===============  ============  ============
 
 A lead of 1,032 pairs in fifths 1 to 4, or of 8 with ``KEEP``, may start
-or miss, and the run accepts either and names the outcome in its log. An
+or miss, and the run accepts either and names the outcome in its log.
+
+These expectations hold where the command FIFO's synchronizer resolves
+at its first edge, as it does in the simulator: the decode falls on the
+9th edge in fifth 0 and on the 8th in fifths 1 to 4, and every run passes.
+Against the interface the bench is stricter where the synchronizer
+resolves late. A decode on the 10th edge in fifth 0, or on the 9th in
+fifths 1 to 4, which section 7.1 of the interface allows, gives a first
+pair of 1,035 or 1,034 pairs and misses the leads of 1,034 and 1,033 (10
+and 9 with ``KEEP``) that the bench requires to start. The bench also
+accepts a decode on the 7th edge in fifths 1 to 4, which the interface
+does not allow. The bench is locked, so this stays as it is and is listed
+among the open items in the README. An
 epoch that misses must leave ``STATE`` armed with no flag set and
 ``EPOCH_START`` unchanged, and is then stopped. One that starts must give
 ``EPOCH_START`` equal to ``START_COUNT`` and one whole period.
@@ -1059,21 +1077,23 @@ and each run first fails at a changed check: an ``ID`` read,
 specification, in which the rollover is not a code wrap, and the RTL
 agrees with it.
 
-``at_count_lead`` first ran against the earlier interface text, which
-placed the decode of a ``START`` on the 8th or 9th core edge after its
+``at_count_lead`` first ran against an earlier interface text, which
+placed the effect of a ``START`` on the 8th or 9th core edge after its
 transfer and gave 1,033 pairs from the first edge as a lead that always
 suffices. With the transfer less than 1.67 ns before a core edge the
-decode fell on the 10th edge, in version 3 as in version 4, and the run
-failed three checks::
+``START`` was decoded on the 9th edge and took effect on the 10th, in
+version 3 as in version 4, and the run failed three checks::
 
     BENCH FAIL epoch without AT_COUNT: first pair 1034 after the first edge's, expected 1032 or 1033
     BENCH FAIL lead of 1033 pairs: STATUS 00000002 with VALID_COUNT 7613 past START_COUNT 6939, expected started
     BENCH FAIL KEEP, lead of 8 pairs: STATUS 00000002 with VALID_COUNT 23501 past START_COUNT 22857, expected started
 
-The interface was corrected for every version (sections 7 and 7.1: the
-10th edge in that window, a lead of 1,034 pairs, and the decode edge's
-pair plus 1 with ``KEEP``), and the run was rewritten to the corrected
-text. It now passes. The same window reaches the decode of a ``STOP``, and ``make
+The run was rewritten to a corrected text and now passes. The interface
+now gives, for every version, the decode edge of section 7.1 for every
+command (the 9th or 10th edge in that window), a ``START`` that takes
+effect at the edge after it, and a lead of 1,035 pairs from the first
+edge (section 7). The run's expectations against that text are given
+above. The same window reaches the decode of a ``STOP``, and ``make
 stop-window-probe`` measures it in ``stop_cases``, with
 formal/stop_window_probe.sv as top on the 2.2 sources and on those of
 version 4. For every ``STOP`` that the bench places against E, the probe

@@ -99,7 +99,7 @@ reason = "each reset is released through the two-stage synchronizer of its own d
 scheme = "other"
 from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["shift"]
-reason = "test_mode holds every internal reset inactive while the chains shift"
+reason = "test_mode holds every internal reset inactive while the chains shift, and the chip holds core_rst_n and fabric_rst_n at 1 in shift mode (doc/integration.rst, section 7), so the four reset synchronizer flip-flops that the ports clear directly keep their scan data"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -115,7 +115,7 @@ reason = "Gray-coded FIFO pointers through four flip-flop stages"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_packet.u_command_fifo.g_word[*].word_data", "u_packet.u_response_fifo.g_word[*].word_data"]
-reason = "FIFO words are read only behind the synchronized write pointer, which they lead by a whole cycle of the writing clock"
+reason = "FIFO words are read only behind the synchronized write pointer, which is written on the same edge as its word and passes four synchronizer stages, at least three periods of the reading clock, while the word paths are bounded to 8.0 ns"
 
 # ----------------------------------------------------------------------------
 # Decks

@@ -262,7 +262,10 @@ Open, or not checked, with the reason:
   9th edge, where the locked bench expects the `STOP` to act and the
   interface allows either outcome. They pass only because the simulator
   resolves the synchronizer at its first edge (`doc/verification.rst`,
-  section 12.4).
+  section 12.4). The locked bench's `at_count_lead` is stricter in the
+  same way: it requires a start at leads of 1,034 pairs in the window and
+  1,033 outside it, which a decode one edge later, as the interface
+  allows, misses (`doc/verification.rst`, section 12.3).
 - The flow's repair times the slow corner with the nominal parasitics,
   which read wire-heavy paths up to 0.5 ns early against sign-off's
   extraction. The own timing by class now reads sign-off's, and no
