@@ -2,7 +2,7 @@
 # lp_formal.mk   Proofs of the low-power respin
 # ============================================================================
 
-.PHONY: formal-lp-gates formal-survivor103 survivor103-probe stop-window-probe
+.PHONY: formal-lp-gates formal-survivor103 survivor103-probe stop-window-probe ready-pulse-probe
 
 FORMAL_LP_BUILD := build/formal_lp
 FORMAL_LP_JOBS  ?= 3
@@ -93,7 +93,7 @@ STOP_PROBE := build/stop_window_probe
 stop_probe_files = { sed 's|\$$PDK_ROOT|$(PDK_ROOT)|' $(1)/tb/files.f; printf '%s\n' $(2) \
 	$(1)/tb/sqm_axis_check.sv $(1)/tb/sqm_tb.sv formal/stop_window_probe.sv; }
 
-stop-window-probe: $(LP_SRC)/design.json $(LONG_DESIGN)
+stop-window-probe: $(LP_SRC)/design.json
 	@rm -rf $(STOP_PROBE) && mkdir -p $(STOP_PROBE)/2.2 $(STOP_PROBE)/3.0 $(STOP_PROBE)/broken
 	@$(call stop_probe_files,$(LP_SRC),$(LP_RTL)) > $(STOP_PROBE)/2.2/files.f
 	@$(call stop_probe_files,$(LONG_SRC),$(LONG_RTL)) > $(STOP_PROBE)/3.0/files.f
@@ -121,3 +121,44 @@ stop-window-probe: $(LP_SRC)/design.json $(LONG_DESIGN)
 	    echo "the probe passed a decoder that raises cmd_stop one cycle late"; exit 1; fi
 	@grep -h '^PROBE' $(STOP_PROBE)/broken/stop_cases.log
 	@echo "stop-window-probe: PASS, and the copy with a late cmd_stop fails"
+
+# stop_cases with formal/ready_pulse_probe.sv as top, on the 2.2 sources and
+# on those of version 4. Each snapshot's ready pulse must be set at the 5th
+# core edge after the edge that took the snapshot's last pair at the ports
+# (found by its word), and idle after a snapshot must come no later than
+# 5 + 10,998 + 9 edges after that edge (doc/interface.rst, section 7.1). A
+# copy whose ready pulse is one cycle late must fail.
+READY_PROBE := build/ready_pulse_probe
+
+# $(call ready_probe_files,SOURCES,RTL)
+ready_probe_files = { sed 's|\$$PDK_ROOT|$(PDK_ROOT)|' $(1)/tb/files.f; printf '%s\n' $(2) \
+	$(1)/tb/sqm_axis_check.sv $(1)/tb/sqm_tb.sv formal/ready_pulse_probe.sv; }
+
+ready-pulse-probe: $(LP_SRC)/design.json
+	@rm -rf $(READY_PROBE) && mkdir -p $(READY_PROBE)/2.2 $(READY_PROBE)/3.0 $(READY_PROBE)/broken
+	@$(call ready_probe_files,$(LP_SRC),$(LP_RTL)) > $(READY_PROBE)/2.2/files.f
+	@$(call ready_probe_files,$(LONG_SRC),$(LONG_RTL)) > $(READY_PROBE)/3.0/files.f
+	@cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(READY_PROBE)/broken/
+	@perl -0pi -e 's/            snapshot_ready <= capture & \(position\[8:0\] == 9\x27d511\);/            ready_early    <= capture & (position[8:0] == 9\x27d511);\n            snapshot_ready <= ready_early;/; s/(    always \@\(posedge gated_clk or negedge rst_n\) begin\n        if \(!rst_n\)\n            snapshot_ready)/    reg ready_early = 1\x27b0;\n\n$$1/' \
+	    $(READY_PROBE)/broken/rtl/sqm_snapshot.v
+	@test $$(grep -c 'ready_early' $(READY_PROBE)/broken/rtl/sqm_snapshot.v) -eq 3
+	@$(call ready_probe_files,$(READY_PROBE)/broken,$(patsubst $(LP_SRC)/%,$(READY_PROBE)/broken/%,$(LP_RTL))) \
+	    > $(READY_PROBE)/broken/files.f
+	@{ $(call simulate,ready_pulse_probe,$(READY_PROBE)/2.2/files.f,+test=stop_cases,$(READY_PROBE)/2.2/stop_cases.log) & \
+	   $(call simulate,ready_pulse_probe,$(READY_PROBE)/3.0/files.f,+test=stop_cases +cases=$(LONG_SRC)/tests/cases,$(READY_PROBE)/3.0/stop_cases.log) & \
+	   $(call simulate,ready_pulse_probe,$(READY_PROBE)/broken/files.f,+test=stop_cases,$(READY_PROBE)/broken/stop_cases.log) & \
+	   wait; } || true
+	@failed=0; \
+	for release in 2.2 3.0; do \
+	    line=$$(grep -h '^PROBE snapshots' $(READY_PROBE)/$$release/stop_cases.log); \
+	    if grep -q 'BENCH PASS' $(READY_PROBE)/$$release/stop_cases.log && echo "$$line" | grep -q 'violations 0$$'; then \
+	        echo "$$release: $$line"; \
+	    else \
+	        echo "$$release: FAIL $$line"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+	@if grep -q 'violations 0$$' $(READY_PROBE)/broken/stop_cases.log || ! grep -q '^PROBE snapshots' $(READY_PROBE)/broken/stop_cases.log; then \
+	    echo "the probe passed a snapshot whose ready pulse is one cycle late"; exit 1; fi
+	@grep -h '^PROBE snapshots' $(READY_PROBE)/broken/stop_cases.log
+	@echo "ready-pulse-probe: PASS, and the copy with a late ready pulse fails"

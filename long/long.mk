@@ -54,6 +54,10 @@ $(LONG_DESIGN): $(LONG_SRC)/design.json long/design_long.py long/long.mk
 
 long-source: $(LONG_DESIGN)
 
+# The probes of formal/lp_formal.mk also read the version 4 sources, and
+# that file is included before LONG_DESIGN is set
+stop-window-probe ready-pulse-probe: $(LONG_DESIGN)
+
 LONG_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LONG_DESIGN) 2>/dev/null)
 
 # $(call long_make,TARGETS [VARIABLES]): the Makefile's targets on the

@@ -420,8 +420,8 @@ through placement with its floorplan check and failing case, and the
 early sign-off of the grade. It runs `make survivor103-probe` on the 2.2
 sources. For 3.0 it runs the lock, design, bench, coverage and mutant
 checks on the version 4 sources (`make long-bench`), `make
-survivor104-probe`, `make stop-window-probe` on the 2.2 and version 4
-sources, `make formal-mutant94` and `make formal-mutant97` on the 1.0,
+survivor104-probe`, `make stop-window-probe` and `make
+ready-pulse-probe` on the 2.2 and version 4 sources, `make formal-mutant94` and `make formal-mutant97` on the 1.0,
 2.2 and version 4 sources, and `make long-ci`: the 3.0 flow through placement
 with its floorplan check and failing case, the proof of the placed
 netlist against the RTL, and the early sign-off. `make ci` writes the
@@ -507,9 +507,11 @@ floorplans were compared (record 017). `make long-b1i-epoch` simulates a
 version 4 epoch of 26 periods at the B1I rate, and `make
 test-long-b1i-epoch` its failing case. `make stop-window-probe` gives
 the decode edge of every `STOP` that the bench places against E in 2.2
-and 3.0, and `make long-sample-ports` the sample ports' paths to their
-registers in the 2.2 and 3.0 layouts. Only the `STOP` window probe runs
-in CI, and none of the three in `make signoff`.
+and 3.0, `make ready-pulse-probe` the edge of each snapshot's ready pulse
+and of idle after it against the sample port in 2.2 and 3.0, and `make
+long-sample-ports` the sample ports' paths to their registers in the 2.2
+and 3.0 layouts. Only the two probes run in CI, and none of the four in
+`make signoff`.
 
 `build/` holds every product and is never committed. The project needs
 the IHP SG13G2 PDK (`$PDK_ROOT`), the OpenROAD flow scripts' IHP platform
