@@ -607,6 +607,31 @@ last pair (ready pulse at +5, then 10,998 and 9 edges), with the held
 epoch's ``STATUS``, counters and all five dumps equal to the reference.
 The version 2 RTL is still draining 12,043 edges after E there.
 
+``make ready-pulse-probe`` places the ready pulse against the ports, as
+doc/interface.rst, section 7.1 gives it. It runs ``stop_cases`` with
+formal/ready_pulse_probe.sv as top on the 2.2 sources and on those of
+version 4. For each snapshot the probe finds the edge that took the
+snapshot's last pair by the word that the capture writes, among the pairs
+of the last 40 edges (a word that matches none or several of them
+counts as a violation). It requires the ready pulse to be set at the 5th
+core edge after that edge, and idle after the snapshot by the 11,012th
+(5 + 10,998 + 9). A copy whose ready pulse is set one cycle late must
+fail. In CI on a clean clone of commit 21183bc it gave the following.
+
+=========================================  =======  =======
+Probe figure                               2.2      3.0
+=========================================  =======  =======
+snapshots                                  14       14
+ready pulse at the 5th edge                14       14
+idle after a snapshot, edge                11,011   11,011
+violations                                 0        0
+violations, late ready pulse copy (2.2)    14       not run
+=========================================  =======  =======
+
+Idle comes one edge inside the bound, 11,006 edges after the pulse. The
+probe does not read the end of the last frame, and runs only the schedule
+of four multipliers.
+
 The following was not checked:
 
 - The transform-busy run of patch 05 for a lane 0 end.

@@ -429,8 +429,8 @@ sources that several checks read first, then runs the sign-off bench
 checks in three lines (1.0 and the ECOs, 2.2 and 2.3, and 3.0) and the
 layout checks side by side, each check into its own log under
 `build/ci/`, and prints the logs in order with the count. `.ci/run` took
-9 minutes 3 seconds on a clean clone of commit e906c7a with an empty
-`HOME` (19 passed, 0 failed).
+7 minutes 56 seconds on a clean clone of commit 21183bc with an empty
+`HOME` (20 passed, 0 failed).
 
 `make signoff` first writes the sources that several releases read, then
 builds three lines of releases side by side, each release after the one
