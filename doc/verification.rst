@@ -1035,10 +1035,11 @@ Run                   Checks                                                    
                       fold dump of 316 loaded words (V4 to V6, V11)
 ``at_count_lead``     Starts with the stream running, in each fifth of the core     483 us      0.5 s
                       period: the first pair without ``AT_COUNT``, then with
-                      ``AT_COUNT`` the shortest lead from the decode edge and
-                      one pair less, 1,034 pairs and the longest lead that
-                      always misses, and with ``KEEP`` the pair after the
-                      decode edge's and the decode edge's own (V8 to V10)
+                      ``AT_COUNT`` the shortest lead from the edge at which
+                      the ``START`` takes effect and one pair less, 1,034
+                      pairs and the longest lead that always misses, and
+                      with ``KEEP`` the pair after that edge's and that
+                      edge's own (V8 to V10)
 ====================  ============================================================  ==========  =======
 
 In ``period_signs`` the coherent pattern folds the code with a
