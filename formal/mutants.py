@@ -578,7 +578,7 @@ def replace_once(text, old, new, where):
 
 def rename_modules(text):
     text = re.sub(r"\b(sqm_\w+|batten_sqm)\b", r"\1_mutant", text)
-    return re.sub(r"\b(formal_(command|epoch|fold_banks|drain_guard|drain_free)\w*)\b", r"\1_mutant", text)
+    return re.sub(r"\b(formal_(command|epoch|fold_banks|drain_guard|drain_free|control_shadow)\w*)\b", r"\1_mutant", text)
 
 
 def write_sources(setup, work):
