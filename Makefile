@@ -410,7 +410,7 @@ test-signoff-verdict:
 # order.
 CI_BENCH    := bench eco-bench eco2-bench
 CI_BENCH_V3 := lp-bench fast-bench survivor103-probe
-CI_BENCH_V4 := long-bench survivor104-probe stop-window-probe ready-pulse-probe formal-mutant94 formal-mutant97
+CI_BENCH_V4 := long-bench formal-long survivor104-probe stop-window-probe ready-pulse-probe formal-mutant94 formal-mutant97
 CI_LAYOUT   := timing equivalence early check-floorplan compact-ci lp-ci fast-ci long-ci
 CI_CHECKS   := $(CI_BENCH) $(CI_BENCH_V3) $(CI_BENCH_V4) $(CI_LAYOUT)
 CI_LOGS     := build/ci

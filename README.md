@@ -419,11 +419,12 @@ constraint files with the shared ones and its failing cases, the 2.3 flow
 through placement with its floorplan check and failing case, and the
 early sign-off of the grade. It runs `make survivor103-probe` on the 2.2
 sources. For 3.0 it runs the lock, design, bench, coverage and mutant
-checks on the version 4 sources (`make long-bench`), `make
-survivor104-probe`, `make stop-window-probe` and `make
-ready-pulse-probe` on the 2.2 and version 4 sources, `make formal-mutant94` and `make formal-mutant97` on the 1.0,
-2.2 and version 4 sources, and `make long-ci`: the 3.0 flow through placement
-with its floorplan check and failing case, the proof of the placed
+checks on the version 4 sources (`make long-bench`), the proofs of the
+version 4 survivors (`make formal-long`), `make survivor104-probe`, `make
+stop-window-probe` and `make ready-pulse-probe` on the 2.2 and version 4
+sources, `make formal-mutant94` and `make formal-mutant97` on the 1.0,
+2.2 and version 4 sources, and `make long-ci`: the 3.0 flow through
+placement with its floorplan check and failing case, the proof of the placed
 netlist against the RTL, and the early sign-off. `make ci` writes the
 sources that several checks read first, then runs the sign-off bench
 checks in three lines (1.0 and the ECOs, 2.2 and 2.3, and 3.0) and the
