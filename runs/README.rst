@@ -89,6 +89,9 @@ Run   Layout                        Stage reached    WNS (ns)     TNS (ns)    Ho
 037   2.3, clean checkout           sign-off, PASS   +0.224       0           +0.042        1 track    0      1,681,938 (72 %)
 037   3.0, clean checkout           sign-off, PASS   +0.399       0           +0.063        1 track    0      1,918,529 (71 %)
 038   release bars, 3.0 of 037      release, PASS    +0.399       0           +0.063        1 track    0      1,918,529 (71 %)
+039   all seven, clean checkout     sign-off, PASS   as 037       as 037      as 037        not read   0      not read
+040   all seven, clean checkout     sign-off, PASS   as 037       as 037      as 037        not read   0      not read
+041   release bars, 3.0 of 040      release, PASS    +0.399       0           +0.063        not read   0      not read
 ====  ============================  ===============  ===========  ==========  ============  =========  =====  ====================
 
 Runs 033 to 035 are the first runs of release 3.0. Run 033 compares three
@@ -214,11 +217,14 @@ Record                              Subject
 ``034_long_first_layout.rst``       3.0's first layout: fold read paths, tree leads and levels, the trial sign-off
 ``035_long_signoff.rst``            3.0's sign-off on the working build, timing by class, hold buffers, power beside 2.2
 ``037_recorded_signoff.rst``        the recorded sign-off of seven releases (run 037) and release 3.0 (run 038)
+``039_signoff_documents.rst``       seven releases signed off again after the waiver reasons changed (runs 039 to 041)
 ==================================  ==================================================
 
 The figures of each complete sign-off run are kept in ``signoff.csv``,
 which the sign-off command writes. The file now holds those of run 037 for
-all seven configurations. The rows of 1.0 to 2.3 are equal to those of run
+all seven configurations, which runs 039 and 040 recorded again unchanged
+("as 037" in the table above: the recorded setup, hold and other
+figures are equal). The rows of 1.0 to 2.3 are equal to those of run
 031, those of 1.0 to 2.1 to those of runs 022 and 026, and the 2.2 rows to
 those of run 026. The release runs 016, 020, 023, 027, 032 and 038 matched
 the rows of their configurations. Runs 021, 025, 029, 034 and 035 failed

@@ -15,10 +15,11 @@ eight SRAM macros.
 
 **Status: releases 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 and 3.0, each signed
 off.** `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit cdcdabc (run 037) rebuilt all seven releases and gave
-`SIGNOFF PASS` for each, with the locked files compared, and
-`signoff run signoff/batten_sqm_long.toml --release` on its build passed
-with nothing open (run 038, record 037). `signoff/pending` is empty.
+commit d0fc127 (run 040) rebuilt all seven releases and gave
+`SIGNOFF PASS` for each, with the locked files compared and every
+recorded figure equal to run 037's, and `signoff run
+signoff/batten_sqm_long.toml --release` on its build passed with nothing
+open (run 041, record 039). `signoff/pending` is empty.
 
 - Release 1.0 is the block as first laid out, at 53% starting
   utilization.
@@ -67,7 +68,7 @@ with nothing open (run 038, record 037). `signoff/pending` is empty.
   (`doc/integration.rst`, section 14, records 033 to 035).
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-cdcdabc (run 037) rebuilt release 1.0 to GDS and signed it off, made
+d0fc127 (run 040) rebuilt release 1.0 to GDS and signed it off, made
 ECO 1 on its final database and signed it off, laid out the compact
 derivative and signed it off, made ECO 2 on the compact final database
 and signed it off, laid out 2.2 and signed it off, laid out 2.3 and
@@ -76,13 +77,16 @@ signed it off with `signoff/batten_sqm_long.toml`, in three lines side by
 side: `SIGNOFF PASS` for all seven (30, 31, 30, 31, 30, 30 and 30 checks
 passed), with the lock compared in each. Every own check passed on each
 layout, the read-in check of each set of hand-off views included, and
-each failed on its bad input. The make ended with rc 0 after 124 minutes.
-`signoff run --release` of the 3.0 configuration on the same build then
-passed with nothing open (run 038: 31 passed, record 19 of 19). The 1.0
-to 2.3 layouts of run 037 equal those of run 031, and its 3.0 layout
-equals run 034's, file for file (scripts/compare_builds.py). Run 031 on
-commit 3a5c6b0 had signed 1.0 to 2.3 off on the same layouts, and run 032
-applied the release bars to 2.3. The figures in this file come from runs
+each failed on its bad input. The make ended with rc 0 after 101 minutes,
+and `runs/signoff.csv` came out of the recording unchanged, so every
+recorded figure equals run 037's. `signoff run --release` of the 3.0
+configuration on the same build then passed with nothing open (run 041:
+31 passed, record 19 of 19). The seven layouts of run 040 equal those of run 039 (commit
+21183bc) file for file (scripts/compare_builds.py). Run 037 on commit
+cdcdabc had rebuilt 1.0 to 2.3 to run 031's layouts and 3.0 to run
+034's, file for file, and run 038 applied the release bars to 3.0. Run
+031 on commit 3a5c6b0 had signed 1.0 to 2.3 off on the same layouts, and
+run 032 applied the release bars to 2.3. The figures in this file come from runs
 010 (1.0), 015 (1.1), 019 (2.0), 022 (2.1), 026 (2.2), 031 (2.3) and 037
 (3.0) unless a row says otherwise; the 2.3 power by group and unit and
 its timing by class come from run 029 on the working build, whose 2.3
@@ -90,13 +94,13 @@ layout run 031 rebuilt file for file, and the 3.0 timing by class, tree,
 hold buffers and power by group and unit come from run 035 on the working
 build of commit 0abca67, whose layout run 037 rebuilt file for file. The
 commits after cdcdabc add the sample port paths, the `STOP` window probe,
-the B1I-rate epoch and the induction proofs of mutants 94 and 97 (own
-targets outside `make signoff`, of which CI runs the `STOP` window probe
-and the proofs), the
-records of runs 037 and 038, `runs/signoff.csv` and documents. Records
-028 and 029 give 2.3's runs, records 024 and 025 give 2.2's, records 033
-to 035 give 3.0's layout and record 037 its recorded sign-off and
-release.
+the ready pulse probe, the B1I-rate epoch and the induction proofs of
+mutants 94 and 97 (own targets outside `make signoff`, of which CI runs
+the two probes and the proofs), corrected documents and waiver reasons,
+the renamed shadow groups that let `make formal-long` run again, and the
+records of runs 037 to 041. Records 028 and 029 give 2.3's runs, records
+024 and 025 give 2.2's, records 033 to 035 give 3.0's layout, record 037
+its recorded sign-off and release, and record 039 runs 039 to 041.
 
 ![The fold unit's gated clock branch below u_gate_fold (green), from the trunk to the fold's gate, its two SRAM wrappers' gates and their registers in the chip-domain channel, run 025](doc/images/lp_fold_branch.png)
 
@@ -430,8 +434,8 @@ sources that several checks read first, then runs the sign-off bench
 checks in three lines (1.0 and the ECOs, 2.2 and 2.3, and 3.0) and the
 layout checks side by side, each check into its own log under
 `build/ci/`, and prints the logs in order with the count. `.ci/run` took
-7 minutes 56 seconds on a clean clone of commit 21183bc with an empty
-`HOME` (20 passed, 0 failed).
+8 minutes 28 seconds on a clean clone of commit d0fc127 with an empty
+`HOME` (21 passed, 0 failed), with run 040 beginning beside it.
 
 `make signoff` first writes the sources that several releases read, then
 builds three lines of releases side by side, each release after the one
